@@ -1,0 +1,185 @@
+Banksia-ROP design review
+=========================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+hazards. Only faults shown by a failing case were kept. Each fix below is part
+of the Banksia-ROP specification and the Banksia-ROP interface specification.
+Bench runs are named by their ``+test`` argument. Flow runs are recorded in
+``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The clear color was global. A tile fast-cleared red and partly
+       written, after which blue was applied, read blue in its still-cleared
+       words, and its flag-only eviction came back blue.
+     - high
+     - Each slot keeps its own clear color, loaded by fast clear or by a
+       clear-flag fill. The clear beat carries the color in data[31:0] in
+       both directions.
+     - ``clear``
+   * - R2
+     - The converted color reached the east lanes one edge after they
+       selected it. Either issue stalled, or a same-address pixel read banks
+       1 and 3 before they were written.
+     - high
+     - Converter stage 1 runs in the compare cycle from the head register.
+       Stage 2 is registered at edge 5 in a west and an east copy.
+     - ``hazard``, placed timing of the crossing path (``runs/``)
+   * - R3
+     - "No pixel in flight" came from the scoreboard, which empties two edges
+       before the last write. A miss then took a slot still being written,
+       skipped its eviction as clean and filled over it.
+     - high
+     - A retire count (issued less fully written). The sequencer and all
+       commands wait for zero.
+     - ``tiles`` (a miss right behind a write to the victim slot, spacing 0
+       to 8 cycles)
+   * - R4
+     - The hold stopped the issue register's clock with its valid bit set,
+       so the issued pixel issued again and was blended twice, and the pair
+       deadlocked.
+     - medium
+     - The issue valid flop is ungated and loaded in each cycle with head valid
+       and not hold.
+     - ``hazard`` (two same-address pixels back to back, additive blend)
+   * - R5
+     - Min and max were applied to the weighted products. MIN with SRC_ALPHA
+       factors gave 50 where the API gives 100.
+     - medium
+     - Min and max take the unweighted source and destination.
+     - ``blend_vectors``, ``random``
+   * - R6
+     - A command written while an apply was in flight met no wait state and
+       overwrote or lost the single handshake.
+     - high
+     - Writes to the shadow state or COMMAND wait with ``ahb_hreadyout`` low
+       while a command is in flight.
+     - ``commands`` (apply, fast clear and flush in back-to-back transfers)
+   * - R7
+     - A core reset during a fill left the L2 slice sending beat 11, and all
+       later fills took the old tile's beats. An eviction cut by reset had no
+       last beat.
+     - high
+     - ``core_rst_n`` also resets the L2 slice's channel ends. Fill beats
+       carry tile and beat index, and stray beats are dropped and counted.
+     - ``core_reset`` (reset in each cycle of a fill and of an eviction, then
+       a new miss)
+   * - R8
+     - A fabric reset during an apply reset the shadow state while the core
+       could still sample it, giving reset values or a mix.
+     - medium
+     - A transfer register without reset is loaded at apply and held until
+       the acknowledge falls. The core copies it on seeing the request.
+     - ``fabric_reset``, ``reset_sweep``
+   * - R9
+     - The first status read after a flush reported the previous flush as
+       done, because busy came back through synchronizers.
+     - medium
+     - Busy is a fabric flop set by the command write and cleared by the
+       synchronized completion.
+     - ``commands`` (command write, status read in the next transfer)
+   * - R10
+     - A shadow write during a long core reset held ``ahb_hreadyout`` low for
+       the whole reset and could deadlock the bus.
+     - medium
+     - The synchronized core-in-reset level completes any handshake, and
+       STATUS.state_lost reports the lost applied state.
+     - ``core_reset`` (core held in reset while the fabric applies and writes)
+   * - R11
+     - ``ahb_hreadyout`` forced low in reset broke the AHB reset rule and lost
+       the transfer in progress.
+     - low
+     - ``fabric_rst_n`` is the bus reset. ``ahb_hreadyout`` stays high with
+       OKAY in reset and no transfer is recorded.
+     - ``fabric_reset`` (transfer in the first cycle after release)
+   * - R12
+     - The area estimate used 0.085 um\ :sup:`2` a cell, but the platform
+       bars the xp cells. Multipliers, adders and resets give about
+       9,100 um\ :sup:`2`, 61% on 150 x 100 um.
+     - medium
+     - The outline is sized from the first synthesis's measured area, and
+       datapath flops have no reset.
+     - First synthesis and floorplan run (``runs/``)
+   * - R13
+     - Static drop near the banks. 26 mW of macros, one M5 strap per net over
+       some banks and point feeds gave 2.2 to 4.0% before logic power.
+     - medium
+     - Macro grid over the banks with M5 at 2.16 um pitch or less, a bump
+       site over the bank block, and a drop budget that includes the
+       workload's logic power.
+     - Static drop in the sign-off run (``runs/``)
+   * - L1
+     - The eviction skid buffer was not sized, so a falling
+       ``l2_evict_ready`` could drop beats already read.
+     - low
+     - The buffer holds all beats in flight, four with the planned stages.
+     - ``tiles`` (ready toggled in each cycle of an eviction), ``random``
+   * - L2
+     - Multi-bit status crossed bit by bit and could be read torn.
+     - low
+     - Status crosses as qualified data behind a synchronized toggle.
+     - Clock-domain crossing check in the sign-off run
+
+Second review
+-------------
+
+A second pass over the plan found four cases in commands and resets. They are
+settled in the Banksia-ROP interface specification, sections Commands and
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - S1
+     - A flush acted while records accepted before it were still in the
+       queue. They were blended after the eviction, into refilled tiles, out
+       of order with the flush.
+     - high
+     - Flush, apply and fast clear act only after all records accepted before
+       the core saw the command has retired. The core stops accepting,
+       drains, then acts.
+     - ``commands``, ``random``
+   * - S2
+     - An AHB write in the first cycle after fabric reset was answered OKAY
+       while the register file was still in reset, and was lost.
+     - high
+     - The address phase is captured by flops that the domain reset does not
+       hold, and the data phase waits until the register file runs.
+       ``fabric_rst_n`` must release synchronously to ``fabric_clk``.
+     - ``fabric_reset``, ``reset_sweep``
+   * - S3
+     - After a fabric reset alone during a command, busy read 0 and a new
+       command started. The core's acknowledge of the old command was taken
+       as completion of the new one.
+     - high
+     - Busy resets to 1, and no request starts until the synchronized core
+       command-active level and acknowledge are both low.
+     - ``fabric_reset``, ``reset_sweep``
+   * - S4
+     - With only the kit synchronizer, an asynchronous assertion reached
+       synchronous logic, the ready outputs and the running shader exporter
+       in mid-cycle.
+     - medium
+     - Each domain reset passes a second two-flop stage without asynchronous
+       clear, so it asserts and releases on a clock edge. The minimum reset
+       length includes the two edges.
+     - ``reset_sweep``, four-state reset simulation

@@ -1,0 +1,521 @@
+Banksia-ROP specification
+=========================
+
+Banksia-ROP is the multisample output merger of one render-backend slice of a
+desktop GPU. It accepts coarse pixels from the shader export, converts their
+FP16 color to RGBA8, blends the color into four resident 8x8-pixel tiles of 4x
+samples held in SRAM, and moves whole tiles to and from the L2 slice. It keeps
+a clear state for each tile and an all-samples-equal bit for each fine pixel.
+Blend state and the clear color are programmed through an AHB-Lite slave.
+
+The block is implemented as one flat level (``banksia_rop``) in ASAP7 with six
+SRAM macros. The core clock runs at 943 ps (1.06 GHz) at the SS corner (0.63 V,
+100 C), and the fabric clock at 2000 ps. Ports, record format, registers,
+commands and reset behaviour are defined in the Banksia-ROP interface
+specification, which is the reference for verification.
+
+Function
+--------
+
+A coarse pixel is 2x2 fine pixels of four samples each. Its record carries one
+RGBA FP16 color, a 16-bit coverage mask, the coarse-pixel index within the
+tile and the tile address. The color is converted to RGBA8 UNORM (clamp to
+[0, 1], NaN to zero, round to nearest even) and broadcast to the covered
+samples. Each sample is blended with its destination using the standard
+factor set and the add, subtract, reverse-subtract, min and max equations.
+The products are exact, and the sum is divided by 255 once, rounded to
+nearest and clamped. Min and max ignore the factors, as the graphics APIs
+define them. The exact arithmetic is given in the interface specification,
+section Pixel function.
+
+Pixels are processed in acceptance order. A pixel that hits a word still being
+written by an earlier pixel is held at issue until that write is done. A pixel
+whose tile is not resident stops issue until the tile has been filled from
+the L2, after any dirty victim has been evicted.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Instance
+     - Content
+   * - Input stage
+     - ``u_input_stage``
+     - Port register, queue write, credit count for ``se_ready``
+   * - Input queue
+     - ``u_input_queue``
+     - Two ``fakeregfile_64x64`` macros (record bits [63:0] and [127:64]),
+       64 records, pointers, head register
+   * - Tile directory
+     - ``u_directory``
+     - Four slots with tag, valid, dirty, clear color and 32 clear bits,
+       victim pointer, sequencer for miss, fast clear and flush
+   * - Hazard tracker
+     - ``u_hazard``
+     - Scoreboard of the last five issue slots, compare and hold in one
+       cycle, retire count
+   * - Converter
+     - ``u_converter``
+     - FP16 to UNORM8 for four channels in two stages, the second in a west
+       and an east copy
+   * - Tile buffer
+     - ``u_tile_buffer``
+     - Four ``fakeregfile_128x64`` macros with per-bit write mask, read and
+       write port multiplexing between pixels and the sequencer
+   * - Blend lanes
+     - ``gen_lane[i].u_lane``
+     - ``LANES`` copies. Destination sample, factor select, eight exact 8x8
+       products, combine, one rounded division by 255, clamp, masked write.
+   * - Metadata unit
+     - ``u_metadata``
+     - 256 equal bits, clear substitution on reads, updates on each write
+   * - L2 engine
+     - ``u_l2_engine``
+     - Fill request, fill write, eviction read with skid buffer, two register
+       stages across the die on each channel
+   * - Register file
+     - ``u_regfile``
+     - AHB-Lite slave in the fabric domain, shadow state, command, status
+   * - Crossing
+     - ``u_crossing``
+     - Transfer register, four-phase request and acknowledge, staging
+       register, status behind a toggle
+   * - Reset synchronizers
+     - ``u_core_reset``, ``u_fabric_reset``
+     - One per domain
+
+SRAMs are instantiated through the wrappers ``banksia_sram_64x64`` and
+``banksia_sram_128x64`` (instance ``u_macro`` inside), clock gates through
+``banksia_clock_gate`` and reset synchronizers through ``banksia_reset_sync``.
+Both macro clocks are tied to ``core_clk``.
+
+Pipeline
+--------
+
+Edges are counted in core cycles from the edge at which a record is accepted
+into the port register (edge 0). A pixel is processed in B = 16 / ``LANES``
+beats (two at eight lanes, four at four lanes). Lane i of eight handles word
+sample i of each beat. With four lanes, beat k handles row k/2 and word
+samples 4(k mod 2) to 4(k mod 2) + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Stage
+   * - 0
+     - Port register
+   * - 1
+     - Queue write
+   * - 2
+     - Queue read address
+   * - 3
+     - Head register. The hazard compare, the tile lookup and converter stage
+       1 take place in the following cycle.
+   * - 4
+     - Issue register
+   * - 5
+     - Converter stage 2 registered west and east of the tile banks
+   * - 5 + k
+     - Read address of beat k captured by the banks
+   * - 6 + k
+     - Lane stage 1 of beat k: clear substitution and factor select
+   * - 7 + k
+     - Lane stage 2: products
+   * - 8 + k
+     - Lane stage 3: combine
+   * - 9 + k
+     - Lane stage 4: division by 255 and clamp
+   * - 10 + k
+     - Masked write of beat k captured by the banks
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``LANES`` = 8
+     - ``LANES`` = 4
+   * - Beats per pixel
+     - 2
+     - 4
+   * - Edge of the last write
+     - 11
+     - 13
+   * - Latency allowed (edges)
+     - 12
+     - 14
+   * - Cycles per pixel without conflicts
+     - 2
+     - 4
+   * - Issue to last write (edges)
+     - 7
+     - 9
+   * - Pixels in flight, at most
+     - 4
+     - 3
+
+There is no queue bypass. A record always passes through the queue, so the
+latency is the same whether the queue is empty or not.
+
+Converter stage 1 runs from the head register in the compare cycle, so that
+stage 2 can be registered at edge 5 in two copies. The east copy is reached
+by a path that crosses the bank block during cycle 4 to 5, and both sides'
+lanes see the converted color at edge 5.
+
+Hazard and scoreboard depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel issued at edge e reads beat k at e + 1 + k and writes it at
+e + 6 + k. A later pixel on the same coarse pixel, issued at e', reads beat k
+at e' + 1 + k. The banks return the old word when a read and a write of one
+address meet at one edge, so the read must come at least one edge after the
+write: e' + 1 + k >= e + 7 + k, which gives e' >= e + 6 for all beats and
+both lane counts. The head therefore compares its {slot, coarse} address with
+the pixels issued in the five preceding issue slots (the issue register and
+four older entries). Slots are compared rather than tile addresses because no
+tile changes slot while a pixel is in flight.
+
+The compare and the hold take one cycle. The hold drives only the clock-gate
+enables of the head and issue registers, the queue read enable and the issue
+valid flop. The issue valid flop is not gated. It is loaded in each cycle
+with head valid and not hold, so a held pixel cannot issue twice.
+
+The scoreboard guards reads only. The retire count (pixels issued less pixels
+whose last beat has been written) says whether any pixel is still in flight.
+The sequencer and the commands wait for it to reach zero, because the
+scoreboard empties two edges before the last write of its oldest entry.
+
+Tiles and clear state
+---------------------
+
+Each of the four slots holds one tile: a 16-bit tag, valid and dirty bits, its
+clear color and one clear bit per word. The metadata unit holds 64 equal
+bits per slot. A read of a word whose clear bit is set returns the slot's clear
+color in place of the bank data. The first write to such a word writes all
+eight samples and drops the bit. A fast clear or a fill with the clear flag
+sets the clear color, all 32 clear bits and all 64 equal bits of a slot at
+once, so a clear costs no write-port cycles. A clear color per slot means
+that a later change of the clear color register does not change a tile already
+cleared.
+
+On a miss the sequencer waits for the retire count to reach zero, evicts the
+round-robin victim if it is valid and dirty, sends the fill request after the
+eviction's last beat has been accepted, and writes the fill beats through the
+write port. Fill, eviction, fast clear and flush own both tile-buffer ports
+while they run, so they do not meet a pixel's read or write. A fully cleared
+dirty slot is evicted as one clear beat.
+
+L2 engine
+---------
+
+Each channel has two register stages between the tile banks and the east pins,
+and each L2 output is driven from a flop. Fill beats are not stalled, so
+``l2_fill_ready`` is high whenever the core domain runs. Beats that do not
+match the outstanding fill are dropped and counted (DROPPED register).
+
+Skid buffer depth
+~~~~~~~~~~~~~~~~~
+
+An eviction beat is read at edge n and reaches the output register at n + 2
+through the two stages. ``l2_evict_ready`` is registered at the east edge and
+again beside the sequencer, so the sequencer stops reading at the second edge
+after the one at which the output first stalls. When the beat at the output is
+refused at edge t, the beats read at t - 2, t - 1, t and t + 1 are still
+arriving, and the skid buffer holds four beats. Each register added to the
+forward or the ready path adds one entry. No beat is lost or repeated for any
+pattern of ready.
+
+Registers and crossings
+-----------------------
+
+The register file sits in the fabric domain and answers with zero wait states,
+except that a write to the shadow state or the command register waits while a
+command is in flight. An apply copies the shadow state into a transfer
+register, which has no reset and holds until the acknowledge falls. The
+command reaches the core through a four-phase request and acknowledge. When
+the core sees the request it copies the transfer register into a staging
+register, stops accepting records, and acts once all records accepted before
+that point has retired and the sequencer is idle. Busy is a fabric flop, set
+by the command write and cleared by the synchronized completion. Register
+fields and the observable rules are in the interface specification, sections
+Registers and Commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Request
+     - fabric to core
+     - Level, two-flop synchronizer
+   * - Acknowledge
+     - core to fabric
+     - Level, two-flop synchronizer
+   * - Command active
+     - core to fabric
+     - Level, two-flop synchronizer
+   * - Core in reset
+     - core to fabric
+     - Level from the core reset synchronizer output, two-flop synchronizer
+   * - Transfer register and command code
+     - fabric to core
+     - Qualified data, stable from the request's rise to the acknowledge's
+       fall, captured into the staging register on the synchronized request
+   * - Resident slots and dropped count
+     - core to fabric
+     - Qualified data behind a synchronized toggle, refreshed periodically
+       so that a fabric reset alone is followed by a fresh copy
+
+Synchronizer flops are placed next to each other, and the first stage of a
+synchronizer does not end a scan chain.
+
+Resets
+------
+
+Each domain has one ``banksia_reset_sync``: two non-scan ``DFFASRHQNx1_ASAP7_75t_R``
+flops with asynchronous clear, followed by two flops without asynchronous
+clear. The domain reset is the last flop's output, so it asserts and releases
+on a clock edge of the domain. Control flops reset synchronously from it.
+Datapath flops have no reset. No flop other than the two kit flops sees a raw
+reset pin. A flop with a reset is either ungated or behind a clock gate that
+is enabled while the domain is in reset, so that a closed gate cannot keep a
+stale valid bit through the reset.
+
+The behaviour of the ports during and after each reset, and the minimum reset
+length of 16 ns (17 ``core_clk`` or 8 ``fabric_clk`` cycles), are derived in the
+interface specification, section Resets.
+
+Test
+----
+
+The design has full scan on ASAP7 ``SDFH`` flops. No scan flop has an
+asynchronous reset, which is one reason for the synchronous resets. Chains are
+stitched by placement with one clock per chain: 16 chains on ``core_clk``
+(``scan_in[15:0]``) and one on ``fabric_clk`` (``scan_in[16]``). No chain is
+longer than about 450 flops. The reset synchronizers' kit flops are not
+scanned. Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``banksia_clock_gate``,
+with its test enable on ``scan_en``. Each lane's stages, the head and issue
+registers, the register file and the skid buffer are gated. Shift runs with
+both clocks at 10 ns (100 MHz), ``scan_en`` = 1 and ``test_mode`` = 1.
+
+Clocking
+--------
+
+The two clocks are asynchronous and each has one tree. The macros' clock pins
+are taken off the tree before it is built and hung back on the register tree,
+so that macros and flops share latency. Clock wires are estimated on M5 before
+routing. The tree uses RVT buffers. Clock-pin slew is held to 60 ps at the
+typical corner and the tree is built to meet it at SS. The slew is measured at
+every pin of both trees (buffers, gates and clock pins) at each corner and in
+each mode on the final layout. The registers at the ports must see their clock
+within 5% of the period of the tree's mean arrival (47 ps on ``core_clk``,
+100 ps on ``fabric_clk``).
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Corners
+     - SS (setup and hold), TT (clock slew), FF (hold)
+   * - ``core_clk``
+     - 943 ps in ``func``, 10 ns in ``shift``
+   * - ``fabric_clk``
+     - 2000 ps in ``func``, 10 ns in ``shift``
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold, both clocks
+   * - On-chip variation
+     - 5% on cells and nets, 10% on the macros
+   * - ``se_*``
+     - 470 ps external delay on ``core_clk``, 10 fF load
+   * - ``l2_*``
+     - 380 ps external delay on ``core_clk``
+   * - ``ahb_*``
+     - 900 ps external delay on ``fabric_clk``
+   * - ``scan_*``
+     - 20% of the period
+   * - Functional ports in ``shift``
+     - 2.0 ns
+   * - Other inputs and loads
+     - Driven by ``BUFx2_ASAP7_75t_R``, 5 fF load
+   * - Crossings
+     - ``set_max_delay -ignore_clock_latency`` of one destination period,
+       ``set_false_path -hold``
+
+The macros have a typical view only. Their timing at SS and FF is estimated
+from it with the 10% derate, so the figures that rest on a macro path is an
+estimate. The macros need 50 ps of hold at all corners.
+
+The known long paths are the hazard compare and hold, the macro read to lane
+stage 1 (218 ps clock-to-output plus derate), the color broadcast across the
+bank block, and the fill and eviction data across the die. Each is registered
+as the pipeline table shows.
+
+Floorplan
+---------
+
+Data flows from west to east. The macros keep R0 or MY orientation, because
+their pins lie on one vertical edge on M4 (the west edge in R0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Content
+   * - West strip
+     - Port register and queue write, next to the ``se_*`` pins
+   * - West, centred
+     - Both queue macros stacked, MY (pins facing east), about 12 um from
+       the core edge
+   * - West of centre
+     - Head register, converter stage 1, hazard tracker, tile directory,
+       issue register
+   * - Centre
+     - Tile banks in a 2x2 block. Banks 0 and 2 in the west column R0 (pins
+       west), banks 1 and 3 in the east column MY (pins east).
+   * - Around the banks
+     - Lanes 0 and 1 against bank 0 and lanes 4 and 5 against bank 2 on the
+       west side, lanes 2 and 3 against bank 1 and lanes 6 and 7 against
+       bank 3 on the east side
+   * - East strip
+     - L2 engine and its registers, next to the ``l2_*`` pins
+   * - South, centred
+     - Register file, crossing, reset synchronizers and scan logic, next to
+       the ``ahb_*``, clock, reset and test pins
+
+Each macro's pin edge has a channel of about 10 um for its hold buffers, with
+placement blockage over the channel mouths. The ``se_*`` pins are on the west
+edge, the ``l2_*`` pins on the east edge, both on M4 and M6. The ``ahb_*``,
+clock, reset, scan and test pins are on the south edge on M5 and M7. Signals
+route on M2 to M7, and M1 carries only the follow-pin rails.
+
+Outline
+~~~~~~~
+
+The outline is 1.5 times as wide as tall and is sized for 52% starting
+utilization from the cell area that the first synthesis measures, not from the
+estimate. It is fixed at RTL freeze. The estimate (see Sizes and margins) gives
+about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
+
+.. list-table:: Outline from the first synthesis (filled in from the first synthesis run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - Cells
+     - 50,000
+     - not yet run
+   * - Cell area (um\ :sup:`2`)
+     - 7,500
+     - not yet run
+   * - Macro area (um\ :sup:`2`)
+     - 1,592
+     - 1,592
+   * - Core area at 52% (um\ :sup:`2`)
+     - 17,500
+     - not yet run
+   * - Core outline (um)
+     - 162 x 108
+     - not yet run
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, and M5 and M6 straps run at the
+platform pitch (2.16 um and 4.32 um). M8 and M9 straps carry power only and are
+joined down through M7 by via stacks whose cut pitches are set from the DRC
+deck's via rules. M5 straps cross each macro and connect to its M4 supply
+rails. The block's supply pins are its M9 straps.
+
+The four tile banks dissipate 20 mW in about 1,120 um\ :sup:`2`, so the bank
+block gets a separate macro grid with M5 straps at 2.16 um pitch or less, placed
+so that at least four straps of each net cross each bank. A bump site lies
+over the bank block. Static drop is analysed with the macros at 5 mW (tile
+buffer) and 3 mW (queue) plus the logic's power from the workload run, and
+must stay within 3% of the supply on each rail. The feed points model the
+die's bump array on the M9 straps and are fixed with the outline at RTL
+freeze.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Item
+     - Size
+     - Derivation
+   * - Input queue
+     - 64 records
+     - Two 64x64 macros. The credit starts at 64, falls at each acceptance
+       and rises at each queue read. ``se_ready`` is registered from the next
+       credit value, so the whole depth is used and no slack entry is needed.
+   * - Scoreboard
+     - 5 issue slots
+     - A pixel issued at e may be followed on its address at e + 6 (see
+       Hazard and scoreboard depth).
+   * - Retire count
+     - 3 bits
+     - At most 4 pixels are in flight at eight lanes (issue every 2 cycles,
+       7 edges from issue to last write) and 3 at four lanes.
+   * - Eviction skid buffer
+     - 4 beats
+     - Two forward stages and two flops on the ready path (see Skid buffer
+       depth).
+   * - Fixed latency
+     - 11 of 12 edges
+     - 13 of 14 at four lanes, one edge of margin in both cases.
+
+Area estimate
+~~~~~~~~~~~~~
+
+The lanes dominate. At eight lanes there are 64 exact 8x8 multipliers with
+their adders, about 130 cells and 17.5 um\ :sup:`2` each, because the platform
+does not allow the xp cells. With about 7,000 scan flops at 0.36 um\ :sup:`2`
+and 43,000 other cells at about 0.11 um\ :sup:`2`, the cells come to about
+7,500 um\ :sup:`2`, and the macros add 1,592 um\ :sup:`2`
+(4 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um). At 52% utilization this is about
+17,500 um\ :sup:`2` of core. Synchronous resets on the control flops only and
+no reset on the datapath keep the flop area down.
+
+``LANES`` is 8 or 4 (16 samples must divide into whole beats). It is chosen
+at the first synthesis as the value whose placed cell count comes nearest
+50,000, with throughput scaling with it.
+
+**Lane count, completed at the first synthesis:** the first synthesis has
+not been run, so ``LANES`` is not yet fixed and the RTL default of 8 stands.
+
+Vt and leakage recovery
+-----------------------
+
+Synthesis maps to RVT, with RVT flops and clock buffers, and leaves LVT and
+SLVT open to timing repair. Closure should leave SLVT under about 35% of cells
+so that recovery stays feasible. Recovery is an ECO script on the signed-off
+routed database. It swaps cells back to higher-Vt flavours in order of slack,
+with the netlist and placement otherwise frozen, until SLVT is at most 25% and
+RVT at least 30% of cells. It has a separate sign-off configuration with the same
+limits and a ``[frozen]`` table. Vt shares and leakage are recorded before and
+after recovery.
+
+Flat level
+----------
+
+The design is one flat sign-off level. There is no hierarchy to harden, so
+flat timing across a hierarchy and the sharing of the drop limit between
+levels do not apply.

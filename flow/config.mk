@@ -1,0 +1,49 @@
+BANKSIA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BANKSIA_FLOW := $(BANKSIA_ROOT)/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = banksia_rop
+export DESIGN_NICKNAME = banksia_rop
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(BANKSIA_ROOT)/rtl/*.sv))
+export SDC_FILE = $(BANKSIA_ROOT)/constraints/func.sdc
+export BANKSIA_SHIFT_SDC = $(BANKSIA_ROOT)/constraints/shift.sdc
+
+# register-file macros
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(BANKSIA_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BANKSIA_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(BANKSIA_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MACRO_PLACEMENT_TCL = $(BANKSIA_FLOW)/macros.tcl
+export PDN_TCL = $(BANKSIA_FLOW)/pdn.tcl
+export BANKSIA_UTILIZATION = 52
+export BANKSIA_ASPECT = 1.5
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl

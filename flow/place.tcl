@@ -1,0 +1,2 @@
+# supply pins of the buffers that placement and repair have added
+global_connect

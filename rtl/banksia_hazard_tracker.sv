@@ -1,0 +1,74 @@
+module banksia_hazard_tracker #(
+  parameter int LANES = 8
+) (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  input  logic        head_valid,
+  input  logic [15:0] head_tile,
+  input  logic [3:0]  head_coarse,
+  input  logic        lookup_hit,
+  input  logic        sequencer_busy,
+  input  logic        read_port_busy,
+  output logic        issue_take,
+
+  input  logic        issue_valid,
+  input  logic        pixel_retire,
+  output logic        retired
+);
+
+  // a pixel issued at edge e reads beat k at e + 1 + k and writes it at e + 6 + k, and the word's clear bit drops
+  // with its last beat, so a same-address pixel may issue at e + 5 + Beats / 2 at the earliest
+  localparam int Beats = 16 / LANES;
+  localparam int Depth = 4 + Beats / 2;
+
+  logic [Depth-1:0]       entry_valid;
+  logic [Depth-1:0][19:0] entry_address;
+  logic [19:0]            head_address;
+  logic [Depth-1:0]       entry_match;
+  logic                   conflict;
+  logic                   hold;
+  logic [2:0]             retire_count;
+
+  // scoreboard
+  // entry 0 is the issue register, with its address loaded from the head at every edge to match the pixel
+  // that the issue valid flop marks
+  assign head_address = {head_tile, head_coarse};
+  assign entry_valid[0] = issue_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entry_valid[Depth-1:1] <= '0;
+    end else begin
+      entry_valid[Depth-1:1] <= entry_valid[Depth-2:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    entry_address <= {entry_address[Depth-2:0], head_address};
+  end
+
+  // compare and hold
+  for (genvar entry = 0; entry < Depth; entry++) begin : gen_compare
+    assign entry_match[entry] = entry_valid[entry] && entry_address[entry] == head_address;
+  end
+
+  assign conflict = entry_match != '0;
+  assign hold = conflict || read_port_busy || !lookup_hit || sequencer_busy;
+  assign issue_take = head_valid && !hold;
+
+  // retire count, issued less fully written
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      retire_count <= 3'd0;
+    end else begin
+      retire_count <= retire_count + {2'd0, issue_valid} - {2'd0, pixel_retire};
+    end
+  end
+
+  assign retired = retire_count == 3'd0 && !issue_valid;
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) !issue_take || !conflict);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !pixel_retire || retire_count != 3'd0);
+
+endmodule

@@ -1,0 +1,259 @@
+module banksia_tile_directory
+  import banksia_pkg::Slots;
+  import banksia_pkg::WordsPerTile;
+  import banksia_pkg::CommandFastClear;
+  import banksia_pkg::CommandFlush;
+(
+  input  logic         core_clk,
+  input  logic         rst_n,
+
+  // lookup
+  input  logic [15:0]  lookup_tile,
+  output logic         lookup_hit,
+  output logic [1:0]   lookup_slot,
+
+  // miss and commands
+  input  logic         miss_start,
+  input  logic [15:0]  miss_tile,
+  input  logic         command_start,
+  input  logic [1:0]   command_code,
+  input  logic [31:0]  applied_clear_color,
+  output logic         sequencer_busy,
+  output logic         sequencer_done,
+
+  // pixel writes
+  input  logic         pixel_write_valid,
+  input  logic [6:0]   pixel_write_address,
+
+  // clear state and status
+  output logic [127:0] clear_bits,
+  output logic [127:0] clear_colors,
+  output logic [3:0]   slot_valid,
+
+  // l2 engine
+  output logic         evict_start,
+  output logic [1:0]   evict_slot,
+  output logic [15:0]  evict_tile,
+  input  logic         evict_done,
+  output logic         fill_start,
+  output logic [1:0]   fill_slot,
+  output logic [15:0]  fill_tile,
+  input  logic         fill_write_valid,
+  input  logic [6:0]   fill_write_address,
+  input  logic         fill_clear_valid,
+  input  logic [31:0]  fill_clear_color,
+  input  logic         fill_done
+);
+
+  localparam int Words = Slots * WordsPerTile;
+  localparam logic [1:0] LastSlot = 2'(Slots - 1);
+
+  typedef enum logic [2:0] {
+    StateIdle,
+    StateMissEvict,
+    StateMissFill,
+    StateFlushScan,
+    StateFlushEvict
+  } state_t;
+
+  state_t                 state;
+  logic [3:0]             slot_dirty;
+  logic [Slots-1:0][15:0] slot_tag;
+  logic [1:0]             victim_pointer;
+  logic [1:0]             target_slot;
+  logic [15:0]            target_tile;
+
+  // lookup
+  logic [3:0] slot_hit;
+  logic [3:0] miss_resident;
+
+  for (genvar slot = 0; slot < Slots; slot++) begin : gen_lookup
+    assign slot_hit[slot] = slot_valid[slot] && slot_tag[slot] == lookup_tile;
+    assign miss_resident[slot] = slot_valid[slot] && slot_tag[slot] == miss_tile;
+  end
+
+  assign lookup_hit = slot_hit != 4'd0;
+  assign lookup_slot = {slot_hit[3] || slot_hit[2], slot_hit[3] || slot_hit[1]};
+
+  // sequencer events
+  logic       miss_begin;
+  logic       fast_clear;
+  logic       target_dirty;
+  logic       flush_end;
+  logic [3:0] target_select;
+
+  assign miss_begin = state == StateIdle && miss_start;
+  assign fast_clear = state == StateIdle && !miss_start && command_start && command_code == CommandFastClear;
+  assign target_dirty = slot_valid[target_slot] && slot_dirty[target_slot];
+  assign flush_end = state == StateFlushScan && !target_dirty && target_slot == LastSlot;
+  assign target_select = 4'd1 << target_slot;
+
+  // sequencer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      state <= StateIdle;
+      victim_pointer <= '0;
+      target_slot <= '0;
+      evict_start <= 1'b0;
+      fill_start <= 1'b0;
+      sequencer_done <= 1'b0;
+    end else begin
+      evict_start <= 1'b0;
+      fill_start <= 1'b0;
+      sequencer_done <= 1'b0;
+      case (state)
+        StateIdle: begin
+          if (miss_start) begin
+            target_slot <= victim_pointer;
+            victim_pointer <= victim_pointer + 2'd1;
+            if (slot_valid[victim_pointer] && slot_dirty[victim_pointer]) begin
+              evict_start <= 1'b1;
+              state <= StateMissEvict;
+            end else begin
+              fill_start <= 1'b1;
+              state <= StateMissFill;
+            end
+          end else if (command_start) begin
+            if (command_code == CommandFlush) begin
+              target_slot <= '0;
+              state <= StateFlushScan;
+            end else begin
+              sequencer_done <= 1'b1;
+            end
+          end
+        end
+        StateMissEvict: begin
+          if (evict_done) begin
+            fill_start <= 1'b1;
+            state <= StateMissFill;
+          end
+        end
+        StateMissFill: begin
+          if (fill_done) begin
+            sequencer_done <= 1'b1;
+            state <= StateIdle;
+          end
+        end
+        StateFlushScan: begin
+          if (target_dirty) begin
+            evict_start <= 1'b1;
+            state <= StateFlushEvict;
+          end else if (target_slot == LastSlot) begin
+            sequencer_done <= 1'b1;
+            state <= StateIdle;
+          end else begin
+            target_slot <= target_slot + 2'd1;
+          end
+        end
+        StateFlushEvict: begin
+          if (evict_done) begin
+            state <= StateFlushScan;
+          end
+        end
+        default: begin
+          state <= StateIdle;
+        end
+      endcase
+    end
+  end
+
+  assign sequencer_busy = state != StateIdle;
+
+  always_ff @(posedge core_clk) begin
+    if (miss_begin) begin
+      target_tile <= miss_tile;
+    end
+  end
+
+  assign evict_slot = target_slot;
+  assign evict_tile = slot_tag[target_slot];
+  assign fill_slot = target_slot;
+  assign fill_tile = target_tile;
+
+  // valid, dirty and tag
+  // The victim is invalid from the start of its miss, since its words are overwritten by the fill.
+  logic fill_complete;
+
+  assign fill_complete = state == StateMissFill && fill_done;
+
+  for (genvar slot = 0; slot < Slots; slot++) begin : gen_slot
+    logic victim;
+    logic filled;
+
+    assign victim = miss_begin && victim_pointer == 2'(slot);
+    assign filled = fill_complete && target_select[slot];
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+        slot_dirty[slot] <= 1'b0;
+      end else if (victim || flush_end) begin
+        slot_valid[slot] <= 1'b0;
+        slot_dirty[slot] <= 1'b0;
+      end else if (filled) begin
+        slot_valid[slot] <= 1'b1;
+        slot_dirty[slot] <= 1'b0;
+      end else if (state == StateFlushEvict && evict_done && target_select[slot]) begin
+        slot_dirty[slot] <= 1'b0;
+      end else if (fast_clear && slot_valid[slot]) begin
+        slot_dirty[slot] <= 1'b1;
+      end else if (pixel_write_valid && pixel_write_address[6:5] == 2'(slot)) begin
+        slot_dirty[slot] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (filled) begin
+        slot_tag[slot] <= target_tile;
+      end
+    end
+  end
+
+  // clear state
+  // A fast clear or a clear fill sets every clear bit of the slot and loads its color in one edge. A pixel or
+  // fill write drops the bit of its own word.
+  logic [3:0] clear_slots;
+
+  for (genvar slot = 0; slot < Slots; slot++) begin : gen_clear_slot
+    assign clear_slots[slot] = (fast_clear && slot_valid[slot]) || (fill_clear_valid && target_select[slot]);
+
+    always_ff @(posedge core_clk) begin
+      if (fast_clear && slot_valid[slot]) begin
+        clear_colors[32*slot +: 32] <= applied_clear_color;
+      end else if (fill_clear_valid && target_select[slot]) begin
+        clear_colors[32*slot +: 32] <= fill_clear_color;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      clear_bits <= '0;
+    end else begin
+      for (int word = 0; word < Words; word++) begin
+        if (clear_slots[word / WordsPerTile]) begin
+          clear_bits[word] <= 1'b1;
+        end else if (pixel_write_valid && pixel_write_address == 7'(word)) begin
+          clear_bits[word] <= 1'b0;
+        end else if (fill_write_valid && fill_write_address == 7'(word)) begin
+          clear_bits[word] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // protocol checks
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      assert ((slot_hit & (slot_hit - 4'd1)) == 4'd0);
+      assert ((slot_dirty & ~slot_valid) == 4'd0);
+      assert (!(miss_start && (sequencer_busy || command_start)));
+      assert (!(miss_start && miss_resident != 4'd0));
+      assert (!(command_start && sequencer_busy));
+      assert (!(pixel_write_valid && sequencer_busy));
+      assert (!(fill_write_valid && state != StateMissFill));
+      assert (!(fill_clear_valid && state != StateMissFill));
+    end
+  end
+
+endmodule
