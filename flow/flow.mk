@@ -11,7 +11,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan global-place place place-report check-floorplan flow-ci
+PICTURE ?= $(FLOW_WORK)/placed.png
+
+.PHONY: synth floorplan global-place place place-report place-picture check-floorplan flow-ci
 
 synth:
 	$(ORFS) synth
@@ -29,6 +31,9 @@ place: global-place
 
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+place-picture: place-report
+	klayout -zz -r $(CURDIR)/flow/placed_picture.py -rd placed_def=$(FLOW_RESULTS)/3_place.def -rd picture=$(PICTURE)
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -19,7 +19,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # passes, wide enough for V6 and V7 as well.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
 
-# macro grid: dense M5 straps over every register-file macro, down to its M4 rails and up to the M6 straps
+# macro grid
+# Every register-file macro gets M5 straps at 2.016 um, four a net across its 8.36 um width, from its M4
+# rails up to the M6 straps, because the banks draw about 1.7 W/mm2.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
   -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.016 -offset 0.4

@@ -171,23 +171,24 @@ module banksia_tile_directory
   assign fill_tile = target_tile;
 
   // valid, dirty and tag
-  // The victim is invalid from the start of its miss, since its words are overwritten by the fill.
+  // The victim stays valid through its eviction and is invalidated when its fill is requested, because the
+  // fill overwrites its words from then on.
   logic fill_complete;
 
   assign fill_complete = state == StateMissFill && fill_done;
 
   for (genvar slot = 0; slot < Slots; slot++) begin : gen_slot
-    logic victim;
+    logic replaced;
     logic filled;
 
-    assign victim = miss_begin && victim_pointer == 2'(slot);
+    assign replaced = fill_start && target_select[slot];
     assign filled = fill_complete && target_select[slot];
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
         slot_dirty[slot] <= 1'b0;
-      end else if (victim || flush_end) begin
+      end else if (replaced || flush_end) begin
         slot_valid[slot] <= 1'b0;
         slot_dirty[slot] <= 1'b0;
       end else if (filled) begin
@@ -210,8 +211,6 @@ module banksia_tile_directory
   end
 
   // clear state
-  // A fast clear or a clear fill sets every clear bit of the slot and loads its color in one edge. A pixel or
-  // fill write drops the bit of its own word.
   logic [3:0] clear_slots;
 
   for (genvar slot = 0; slot < Slots; slot++) begin : gen_clear_slot

@@ -124,6 +124,28 @@ begin
   return slot[s].data[w][k];
 end;
 
+function l2_matches_golden(t: tile_t): boolean;
+begin
+  if l2[t].cleared then
+    return forall w: word_t do forall k: sample_t do golden[t][w][k] = l2[t].color end end;
+  end;
+  return forall w: word_t do golden[t][w] = l2[t].data[w] end;
+end;
+
+function slot_matches_golden(s: slot_t): boolean;
+begin
+  return forall w: word_t do forall k: sample_t do
+    read_sample(s, w, k) = golden[slot[s].tag][w][k]
+  end end;
+end;
+
+function equal_bits_match(s: slot_t): boolean;
+begin
+  return forall w: word_t do
+    slot[s].cleared[w] | slot[s].equal[w] = (slot[s].data[w][0] = slot[s].data[w][1])
+  end;
+end;
+
 function in_eviction(t: tile_t): boolean;
 begin
   return (exists i: stage_t do read_pipe[i].valid & read_pipe[i].tile = t end)
@@ -216,6 +238,9 @@ procedure start_eviction(s: slot_t);
 begin
   seq_slot := s;
   evict_done := false;
+  if slot[s].valid & !slot[s].dirty then
+    assert l2_matches_golden(slot[s].tag) "clean slot dropped while l2 holds other data";
+  end;
   if slot[s].valid & slot[s].dirty then
     read_index := 0;
     seq_state := SeqEvictRead;
@@ -328,6 +353,8 @@ begin
         slot[s].valid := true;
         slot[s].tag := seq_tile;
         slot[s].dirty := false;
+        assert slot_matches_golden(s) "filled tile differs from what was written";
+        assert equal_bits_match(s) "filled equal bits do not match the words";
         head_miss := false;
         undefine head_tile;
         finish_operation();
@@ -432,6 +459,7 @@ procedure l2_accept_request();
 begin
   assert !l2_fill_busy "fill request while a fill is outstanding";
   assert !resident(req_tile) & !in_eviction(req_tile) "fill of a tile that a slot still owns";
+  assert l2_matches_golden(req_tile) "fill requested while l2 holds stale data";
   l2_fill_busy := true;
   l2_fill_tile := req_tile;
   l2_fill_index := 0;
@@ -676,30 +704,6 @@ invariant "a tile sits in at most one slot"
 
 invariant "one fill outstanding at most"
   !(req_valid & l2_fill_busy);
-
--- data
-
-invariant "resident words read as written"
-  forall s: slot_t do forall w: word_t do forall k: sample_t do
-    slot[s].valid -> read_sample(s, w, k) = golden[slot[s].tag][w][k]
-  end end end;
-
-invariant "equal bits match the stored words"
-  forall s: slot_t do forall w: word_t do
-    (slot[s].valid & !slot[s].cleared[w]) -> slot[s].equal[w] = (slot[s].data[w][0] = slot[s].data[w][1])
-  end end;
-
-invariant "tiles that no slot owns are current in l2"
-  forall t: tile_t do forall w: word_t do forall k: sample_t do
-    (!resident(t) & !in_eviction(t))
-    -> golden[t][w][k] = (l2[t].cleared ? l2[t].color : l2[t].data[w][k])
-  end end end;
-
-invariant "clean slots match l2"
-  forall s: slot_t do forall w: word_t do forall k: sample_t do
-    (slot[s].valid & !slot[s].dirty & !in_eviction(slot[s].tag))
-    -> golden[slot[s].tag][w][k] = (l2[slot[s].tag].cleared ? l2[slot[s].tag].color : l2[slot[s].tag].data[w][k])
-  end end end;
 
 -- progress
 

@@ -1,0 +1,602 @@
+-- issue to write-back pipeline of banksia_rop at eight lanes, one rule firing per core clock edge
+
+const
+  PIXELS: 3;
+  COMMANDS: 1;
+  -- 0 as planned, 3 sequencer and commands wait for an empty scoreboard (R3),
+  -- 4 the hold gates the issue valid flop (R4)
+  FAULT: 0;
+
+type
+  pixel_t: 0..PIXELS-1;
+  pixel_count_t: 0..PIXELS;
+  tile_t: 0..1;
+  coarse_t: 0..1;
+  row_t: 0..1;
+  version_t: 0..1;
+  coverage_t: 0..3;
+  stage_t: 0..4;
+  entry_t: 1..4;
+  in_flight_t: 0..4;
+  word_t: 0..3;
+
+  progress_t: enum { Waiting, Queued, Issued, Written };
+
+  ghost_t: record
+    progress: progress_t;
+    tile: tile_t;
+    coarse: coarse_t;
+    coverage: coverage_t;
+    expect: array [row_t] of version_t;
+    written: array [row_t] of boolean;
+  end;
+
+  beat_t: record
+    valid: boolean;
+    pixel: pixel_t;
+    row: row_t;
+    value: version_t;
+  end;
+
+  tag_t: record
+    valid: boolean;
+    pixel: pixel_t;
+  end;
+
+  slot_state_t: record
+    valid: boolean;
+    tag: tile_t;
+    dirty: boolean;
+    color: version_t;
+    cleared: array [coarse_t] of array [row_t] of boolean;
+    data: array [coarse_t] of array [row_t] of version_t;
+  end;
+
+  l2_tile_t: record
+    cleared: boolean;
+    color: version_t;
+    data: array [coarse_t] of array [row_t] of version_t;
+  end;
+
+  sequencer_t: enum { SeqIdle, SeqEvict, SeqRequest, SeqFill, SeqFlushEvict };
+  control_t: enum { CtlIdle, CtlDrain, CtlTiles, CtlRelease };
+  command_t: enum { CmdApply, CmdFastClear, CmdFlush };
+
+var
+  -- what each accepted record must see and do
+  ghost: array [pixel_t] of ghost_t;
+  accepted: pixel_count_t;
+
+  -- input stage and queue
+  se_ready: boolean;
+  port: tag_t;
+  queue: array [pixel_t] of pixel_t;
+  queue_count: pixel_count_t;
+  read_stage: tag_t;
+  head: tag_t;
+
+  -- issue, scoreboard, beats and lanes
+  issue_valid: boolean;
+  issue_pixel: pixel_t;
+  entry: array [entry_t] of tag_t;
+  beat_active: boolean;
+  lane: array [stage_t] of beat_t;
+  retire_count: in_flight_t;
+
+  -- tile slot and L2
+  slot: slot_state_t;
+  l2: array [tile_t] of l2_tile_t;
+  applied_color: version_t;
+  seq_state: sequencer_t;
+  seq_word: word_t;
+  seq_tile: tile_t;
+  evict_buffer: l2_tile_t;
+  sequencer_done: boolean;
+
+  -- command control and crossing
+  cmd_pending: boolean;
+  cmd_code: command_t;
+  cmd_color: version_t;
+  control: control_t;
+  commands: 0..COMMANDS;
+
+function coarse_of(w: word_t): coarse_t;
+begin
+  return w / 2;
+end;
+
+function row_of(w: word_t): row_t;
+begin
+  return w % 2;
+end;
+
+function covers(c: coverage_t; r: row_t): boolean;
+begin
+  return ((c >> r) & 1) = 1;
+end;
+
+-- value of a word as a read returns it, wherever the tile lives
+function view(t: tile_t; c: coarse_t; r: row_t): version_t;
+begin
+  if slot.valid & slot.tag = t then
+    if slot.cleared[c][r] then
+      return slot.color;
+    end;
+    return slot.data[c][r];
+  end;
+  if l2[t].cleared then
+    return l2[t].color;
+  end;
+  return l2[t].data[c][r];
+end;
+
+function pending_write(t: tile_t): boolean;
+begin
+  return exists p: pixel_t do
+    p < accepted & ghost[p].tile = t
+    & ((covers(ghost[p].coverage, 0) & !ghost[p].written[0]) | (covers(ghost[p].coverage, 1) & !ghost[p].written[1]))
+  end;
+end;
+
+function issued_count(): in_flight_t;
+var
+  n: in_flight_t;
+begin
+  n := 0;
+  for p: pixel_t do
+    if ghost[p].progress = Issued then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function all_written(): boolean;
+begin
+  return forall p: pixel_t do p >= accepted | ghost[p].progress = Written end;
+end;
+
+function idle(): boolean;
+begin
+  return accepted = PIXELS & all_written() & seq_state = SeqIdle & control = CtlIdle & !cmd_pending;
+end;
+
+procedure clear_tag(var x: tag_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+procedure clear_lane(var x: beat_t);
+begin
+  undefine x;
+  x.valid := false;
+end;
+
+startstate
+begin
+  undefine ghost;
+  for p: pixel_t do
+    ghost[p].progress := Waiting;
+  end;
+  accepted := 0;
+  se_ready := false;
+  clear_tag(port);
+  undefine queue;
+  queue_count := 0;
+  clear_tag(read_stage);
+  clear_tag(head);
+  issue_valid := false;
+  undefine issue_pixel;
+  for i: entry_t do
+    clear_tag(entry[i]);
+  end;
+  beat_active := false;
+  for i: stage_t do
+    clear_lane(lane[i]);
+  end;
+  retire_count := 0;
+  undefine slot;
+  slot.valid := false;
+  for t: tile_t do
+    l2[t].cleared := false;
+    undefine l2[t].color;
+    for c: coarse_t do
+      for r: row_t do
+        l2[t].data[c][r] := 0;
+      end;
+    end;
+  end;
+  applied_color := 0;
+  seq_state := SeqIdle;
+  undefine seq_word;
+  undefine seq_tile;
+  undefine evict_buffer;
+  sequencer_done := false;
+  cmd_pending := false;
+  undefine cmd_code;
+  undefine cmd_color;
+  control := CtlIdle;
+  commands := COMMANDS;
+end;
+
+-- one core clock edge; the ruleset picks the record offered on se_data and the command that the
+-- crossing raises at this edge (record 0 and command 0 mean none)
+ruleset offer: 0..16; command: 0..4 do
+  rule "core clock edge"
+    (offer = 0 | (se_ready & accepted < PIXELS))
+    & (command = 0 | (commands > 0 & !cmd_pending & control = CtlIdle))
+  ==>
+  var
+    head_tile: tile_t;
+    hit: boolean;
+    conflict: boolean;
+    read_port_busy: boolean;
+    hold: boolean;
+    issue_take: boolean;
+    retired: boolean;
+    input_idle: boolean;
+    queue_idle: boolean;
+    drained: boolean;
+    miss_start: boolean;
+    command_start: boolean;
+    apply_now: boolean;
+    cmd_done: boolean;
+    head_open: boolean;
+    read_advance: boolean;
+    record_read: boolean;
+    accept_stop: boolean;
+    pixel_write: boolean;
+    pixel_retire: boolean;
+    fill_write: boolean;
+    b: beat_t;
+    p: pixel_t;
+    n: pixel_count_t;
+    c: coarse_t;
+    r: row_t;
+    first_queued: pixel_t;
+  begin
+    -- hazard compare, lookup and hold, from the registers before the edge
+    hit := false;
+    conflict := false;
+    if head.valid then
+      head_tile := ghost[head.pixel].tile;
+      hit := slot.valid & slot.tag = head_tile;
+      if issue_valid then
+        conflict := ghost[issue_pixel].tile = head_tile & ghost[issue_pixel].coarse = ghost[head.pixel].coarse;
+      end;
+      for i: entry_t do
+        if entry[i].valid then
+          if ghost[entry[i].pixel].tile = head_tile & ghost[entry[i].pixel].coarse = ghost[head.pixel].coarse then
+            conflict := true;
+          end;
+        end;
+      end;
+    end;
+    read_port_busy := issue_valid;
+    hold := conflict | read_port_busy | !hit | seq_state != SeqIdle;
+    issue_take := head.valid & !hold;
+
+    -- drain conditions
+    if FAULT = 3 then
+      retired := !issue_valid & forall i: entry_t do !entry[i].valid end;
+    else
+      retired := retire_count = 0 & !issue_valid;
+    end;
+    input_idle := !port.valid & !se_ready;
+    queue_idle := queue_count = 0 & !read_stage.valid & !head.valid;
+    drained := input_idle & queue_idle & retired & seq_state = SeqIdle;
+    miss_start := head.valid & !hit & retired & seq_state = SeqIdle & (control = CtlIdle | control = CtlDrain);
+    command_start := control = CtlDrain & drained & cmd_code != CmdApply;
+    apply_now := control = CtlDrain & drained & cmd_code = CmdApply;
+    cmd_done := apply_now | (control = CtlTiles & sequencer_done);
+    accept_stop := cmd_pending | control != CtlIdle;
+
+    -- queue read and head advance
+    head_open := !head.valid | issue_take;
+    read_advance := !read_stage.valid | head_open;
+    record_read := read_advance & queue_count > 0;
+
+    -- read of the next beat, which sees the banks before this edge's write
+    clear_lane(b);
+    if issue_valid | beat_active then
+      if issue_valid then
+        p := issue_pixel;
+        r := 0;
+        assert ghost[p].progress != Issued "pixel issued twice";
+        assert ghost[p].progress = Queued "issue of a pixel that is not queued";
+        ghost[p].progress := Issued;
+      else
+        p := lane[0].pixel;
+        r := 1;
+      end;
+      c := ghost[p].coarse;
+      assert slot.valid & slot.tag = ghost[p].tile "pixel reads a slot that holds another tile";
+      b.valid := true;
+      b.pixel := p;
+      b.row := r;
+      b.value := view(ghost[p].tile, c, r);
+      assert b.value = ghost[p].expect[r] "pixel reads a stale word";
+    end;
+
+    -- masked write and retire of the beat leaving lane stage 4
+    pixel_write := false;
+    pixel_retire := false;
+    if lane[4].valid then
+      p := lane[4].pixel;
+      r := lane[4].row;
+      c := ghost[p].coarse;
+      if covers(ghost[p].coverage, r) then
+        pixel_write := true;
+        assert slot.valid & slot.tag = ghost[p].tile "pixel write lands in a slot that holds another tile";
+        assert !ghost[p].written[r] "word written twice for one pixel";
+        for q: pixel_t do
+          if q < p then
+            if ghost[q].tile = ghost[p].tile & ghost[q].coarse = c & covers(ghost[q].coverage, r) then
+              assert ghost[q].written[r] "same-address writes out of acceptance order";
+            end;
+          end;
+        end;
+        ghost[p].written[r] := true;
+        slot.cleared[c][r] := false;
+        slot.data[c][r] := (lane[4].value + 1) % 2;
+        slot.dirty := true;
+      end;
+      if r = 1 then
+        pixel_retire := true;
+        assert retire_count > 0 "retire without an issued pixel";
+        ghost[p].progress := Written;
+      end;
+    end;
+
+    -- sequencer, which owns both tile-buffer ports while it runs
+    fill_write := false;
+    sequencer_done := false;
+    switch seq_state
+    case SeqIdle:
+      if miss_start then
+        seq_tile := ghost[head.pixel].tile;
+        if slot.valid & slot.dirty then
+          seq_word := 0;
+          seq_state := SeqEvict;
+        else
+          seq_state := SeqRequest;
+        end;
+      elsif command_start & cmd_code = CmdFastClear then
+        if slot.valid then
+          slot.color := applied_color;
+          slot.dirty := true;
+          for i: coarse_t do
+            for j: row_t do
+              slot.cleared[i][j] := true;
+              undefine slot.data[i][j];
+            end;
+          end;
+        end;
+        sequencer_done := true;
+      elsif command_start & cmd_code = CmdFlush then
+        if slot.valid & slot.dirty then
+          seq_word := 0;
+          seq_state := SeqFlushEvict;
+        else
+          undefine slot;
+          slot.valid := false;
+          sequencer_done := true;
+        end;
+      end;
+
+    case SeqEvict, SeqFlushEvict:
+      assert !pixel_write & !b.valid "eviction meets a pixel on the tile-buffer ports";
+      assert !pending_write(slot.tag) "eviction while a pixel write to the victim is still coming";
+      c := coarse_of(seq_word);
+      r := row_of(seq_word);
+      evict_buffer.cleared := false;
+      evict_buffer.data[c][r] := view(slot.tag, c, r);
+      if seq_word = 3 then
+        if forall i: coarse_t do forall j: row_t do slot.cleared[i][j] end end then
+          evict_buffer.cleared := true;
+          evict_buffer.color := slot.color;
+          undefine evict_buffer.data;
+        else
+          undefine evict_buffer.color;
+        end;
+        l2[slot.tag] := evict_buffer;
+        undefine evict_buffer;
+        undefine seq_word;
+        if seq_state = SeqEvict then
+          seq_state := SeqRequest;
+        else
+          undefine slot;
+          slot.valid := false;
+          seq_state := SeqIdle;
+          sequencer_done := true;
+        end;
+      else
+        seq_word := seq_word + 1;
+      end;
+
+    case SeqRequest:
+      assert !slot.valid | !pending_write(slot.tag) "slot replaced while a pixel write to it is still coming";
+      undefine slot;
+      slot.valid := false;
+      seq_word := 0;
+      seq_state := SeqFill;
+
+    case SeqFill:
+      assert !pixel_write & !b.valid "fill meets a pixel on the tile-buffer ports";
+      fill_write := true;
+      c := coarse_of(seq_word);
+      r := row_of(seq_word);
+      if l2[seq_tile].cleared then
+        slot.color := l2[seq_tile].color;
+        for i: coarse_t do
+          for j: row_t do
+            slot.cleared[i][j] := true;
+          end;
+        end;
+      else
+        slot.cleared[c][r] := false;
+        slot.data[c][r] := l2[seq_tile].data[c][r];
+      end;
+      if seq_word = 3 | l2[seq_tile].cleared then
+        slot.valid := true;
+        slot.tag := seq_tile;
+        slot.dirty := false;
+        undefine seq_word;
+        undefine seq_tile;
+        seq_state := SeqIdle;
+        sequencer_done := true;
+      else
+        seq_word := seq_word + 1;
+      end;
+    end;
+
+    -- lane stages
+    for i: stage_t do
+      if i < 4 then
+        lane[4-i] := lane[3-i];
+      end;
+    end;
+    lane[0] := b;
+
+    -- retire count, issued less fully written
+    if issue_valid then
+      retire_count := retire_count + 1;
+    end;
+    if pixel_retire then
+      retire_count := retire_count - 1;
+    end;
+
+    -- scoreboard and beat sequence
+    for i: entry_t do
+      if i < 4 then
+        entry[5-i] := entry[4-i];
+      end;
+    end;
+    entry[1].valid := issue_valid;
+    if issue_valid then
+      entry[1].pixel := issue_pixel;
+    else
+      undefine entry[1].pixel;
+    end;
+    beat_active := issue_valid;
+
+    -- issue register; the valid flop is loaded at every edge unless the fault gates it
+    if !(FAULT = 4 & hold) then
+      issue_valid := issue_take;
+      if issue_take then
+        issue_pixel := head.pixel;
+      else
+        undefine issue_pixel;
+      end;
+    end;
+
+    -- head register, queue read stage, queue
+    if head_open then
+      head := read_stage;
+    end;
+    if read_advance then
+      if record_read then
+        read_stage.valid := true;
+        read_stage.pixel := queue[0];
+        for i: pixel_t do
+          if i + 1 < queue_count then
+            queue[i] := queue[i+1];
+          end;
+        end;
+        undefine queue[queue_count-1];
+        queue_count := queue_count - 1;
+      else
+        clear_tag(read_stage);
+      end;
+    end;
+    if port.valid then
+      queue[queue_count] := port.pixel;
+      queue_count := queue_count + 1;
+    end;
+
+    -- port register and the record offered at this edge
+    clear_tag(port);
+    if offer > 0 then
+      p := accepted;
+      ghost[p].progress := Queued;
+      ghost[p].tile := (offer - 1) / 8;
+      ghost[p].coarse := ((offer - 1) / 4) % 2;
+      ghost[p].coverage := (offer - 1) % 4;
+      for j: row_t do
+        ghost[p].written[j] := false;
+        n := 0;
+        for q: pixel_t do
+          if q < accepted then
+            if !ghost[q].written[j] & ghost[q].tile = ghost[p].tile
+               & ghost[q].coarse = ghost[p].coarse & covers(ghost[q].coverage, j) then
+              n := n + 1;
+            end;
+          end;
+        end;
+        ghost[p].expect[j] := (view(ghost[p].tile, ghost[p].coarse, j) + n) % 2;
+      end;
+      port.valid := true;
+      port.pixel := p;
+      accepted := accepted + 1;
+    end;
+
+    -- command control
+    if apply_now | command_start then
+      assert all_written() "command acts before an earlier record is written";
+      assert !port.valid "record accepted while a command drains";
+    end;
+    if apply_now then
+      applied_color := cmd_color;
+    end;
+    switch control
+    case CtlIdle:
+      if cmd_pending then
+        control := CtlDrain;
+      end;
+    case CtlDrain:
+      if drained then
+        if cmd_code = CmdApply then
+          control := CtlRelease;
+        else
+          control := CtlTiles;
+        end;
+      end;
+    case CtlTiles:
+      if sequencer_done then
+        control := CtlRelease;
+      end;
+    case CtlRelease:
+      if !cmd_pending then
+        control := CtlIdle;
+      end;
+    end;
+
+    -- crossing: the request is seen at this edge, and drops once the command is done
+    if cmd_done then
+      cmd_pending := false;
+      undefine cmd_code;
+      undefine cmd_color;
+    end;
+    if command > 0 then
+      commands := commands - 1;
+      cmd_pending := true;
+      if command <= 2 then
+        cmd_code := CmdApply;
+        cmd_color := command - 1;
+      elsif command = 3 then
+        cmd_code := CmdFastClear;
+      else
+        cmd_code := CmdFlush;
+      end;
+    end;
+
+    se_ready := !accept_stop & accepted < PIXELS;
+  end;
+end;
+
+invariant "retire count equals the pixels issued and not yet written"
+  retire_count = issued_count();
+
+liveness "every record is written and the block goes idle"
+  idle();
