@@ -29,6 +29,8 @@ for source, fill, frame, pattern in (
         ("OUTLINE", 0x3d8c5a, 0x20402c, 0), ("PLACEMENT_BLK", 0xd04040, 0xd04040, 5),
         ("M9", 0x4060d0, 0x4060d0, 9), ("M4.PIN", 0xf0c020, 0xf0c020, 0), ("M6.PIN", 0xf0c020, 0xf0c020, 0),
         ("M5.PIN", 0xf08020, 0xf08020, 0), ("M7.PIN", 0xf08020, 0xf08020, 0)):
+    if source not in numbers:
+        continue
     layer = lay.LayerProperties()
     layer.source = numbers[source]
     layer.fill_color = fill

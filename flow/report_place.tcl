@@ -28,7 +28,7 @@ foreach corner {WC BC} {
 }
 report_tns
 report_checks -path_delay max -corner WC -group_path_count 20 -endpoint_path_count 1 -format end
-report_checks -path_delay max -corner WC -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -corner WC -path_group core_clk -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner BC -group_path_count 5 -format end
 
 # placed DEF for the layout picture

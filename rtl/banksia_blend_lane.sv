@@ -120,7 +120,9 @@ module banksia_blend_lane
     select_destination_factor <= destination_factor;
   end
 
-  // multiply and sum, kept in carry-save form
+  // multiply and sum
+  // both products, the subtraction and the rounding bias share one carry-save tree, so the
+  // only carry chain is in the next stage and no stage holds two chained adders
   for (genvar channel = 0; channel < 4; channel++) begin : gen_multiply
     logic [2:0] equation;
     logic       negate_source;

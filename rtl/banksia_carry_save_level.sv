@@ -2,7 +2,7 @@ module banksia_carry_save_level #(
   parameter int Rows = 3,
   parameter int Width = 18
 ) (
-  input  logic [Rows-1:0][Width-1:0]                    rows,
+  input  logic [Rows-1:0][Width-1:0]              rows,
   output logic [2*(Rows/3)+Rows%3-1:0][Width-1:0] reduced
 );
 

@@ -35,7 +35,7 @@ module banksia_product_sum (
     assign rows1[8+bit_index] = negate_destination ? ~destination_row : destination_row;
   end
 
-  // rounding half of the divide by 255, and the negation ones
+  // rounding bias of the divide, plus one for each inverted row
   assign rows1[16] = 18'd128 + (negate_source ? 18'd8 : 18'd0) + (negate_destination ? 18'd8 : 18'd0);
 
   // carry-save reduction, 17 rows to 2

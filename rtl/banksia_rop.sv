@@ -282,6 +282,7 @@ module banksia_rop #(
     assign lane_destination = beat_half ? tile_read_data[255:128] : tile_read_data[127:0];
   end
 
+  // lanes of banks 0 and 2 sit west of the bank block, those of banks 1 and 3 east
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     banksia_blend_lane u_lane (
       .core_clk       (core_clk),
@@ -292,7 +293,7 @@ module banksia_rop #(
       .substitute_in  (beat_substitute),
       .clear_color    (beat_clear_color),
       .dst_in         (lane_destination[32*lane +: 32]),
-      .src_in         (lane < 4 ? color_west : color_east),
+      .src_in         ((lane / 2) % 2 == 0 ? color_west : color_east),
       .blend          (applied_blend),
       .constant_color (applied_constant),
       .valid_out      (lane_valid[lane]),

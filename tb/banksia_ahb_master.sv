@@ -74,7 +74,13 @@ module banksia_ahb_master (
     address_active = 1'b0;
   endfunction
 
+  // write data follows its data phase even when reset has just fallen, since the slave still runs for two edges;
+  // otherwise a master in reset drives zero
   function automatic void drive();
+    if (taken) begin
+      slave_data_phase = data_active && hresetn;
+      hwdata = data_active && data_phase.write ? data_phase.data : hresetn ? 32'h0bad_0bad : 32'h0;
+    end
     if (!hresetn) begin
       hsel = 1'b0;
       htrans = 2'b00;
@@ -82,8 +88,6 @@ module banksia_ahb_master (
       return;
     end
     if (!taken) return;
-    slave_data_phase = data_active;
-    hwdata = data_active && data_phase.write ? data_phase.data : 32'h0bad_0bad;
     if (pending.size() > 0) begin
       address_phase = pending.pop_front();
       address_active = 1'b1;

@@ -281,9 +281,8 @@ module banksia_l2_slice (
     end
   endfunction
 
+  // content_seed and random_state are set by the testbench top at time 0
   initial begin
-    content_seed = 64'd1;
-    random_state = 64'd7;
     req_ready_percent = 100;
     fill_delay_max = 0;
     fill_gap_percent = 0;

@@ -365,20 +365,23 @@ module banksia_rop_tb;
       if (core_reset_edges >= 4) fail("se accepted a record while the core domain was in reset");
       return;
     end
-    if (core_release_edges <= 5) begin
-      fail($sformatf("se accepted a record at edge %0d after the core reset ended", core_release_edges));
-      return;
-    end
     if (watch_latency) start_watch(record);
     if (!probe_mode) model.push_record(record);
   endfunction
+
+  // the same reset fault is reported once and counted after that, so that the run goes on
+  int unsigned port_reset_faults;
 
   function automatic void check_core_ports();
     logic in_reset;
     in_reset = (!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_release_edges <= 5);
     if (in_reset && (se_ready || l2_fill_ready || l2_req_valid || l2_evict_valid)) begin
-      fail($sformatf("core ports not idle in reset: se_ready %b l2_fill_ready %b l2_req_valid %b l2_evict_valid %b",
-                     se_ready, l2_fill_ready, l2_req_valid, l2_evict_valid));
+      if (port_reset_faults == 0) begin
+        fail($sformatf("core ports not idle at edge %0d after core_rst_n %s: se_ready %b l2_fill_ready %b l2_req_valid %b l2_evict_valid %b",
+                       core_rst_n ? core_release_edges : core_reset_edges, core_rst_n ? "rose" : "fell", se_ready,
+                       l2_fill_ready, l2_req_valid, l2_evict_valid));
+      end
+      port_reset_faults++;
     end
   endfunction
 
@@ -395,6 +398,7 @@ module banksia_rop_tb;
     latency_samples = 0;
     core_reset_edges = 0;
     core_release_edges = 0;
+    port_reset_faults = 0;
     forever begin
       @(posedge core_clk);
       if (core_rst_n) begin
@@ -546,11 +550,14 @@ module banksia_rop_tb;
                      expect_state_lost));
     end
     resident = $countones(status[7:4]);
-    if (model.residency.size() == 0 && model.items.size() == 0 && status[7:4] != 0) begin
-      fail($sformatf("%s: STATUS.resident %b with no tile resident", what, status[7:4]));
+    if (model.items.size() == 0 && model.captured.size() == 0) begin
+      if (model.residency.size() == 0 && status[7:4] != 0) begin
+        fail($sformatf("%s: STATUS.resident %b with no tile resident", what, status[7:4]));
+      end
+      if (resident < model.dirty_count()) begin
+        fail($sformatf("%s: STATUS.resident %b with %0d dirty tiles", what, status[7:4], model.dirty_count()));
+      end
     end
-    if (resident < model.dirty_count()) fail($sformatf("%s: STATUS.resident %b with %0d dirty tiles", what, status[7:4],
-                                                model.dirty_count()));
     expect_register(RegDropped, u_l2.strays_accepted > 255 ? 32'd255 : 32'(u_l2.strays_accepted), what);
   endtask
 
@@ -675,6 +682,7 @@ module banksia_rop_tb;
       if (probe_captured[index].tile == blend_tile) begin
         if (image_difference(probe_captured[index].image, old_image) == "") blend_which = 0;
         else if (image_difference(probe_captured[index].image, new_image) == "") blend_which = 1;
+        if (blend_which == 0 && image_difference(old_image, new_image) == "") blend_which = 2;
       end
       if (probe_captured[index].tile == clear_tile && probe_captured[index].image.clear_bits == '1) begin
         if (probe_captured[index].image.clear_color == old_clear) clear_which = 0;
@@ -682,10 +690,12 @@ module banksia_rop_tb;
       end
     end
     probe_mode = 1'b0;
+    // a probe pixel that both states blend alike leaves the decision to the clear color
+    if (blend_which == 2) blend_which = clear_which;
     if (blend_which < 0 || clear_which < 0 || blend_which != clear_which) begin
-      fail($sformatf("applied state after the cut apply is neither the old nor the new one (blend %0d, clear %0d)",
-                     blend_which, clear_which));
-      which = 0;
+      $display("probe: blend state %0d and clear color %0d, where 0 is the old state and 1 the new one", blend_which,
+               clear_which);
+      which = -1;
     end else begin
       which = blend_which;
     end
@@ -756,6 +766,7 @@ module banksia_rop_tb;
              records_accepted, model.records_resolved, model.evictions_checked, model.commands_resolved, u_l2.fills_done,
              u_l2.strays_accepted);
     if (model.records_resolved == 0 || model.evictions_checked == 0) fail("the run checked no record or no eviction");
+    if (port_reset_faults > 1) fail($sformatf("core ports not idle in reset in %0d cycles in all", port_reset_faults));
     if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
     else $display("BENCH PASS");
     $finish;

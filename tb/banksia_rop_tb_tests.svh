@@ -229,10 +229,10 @@
     end
 
     // and after every number of idle cycles
-    for (int idle = 0; idle <= 8; idle++) begin
+    for (int idle = 1; idle <= 8; idle++) begin
       send_pixel(tiles[1], 4'(idle), small_color(), 16'hffff);
       wait_sent();
-      wait_core(idle);
+      wait_core(idle - 1);
       send_pixel(tiles[1], 4'(idle), small_color(), 16'hffff);
     end
 
@@ -284,8 +284,10 @@
     wait_core(20);
 
     send_pixel(tiles[late], 4'(pick(16)), pick_color(next_random()), 16'hffff);
-    wait_sent();
-    wait_core(spacing);
+    if (spacing > 0) begin
+      wait_sent();
+      wait_core(spacing - 1);
+    end
     send_pixel(newcomer, 4'd2, pick_color(next_random()), 16'hffff);
     flush_and_check($sformatf("late write, spacing %0d", spacing));
   endtask
@@ -488,14 +490,15 @@
     for (int index = 0; index < 8; index++) send_pixel(tiles[index % 4], 4'(index), small_color(), 16'hffff);
     wait_sent();
     u_ahb.read_data.delete();
+    u_ahb.longest_wait = 0;
     u_ahb.push_write(RegBlend, BlendOver);
     u_ahb.push_write(RegConstant, 32'h1122_3344);
     u_ahb.push_write(RegClearColor, Blue);
     u_ahb.push_write(RegCommand, 32'(CommandApply));
     u_ahb.push_write(RegCommand, 32'(CommandFastClear));
     u_ahb.push_write(RegCommand, 32'(CommandFlush));
-    u_ahb.push_write(RegClearColor, Red);
     u_ahb.push_read(RegStatus);
+    u_ahb.push_write(RegClearColor, Red);
     u_ahb.wait_idle(4000);
     note_write(RegBlend, BlendOver);
     note_write(RegConstant, 32'h1122_3344);
@@ -506,6 +509,7 @@
     note_write(RegClearColor, Red);
     status = u_ahb.read_data.pop_front();
     if (!status[0]) fail("STATUS right after three queued commands shows busy 0");
+    if (u_ahb.longest_wait == 0) fail("a COMMAND write behind a command in flight did not wait");
     wait_not_busy();
     expect_state_lost = 1'b0;
     expect_register(RegClearColor, Red, "shadow write behind the commands");
@@ -632,6 +636,30 @@
     check_status("apply after a core reset");
   endtask
 
+  // an apply write cut by one reset or both, timed from the write's address phase
+  task automatic cut_apply(input realtime delay, input logic core, input logic fabric);
+    int unsigned edges;
+    u_ahb.push_write(RegCommand, 32'(CommandApply));
+    edges = 0;
+    while (!(u_ahb.address_active && u_ahb.address_phase.address == RegCommand) && edges < 2000) begin
+      @(posedge fabric_clk);
+      #(DriveDelay * 2);
+      edges++;
+    end
+    #(delay);
+    if (core) core_rst_n = 1'b0;
+    if (fabric) fabric_rst_n = 1'b0;
+    fork
+      if (core) begin
+        repeat (CoreResetCycles) @(posedge core_clk);
+        #(period_ns * real'(pick(100)) / 100.0);
+        core_rst_n = 1'b1;
+      end
+      if (fabric) fabric_reset_release(FabricResetCycles + pick(2));
+    join
+    u_ahb.wait_idle(2000);
+  endtask
+
   task automatic test_fabric_reset();
     logic [15:0] tiles [4];
     logic [31:0] old_blend;
@@ -700,7 +728,7 @@
     // an apply cut by a fabric reset at each point of its crossing
     outcomes[0] = 0;
     outcomes[1] = 0;
-    for (int step = 0; step < 20; step++) begin
+    for (int step = 0; step < 40; step++) begin
       old_blend = random_blend();
       old_constant = 32'(next_random());
       old_clear = 32'(next_random());
@@ -711,14 +739,12 @@
       write_register(RegBlend, new_blend);
       write_register(RegConstant, new_constant);
       write_register(RegClearColor, new_clear);
-      u_ahb.push_write(RegCommand, 32'(CommandApply));
-      u_ahb.wait_idle();
-      #(0.55 * real'(step) + 0.01 * real'(pick(50)));
-      fabric_rst_n = 1'b0;
-      fabric_reset_release(FabricResetCycles);
+      cut_apply(0.55 * real'(step) + 0.01 * real'(pick(50)), 1'b0, 1'b1);
       poll_not_busy();
       probe_applied(old_blend, old_constant, old_clear, new_blend & BlendRegisterMask, new_constant, new_clear, which);
-      outcomes[which]++;
+      if (which < 0) fail($sformatf("apply cut by a fabric reset %0.2f ns after its write left a mixed state",
+                                    0.55 * real'(step)));
+      else outcomes[which]++;
     end
     $display("apply cut by a fabric reset: %0d not started, %0d completed", outcomes[0], outcomes[1]);
 
@@ -778,24 +804,13 @@
     write_register(RegBlend, new_blend);
     write_register(RegConstant, new_constant);
     write_register(RegClearColor, new_clear);
-    u_ahb.push_write(RegCommand, 32'(CommandApply));
-    u_ahb.wait_idle(2000);
-    #(0.37 * real'(step) + 0.01 * real'(pick(37)));
-    if (kind != 1) core_rst_n = 1'b0;
-    if (kind != 0) fabric_rst_n = 1'b0;
-    fork
-      if (kind != 1) begin
-        repeat (CoreResetCycles) @(posedge core_clk);
-        #(period_ns * real'(pick(100)) / 100.0);
-        core_rst_n = 1'b1;
-      end
-      if (kind != 0) fabric_reset_release(FabricResetCycles + pick(2));
-    join
+    cut_apply(1.1 * real'(step) + 0.01 * real'(pick(110)), kind != 1, kind != 0);
     wait_core_running();
     reset_l2_behaviour();
     poll_not_busy();
     if (kind == 1) begin
       probe_applied(old_blend, old_constant, old_clear, new_blend & BlendRegisterMask, new_constant, new_clear, which);
+      if (which < 0) fail($sformatf("apply cut by a fabric reset at step %0d left a mixed state", step));
     end else begin
       check_status($sformatf("reset kind %0d step %0d", kind, step));
     end
@@ -806,7 +821,7 @@
 
   task automatic test_reset_sweep();
     for (int kind = 0; kind < 3; kind++) begin
-      for (int step = 0; step < 16; step++) reset_step(kind, step);
+      for (int step = 0; step < 24; step++) reset_step(kind, step);
     end
     check_status("reset sweep");
   endtask

@@ -134,6 +134,7 @@ function pending_write(t: tile_t): boolean;
 begin
   return exists p: pixel_t do
     p < accepted & ghost[p].tile = t
+    & (ghost[p].progress = Issued | (issue_valid & issue_pixel = p))
     & ((covers(ghost[p].coverage, 0) & !ghost[p].written[0]) | (covers(ghost[p].coverage, 1) & !ghost[p].written[1]))
   end;
 end;
@@ -173,7 +174,7 @@ begin
   x.valid := false;
 end;
 
-startstate
+procedure reset_model();
 begin
   undefine ghost;
   for p: pixel_t do
@@ -220,6 +221,19 @@ begin
   commands := COMMANDS;
 end;
 
+startstate
+begin
+  reset_model();
+end;
+
+-- a finished run starts again, so that a stuck state is the only kind without a way out
+rule "next run"
+  idle()
+==>
+begin
+  reset_model();
+end;
+
 -- one core clock edge; the ruleset picks the record offered on se_data and the command that the
 -- crossing raises at this edge (record 0 and command 0 mean none)
 ruleset offer: 0..16; command: 0..4 do
@@ -254,7 +268,7 @@ ruleset offer: 0..16; command: 0..4 do
     n: pixel_count_t;
     c: coarse_t;
     r: row_t;
-    first_queued: pixel_t;
+    done_before: boolean;
   begin
     -- hazard compare, lookup and hold, from the registers before the edge
     hit := false;
@@ -289,7 +303,8 @@ ruleset offer: 0..16; command: 0..4 do
     miss_start := head.valid & !hit & retired & seq_state = SeqIdle & (control = CtlIdle | control = CtlDrain);
     command_start := control = CtlDrain & drained & cmd_code != CmdApply;
     apply_now := control = CtlDrain & drained & cmd_code = CmdApply;
-    cmd_done := apply_now | (control = CtlTiles & sequencer_done);
+    done_before := sequencer_done;
+    cmd_done := apply_now | (control = CtlTiles & done_before);
     accept_stop := cmd_pending | control != CtlIdle;
 
     -- queue read and head advance
@@ -563,7 +578,7 @@ ruleset offer: 0..16; command: 0..4 do
         end;
       end;
     case CtlTiles:
-      if sequencer_done then
+      if done_before then
         control := CtlRelease;
       end;
     case CtlRelease:
@@ -597,6 +612,3 @@ end;
 
 invariant "retire count equals the pixels issued and not yet written"
   retire_count = issued_count();
-
-liveness "every record is written and the block goes idle"
-  idle();

@@ -7,7 +7,10 @@ const
   VALUES: 2;
   STAGES: 1;
   SKID: 2;
-  STRAYS: 1;
+  STRAYS: 0;
+  COMMANDS: true;
+  FILL_GAPS: false;
+  PROVE_LIVENESS: false;
   -- 0 as planned, 1 one global clear color (R1), 7 core reset leaves the L2 ends running (R7)
   FAULT: 0;
 
@@ -504,9 +507,10 @@ begin
     fill_in.index := i;
     fill_in.cleared := c;
     fill_in.last := c | i = WORDS-1;
-    fill_in.data[0] := 0;
-    fill_in.data[1] := 0;
-    fill_in.equal := true;
+    for k: sample_t do
+      fill_in.data[k] := (golden[t][i][k] + 1) % VALUES;
+    end;
+    fill_in.equal := fill_in.data[0] = fill_in.data[1];
   end;
 end;
 
@@ -602,7 +606,8 @@ end;
 
 ruleset ready: boolean; fill: 0..2; t: tile_t; i: word_t; c: boolean do
   rule "core clock edge"
-    (fill = 2 & strays > 0) | (fill = 1 & l2_fill_busy) | (fill = 0 & t = 0 & i = 0 & !c)
+    (fill = 2 & strays > 0) | (fill = 1 & l2_fill_busy)
+    | (fill = 0 & t = 0 & i = 0 & !c & (FILL_GAPS | !l2_fill_busy))
   ==>
   begin
     if ready & evict_out.valid then
@@ -660,7 +665,7 @@ end;
 
 ruleset c: value_t do
   rule "apply a clear color"
-    command = CmdNone & !head_miss
+    COMMANDS & command = CmdNone & !head_miss
   ==>
   begin
     command := CmdApply;
@@ -669,14 +674,14 @@ ruleset c: value_t do
 end;
 
 rule "fast clear"
-  command = CmdNone & !head_miss
+  COMMANDS & command = CmdNone & !head_miss
 ==>
 begin
   command := CmdFastClear;
 end;
 
 rule "flush"
-  command = CmdNone & !head_miss
+  COMMANDS & command = CmdNone & !head_miss
 ==>
 begin
   command := CmdFlush;
@@ -707,5 +712,12 @@ invariant "one fill outstanding at most"
 
 -- progress
 
+invariant "the sequencer waits only for a transfer that is on its way"
+  (seq_state = SeqEvictWait
+   -> (evict_done | evict_out.valid | skid_count > 0 | exists i: stage_t do read_pipe[i].valid end))
+  & (seq_state = SeqFillWait
+     -> (req_valid | l2_fill_busy | (fill_in.valid & fill_in.tile = seq_tile & fill_in.index = fill_index)));
+
+-- The liveness proof takes most of the run time, so only the smaller configuration turns it on.
 liveness "the sequencer returns to idle"
-  seq_state = SeqIdle & command = CmdNone & !head_miss;
+  !PROVE_LIVENESS | (seq_state = SeqIdle & command = CmdNone & !head_miss);

@@ -1,0 +1,268 @@
+Banksia-ROP protocol models
+===========================
+
+Two Murphi models check the parts of the design whose order and ownership
+rules are easiest to get wrong. ``model/murphi/tile_slot.m`` covers the tile
+slots with the L2 slice: fills, evictions, clear tiles, fast clear, flush,
+core reset and stray fill beats. ``model/murphi/issue_pipeline.m`` covers the
+issue-to-write-back pipeline cycle by cycle, with the scoreboard, the retire
+count, the per-word clear bits, the miss sequencer and the command drain.
+Both are checked with rumur. ``make model`` generates each verifier, compiles
+it with ``cc -O2 -mcx16`` and runs it with at most four threads, outside CI.
+
+Each model has a constant ``FAULT`` that switches in a fault of the design
+review. ``make model`` runs the models as written and expects no error, then
+runs each fault and expects a counterexample. A run that times out or ends
+without the expected outcome fails the target.
+
+Tile-slot model
+---------------
+
+The directory, the L2 engine and the L2 slice are modelled at the level of
+core clock edges. One rule is one edge, and it also carries what the L2 does
+at that edge: whether ``l2_evict_ready`` is high, and whether a fill beat or
+a stray beat arrives. Pixels are seen only as whole writes of one word, at
+any time when the sequencer is idle. A miss at the head, an apply with a new
+clear color, a fast clear, a flush and a core reset can occur at any point.
+
+The eviction path has one read stage, a skid buffer and the output register.
+The sequencer issues a read only when the beats in the read stage and the
+skid buffer are fewer than the buffer's depth. The fill path has the port
+register, and the request channel its output register. The L2 slice commits
+an evicted tile only at its last beat, answers one fill request at a time and
+reads the tile when it sends the beats. A core reset clears the core and both
+L2 ends of the channels.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Model
+     - Design
+   * - Slots
+     - 2
+     - 4
+   * - Tiles
+     - 3
+     - 65536
+   * - Beats of a full tile
+     - 2
+     - 32
+   * - Samples per word
+     - 2
+     - 8
+   * - Sample values, clear colors
+     - 2
+     - 2\ :sup:`32`
+   * - Eviction read stages
+     - 1
+     - 2
+   * - Skid buffer entries
+     - 2
+     - 4
+
+The checks are these:
+
+* A tile sits in at most one slot, and at most one fill is outstanding.
+* A fill request is never sent, and no fill beat is sent, for a tile that is
+  resident or whose eviction beats have not all reached the L2.
+* A fill request finds the L2 holding the tile as last written, and a clean
+  slot is only dropped while the L2 holds the same contents.
+* Every pixel reads, and every eviction beat carries, the contents that the
+  reference holds for that word. The reference is updated by pixel writes and
+  fast clears only, and it is reloaded from the L2 after a core reset, since
+  dirty tiles are lost then.
+* A fill leaves the slot equal to the reference, with equal bits that match
+  the words.
+* Eviction beats start at beat 0, arrive in order, never interleave between
+  tiles, and a clear beat is a whole eviction on its own.
+* The skid buffer never overflows.
+* From every reachable state the sequencer can return to idle with no
+  command pending (a liveness property), so there is no deadlock.
+
+The model leaves out the pixel pipeline (the other model covers it), the
+``l2_req_ready`` handshake, which is always taken at the next edge, fill
+beats whose ``last`` flag disagrees with their index (the outcome is not
+specified), and pixel writes to tiles other than tile 0. The other two tiles
+force misses and evictions and become dirty through fast clear, so that their
+evictions are clear tiles. It runs in two configurations to stay within five
+minutes:
+
+* ``tile_slot``: commands and core resets, no stray beats, and the L2 sends
+  fill beats without gaps once it has started a fill.
+* ``tile_slot_strays``: one stray fill beat per run, fill beats with any
+  gaps, no commands. A stray beat carries data that differs from the tile, so
+  a stray beat that is taken shows up in the data checks.
+
+Issue pipeline model
+--------------------
+
+The pipeline is modelled at eight lanes, edge by edge, as the plan gives it:
+the port register, the queue with its read stage, the head register, the
+issue register with an ungated valid flop, the five-entry scoreboard (the
+issue register and four older issue slots), the reads of beats 0 and 1 at
+e + 1 and e + 2, the five lane registers and the writes at e + 6 and e + 7.
+The hold is the scoreboard match, the read port still busy with the previous
+pixel, a lookup miss, or a busy sequencer. The retire count counts pixels
+issued less pixels whose last beat is written. A miss starts when the head
+misses, the retire count is zero, the issue register is empty and the
+sequencer is idle. It evicts a dirty slot one word per edge and fills one word
+per edge. A command is raised by the crossing at any edge. The core then stops
+``se_ready`` at the next edge, drains, and acts when the port register, the
+queue, the head and the issue register are empty, the retire count is zero
+and the sequencer is idle.
+
+Data are modelled as one version bit per word. Each pixel writes the version
+that it read plus one, and the version that each record must read is fixed
+when it is accepted, from the tile contents and the earlier records that are
+still to write the word. A stale read therefore shows up at the read, and a
+lost or repeated write at a later read or at the eviction.
+
+.. list-table:: Sizes
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Model
+     - Design
+   * - Slots
+     - 1
+     - 4
+   * - Tiles
+     - 2
+     - 65536
+   * - Coarse pixels per tile
+     - 2
+     - 16
+   * - Words per coarse pixel (beats)
+     - 2
+     - 2
+   * - Records per run
+     - 3
+     - unbounded
+   * - Commands per run
+     - 1
+     - unbounded
+
+The checks are these:
+
+* No read sees a stale word, and no pixel reads or writes a slot that holds
+  another tile.
+* No pixel issues twice, no word is written twice for one pixel, and
+  same-address writes happen in acceptance order.
+* An eviction or fill never meets a pixel's read or write on the tile-buffer
+  ports, and never starts while an issued pixel still has to write the tile.
+* A command acts only when every accepted record has been written, and no
+  record is accepted while it drains.
+* The retire count equals the number of pixels issued and not yet written.
+* No state is stuck before every record is written. When a run ends the
+  model starts a new one, so a state without a way out is a deadlock.
+
+The model leaves out the four-lane configuration, the conversion and blend
+arithmetic, the queue's credit count (the queue never fills at three
+records), the L2 channels (a fill or an eviction takes one edge per word),
+the equal bits and core reset. The tile-slot model covers the L2 side and core
+reset, and the testbench covers four lanes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 44
+
+   * - Configuration
+     - States
+     - Time
+     - Result
+   * - ``tile_slot``
+     - TILE_STATES
+     - TILE_TIME
+     - No error
+   * - ``tile_slot_strays``
+     - STRAY_STATES
+     - STRAY_TIME
+     - No error
+   * - ``issue_pipeline``
+     - PIPE_STATES
+     - PIPE_TIME
+     - No error
+
+Times are wall-clock on four threads of a shared machine. Most of the
+``tile_slot`` time is the liveness proof, which follows the search.
+
+Faults
+------
+
+Each fault of the design review that concerns these protocols is a value of
+``FAULT``. The fault runs use one thread, so that the search is breadth first
+and each trace is a shortest one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 32 28
+
+   * - Fault
+     - Counterexample
+     - First check that fails
+     - Bench run that replays it
+   * - R1
+     - One clear color for all slots. The L2 holds a cleared tile, a pixel
+       misses on it, and the clear fill comes back in the applied color
+       (5 edges).
+     - A fill leaves the slot equal to the reference.
+     - ``clear``
+   * - R3
+     - The sequencer and the commands wait for an empty scoreboard. One pixel
+       issues, an apply is raised three edges later, and it acts at e + 5,
+       two edges before the pixel's last write (17 edges).
+     - A command acts only when every accepted record has been written.
+     - ``tiles`` (a miss behind a write to the victim at each spacing) and
+       ``commands`` (records queued ahead of each command)
+   * - R4
+     - The hold gates the issue valid flop. The issue register's own valid
+       bit makes the read port busy, so the hold keeps the valid bit set and
+       the single pixel issues again at the next edge (13 edges).
+     - No pixel issues twice.
+     - ``hazard``
+   * - R7
+     - Core reset leaves the L2 ends running. A miss sends its fill request,
+       the core is reset before the fill, and the next miss sends a second
+       request while the L2 still holds the first (8 rules).
+     - At most one fill is outstanding.
+     - ``core_reset``
+
+Findings and decisions
+----------------------
+
+Neither model found a fault in the plan. The models fix the following
+points, on which the plan was silent or could be read more than one way.
+Each is also the design's behaviour.
+
+* Eviction flow control is by credit. A read is issued only against a free
+  skid-buffer entry, so no beat is lost or repeated for any pattern of
+  ``l2_evict_ready``, whatever the delay of the ready path. The buffer's depth
+  then sets the eviction rate only.
+* The fill request follows the transfer of the eviction's last beat at the
+  ``l2_evict`` port, not its read from the banks.
+* The victim stays valid and resident through its eviction and is made
+  invalid when the fill request is sent. It becomes valid with the new tile
+  address at the last fill beat, or at the clear beat.
+* A fill beat is taken only when a fill is outstanding and its tile and beat
+  index are the next expected ones. A clear beat is taken only as beat 0. A
+  stray beat that matches the tile and the next index cannot be told from a
+  real one, so the L2 slice must never send one.
+* A flush evicts the dirty slots one after another, each only after the
+  previous one's last beat has been transferred, and makes all slots invalid
+  at the end.
+* A record at the head whose tile misses is served before a pending command
+  acts, since it was accepted before the command.
+* ``se_ready`` is registered, so a record can still be accepted at the edge
+  after the core sees a command. That record is drained and processed before
+  the command, which lies within the cut-point rule of the interface
+  specification, section Commands.
+* The drain condition must include the issue register. A pixel in the issue
+  register has not yet entered the retire count.
+* The scoreboard may compare tile addresses or slots with the same result,
+  because no tile changes slot while a pixel is in flight.
