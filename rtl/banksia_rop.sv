@@ -1,5 +1,5 @@
 module banksia_rop #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // clocks and resets
   input  logic         core_clk,

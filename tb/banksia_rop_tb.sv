@@ -3,7 +3,7 @@ module banksia_rop_tb;
   import banksia_pkg::*;
   import banksia_tb_pkg::*;
 
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int Beats = 16 / LANES;
   localparam int LatencyLimit = LANES == 8 ? 12 : 14;
   localparam int CoreResetCycles = 17;
