@@ -78,8 +78,13 @@ The checks are these:
 * Eviction beats start at beat 0, arrive in order, never interleave between
   tiles, and a clear beat is a whole eviction on its own.
 * The skid buffer never overflows.
-* From every reachable state the sequencer can return to idle with no
-  command pending (a liveness property), so there is no deadlock.
+* The sequencer waits for an eviction's last transfer only while a beat of it
+  is still in the core, and for fill beats only while the request or a beat
+  is on its way, so no wait is left without a transfer to end it.
+* In the configuration without core reset, the sequencer can return to idle
+  with no command pending from every reachable state (a liveness property).
+  A core reset leads back to idle from any state, which would make the
+  property hold trivially.
 
 The model leaves out the pixel pipeline (the other model covers it), the
 ``l2_req_ready`` handshake, which is always taken at the next edge, fill
@@ -90,28 +95,30 @@ evictions are clear tiles. It runs in two configurations to stay within five
 minutes:
 
 * ``tile_slot``: commands and core resets, no stray beats, and the L2 sends
-  fill beats without gaps once it has started a fill.
+  fill beats without gaps once it has started a fill. The liveness proof is
+  off, since it took more than twice as long as the search itself.
 * ``tile_slot_strays``: one stray fill beat per run, fill beats with any
-  gaps, no commands. A stray beat carries data that differs from the tile, so
-  a stray beat that is taken shows up in the data checks.
+  gaps, no commands and no core reset, with the liveness proof. A stray beat
+  carries data that differs from the tile, so a stray beat that is taken
+  shows up in the data checks.
 
 Issue pipeline model
 --------------------
 
-The pipeline is modelled at eight lanes, edge by edge, as the plan gives it:
-the port register, the queue with its read stage, the head register, the
-issue register with an ungated valid flop, the five-entry scoreboard (the
-issue register and four older issue slots), the reads of beats 0 and 1 at
-e + 1 and e + 2, the five lane registers and the writes at e + 6 and e + 7.
-The hold is the scoreboard match, the read port still busy with the previous
-pixel, a lookup miss, or a busy sequencer. The retire count counts pixels
-issued less pixels whose last beat is written. A miss starts when the head
-misses, the retire count is zero, the issue register is empty and the
-sequencer is idle. It evicts a dirty slot one word per edge and fills one word
-per edge. A command is raised by the crossing at any edge. The core then stops
-``se_ready`` at the next edge, drains, and acts when the port register, the
-queue, the head and the issue register are empty, the retire count is zero
-and the sequencer is idle.
+The pipeline is modelled at eight lanes, edge by edge, as the specification
+gives it in section Pipeline. It has the port register, the queue with its
+read stage, the head register, the issue register with an ungated valid flop,
+the five-entry scoreboard (the issue register and four older issue slots), the
+reads of beats 0 and 1 at e + 1 and e + 2, the five lane registers and the
+writes at e + 6 and e + 7. The hold is the scoreboard match, the read port
+still busy with the previous pixel, a lookup miss, or a busy sequencer. The
+retire count counts pixels issued less pixels whose last beat is written. A
+miss starts when the head misses, the retire count is zero, the issue register
+is empty and the sequencer is idle. It evicts a dirty slot one word per edge
+and fills one word per edge. A command is raised by the crossing at any edge.
+The core then stops ``se_ready`` at the next edge, drains, and acts when the
+port register, the queue, the head and the issue register are empty, the
+retire count is zero and the sequencer is idle.
 
 Data are modelled as one version bit per word. Each pixel writes the version
 that it read plus one, and the version that each record must read is fixed
@@ -177,20 +184,26 @@ Results
      - Time
      - Result
    * - ``tile_slot``
-     - TILE_STATES
-     - TILE_TIME
+     - 12,584,624
+     - 102 s
      - No error
    * - ``tile_slot_strays``
-     - STRAY_STATES
-     - STRAY_TIME
+     - 468,999
+     - 17 s
      - No error
    * - ``issue_pipeline``
-     - PIPE_STATES
-     - PIPE_TIME
+     - 7,468,966
+     - 38 s
      - No error
 
-Times are wall-clock on four threads of a shared machine. Most of the
-``tile_slot`` time is the liveness proof, which follows the search.
+Times are wall-clock on four threads of a shared machine. With the liveness
+proof on, ``tile_slot`` took 220 s to 370 s, depending on the machine's load,
+which is why it is left to the smaller configuration.
+
+The deadlock and liveness checks were each seen to fail once on a scratch
+copy of the model in which the L2 ignores requests for one tile: the waiting
+invariant fails after four rules in ``tile_slot``, and both the deadlock
+check and the liveness property fail in ``tile_slot_strays``.
 
 Faults
 ------
@@ -210,27 +223,31 @@ and each trace is a shortest one.
    * - R1
      - One clear color for all slots. The L2 holds a cleared tile, a pixel
        misses on it, and the clear fill comes back in the applied color
-       (5 edges).
+       (5 rules).
      - A fill leaves the slot equal to the reference.
      - ``clear``
    * - R3
      - The sequencer and the commands wait for an empty scoreboard. One pixel
-       issues, an apply is raised three edges later, and it acts at e + 5,
-       two edges before the pixel's last write (17 edges).
+       issues at edge e and an apply is raised at e + 4. The scoreboard is
+       empty from e + 5, so the apply acts at e + 6, one edge before the
+       pixel's last write (18 edges). A miss behind the write meets the
+       same condition.
      - A command acts only when every accepted record has been written.
      - ``tiles`` (a miss behind a write to the victim at each spacing) and
        ``commands`` (records queued ahead of each command)
    * - R4
      - The hold gates the issue valid flop. The issue register's own valid
        bit makes the read port busy, so the hold keeps the valid bit set and
-       the single pixel issues again at the next edge (13 edges).
+       the single pixel issues again at the next edge (14 edges).
      - No pixel issues twice.
      - ``hazard``
    * - R7
-     - Core reset leaves the L2 ends running. A miss sends its fill request,
-       the core is reset before the fill, and the next miss sends a second
-       request while the L2 still holds the first (8 rules).
-     - At most one fill is outstanding.
+     - Core reset leaves the L2 ends running. Tile 0 is filled and written,
+       a flush starts its eviction, the L2 takes beat 0, and the core is
+       reset. The next miss on tile 0 requests it while the L2 still holds
+       the cut eviction (17 rules).
+     - A fill is never requested for a tile whose eviction has not reached
+       the L2.
      - ``core_reset``
 
 Findings and decisions

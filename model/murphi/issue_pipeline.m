@@ -234,8 +234,8 @@ begin
   reset_model();
 end;
 
--- one core clock edge; the ruleset picks the record offered on se_data and the command that the
--- crossing raises at this edge (record 0 and command 0 mean none)
+-- one core clock edge, at which the ruleset picks the record offered on se_data and the command that the
+-- crossing raises (offer 0 and command 0 mean none)
 ruleset offer: 0..16; command: 0..4 do
   rule "core clock edge"
     (offer = 0 | (se_ready & accepted < PIXELS))
@@ -496,7 +496,7 @@ ruleset offer: 0..16; command: 0..4 do
     end;
     beat_active := issue_valid;
 
-    -- issue register; the valid flop is loaded at every edge unless the fault gates it
+    -- issue register, whose valid flop is loaded at every edge unless the fault gates it
     if !(FAULT = 4 & hold) then
       issue_valid := issue_take;
       if issue_take then
@@ -587,7 +587,7 @@ ruleset offer: 0..16; command: 0..4 do
       end;
     end;
 
-    -- crossing: the request is seen at this edge, and drops once the command is done
+    -- crossing request, seen at this edge and dropped once the command is done
     if cmd_done then
       cmd_pending := false;
       undefine cmd_code;

@@ -19,11 +19,13 @@ $(murphi_build)/tile_slot.m: model/murphi/tile_slot.m
 $(murphi_build)/tile_slot_strays.m: model/murphi/tile_slot.m
 	mkdir -p $(@D)
 	sed -e 's/^  STRAYS: 0;/  STRAYS: 1;/' -e 's/^  COMMANDS: true;/  COMMANDS: false;/' \
-	    -e 's/^  FILL_GAPS: false;/  FILL_GAPS: true;/' -e 's/^  PROVE_LIVENESS: false;/  PROVE_LIVENESS: true;/' $< > $@
+	    -e 's/^  FILL_GAPS: false;/  FILL_GAPS: true;/' -e 's/^  PROVE_LIVENESS: false;/  PROVE_LIVENESS: true;/' \
+	    -e 's/^  CORE_RESETS: true;/  CORE_RESETS: false;/' $< > $@
 	grep -q '^  STRAYS: 1;' $@
 	grep -q '^  COMMANDS: false;' $@
 	grep -q '^  FILL_GAPS: true;' $@
 	grep -q '^  PROVE_LIVENESS: true;' $@
+	grep -q '^  CORE_RESETS: false;' $@
 
 $(murphi_build)/issue_pipeline.m: model/murphi/issue_pipeline.m
 	mkdir -p $(@D)
@@ -48,17 +50,17 @@ $(murphi_build)/%.c: $(murphi_build)/%.m
 $(murphi_build)/%.run: $(murphi_build)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-.PRECIOUS: $(murphi_build)/%.m $(murphi_build)/%.c $(murphi_build)/%.run
+.SECONDARY: $(foreach name,$(murphi_clean) $(murphi_faults),$(addprefix $(murphi_build)/$(name),.m .c .run))
 
 # runs
 $(murphi_build)/%.pass: $(murphi_build)/%.run
 	/usr/bin/time -o $(murphi_build)/$*.time -f '%e s' timeout $(murphi_seconds) $< > $(murphi_build)/$*.log 2>&1 || { tail -60 $(murphi_build)/$*.log; exit 1; }
 	grep -q 'No error found' $(murphi_build)/$*.log
-	echo "$*: $$(grep -A2 'State Space Explored' $(murphi_build)/$*.log | tail -1), $$(cat $(murphi_build)/$*.time)"
+	echo "$*: $$(grep -A2 'State Space Explored' $(murphi_build)/$*.log | tail -1 | sed 's/^[[:space:]]*//'), $$(cat $(murphi_build)/$*.time)"
 	touch $@
 
 $(murphi_build)/%.found: $(murphi_build)/%.run
 	timeout $(murphi_seconds) $< > $(murphi_build)/$*.log 2>&1; test $$? -eq 1 || { tail -20 $(murphi_build)/$*.log; exit 1; }
 	grep -q 'error trace for the error' $(murphi_build)/$*.log
-	echo "$*: $$(grep -A2 'error trace for the error' $(murphi_build)/$*.log | tail -1)"
+	echo "$*: $$(grep -A2 'error trace for the error' $(murphi_build)/$*.log | tail -1 | sed 's/^[[:space:]]*//')"
 	touch $@

@@ -11,6 +11,7 @@ const
   COMMANDS: true;
   FILL_GAPS: false;
   PROVE_LIVENESS: false;
+  CORE_RESETS: true;
   -- 0 as planned, 1 one global clear color (R1), 7 core reset leaves the L2 ends running (R7)
   FAULT: 0;
 
@@ -690,7 +691,7 @@ end;
 -- core reset, which also resets the L2 ends of the three channels
 
 rule "core reset"
-  true
+  CORE_RESETS
 ==>
 begin
   reset_core();
@@ -719,5 +720,6 @@ invariant "the sequencer waits only for a transfer that is on its way"
      -> (req_valid | l2_fill_busy | (fill_in.valid & fill_in.tile = seq_tile & fill_in.index = fill_index)));
 
 -- The liveness proof takes most of the run time, so only the smaller configuration turns it on.
+-- That configuration has no core reset, which would otherwise lead back to idle from any state.
 liveness "the sequencer returns to idle"
   !PROVE_LIVENESS | (seq_state = SeqIdle & command = CmdNone & !head_miss);
