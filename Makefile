@@ -9,7 +9,7 @@ all: place
 check: function-check model-test flow-check
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 model-test:
 	$(PYTHON) -m pytest -q model
