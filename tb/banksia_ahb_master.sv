@@ -74,8 +74,8 @@ module banksia_ahb_master (
     address_active = 1'b0;
   endfunction
 
-  // write data follows its data phase even when reset has just fallen, since the slave still runs for two edges;
-  // otherwise a master in reset drives zero
+  // write data follows its data phase even when reset has just fallen, because the slave still runs for two edges.
+  // A master in reset otherwise drives zero.
   function automatic void drive();
     if (taken) begin
       slave_data_phase = data_active && hresetn;
@@ -118,7 +118,7 @@ module banksia_ahb_master (
     return pending.size() == 0 && !address_active && !data_active;
   endfunction
 
-  // waits are counted in fabric edges; a transfer that never ends is an error
+  // waits are counted in fabric edges, and a transfer that never ends is an error
   task automatic wait_idle(input int unsigned limit = 64);
     int unsigned edges;
     edges = 0;

@@ -741,7 +741,7 @@ module banksia_rop_tb;
     u_l2.content_seed = next_random();
     model.content_seed = u_l2.content_seed;
     u_l2.random_state = next_random();
-    watchdog_cycles = 60000;
+    watchdog_cycles = test_name == "random" ? 200000 : 80000;
     $display("run %s seed %0d: core period %0.3f ns, fabric phase %0.3f ns", test_name, seed, period_ns,
              fabric_phase);
 

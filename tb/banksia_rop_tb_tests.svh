@@ -830,7 +830,7 @@
     logic [15:0] pool [10];
     int unsigned count;
     for (int index = 0; index < 10; index++) pool[index] = 16'h0900 + 16'(index);
-    for (int phase = 0; phase < 12; phase++) begin
+    for (int phase = 0; phase < 24; phase++) begin
       random_l2_behaviour();
       se_gap_percent = pick(3) == 0 ? pick(60) : 0;
       u_l2.strays_wanted = pick(4) == 0 ? pick(10) : 0;

@@ -42,7 +42,7 @@ package banksia_tb_pkg;
     end
   endfunction
 
-  // random numbers
+  // the simulator copies every function into each caller, so the pure ones stay out of line to keep the build small
   function automatic logic [63:0] mix64(input logic [63:0] value);
     /* verilator no_inline_task */
     logic [63:0] x;
@@ -346,9 +346,9 @@ package banksia_tb_pkg;
     logic [31:0]  clear_color;
   } item_t;
 
-  // Records and commands are kept in acceptance order and resolved lazily, because the victim slot is free and a
+  // records and commands are kept in acceptance order and resolved lazily, because the victim slot is free and a
   // clean tile can leave without any trace at the ports. A fill request or a command completion shows how far the
-  // block has got. Every record up to that point is then applied and every eviction compared.
+  // block has got, and every record up to that point is then applied and every eviction compared.
   class banksia_tb_model;
 
     residency_t residency [logic [15:0]];
