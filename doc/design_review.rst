@@ -6,8 +6,9 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 hazards. Only faults shown by a failing case were kept. Each fix below is part
 of the Banksia-ROP specification and the Banksia-ROP interface specification.
-Bench runs are named by their ``+test`` argument. Flow runs are recorded in
-``runs/``.
+Bench runs are named by their ``+test`` argument, and flow runs by the title
+of their record in ``runs/``. "Not yet covered" marks a check that no run
+makes so far.
 
 Plan review
 -----------
@@ -37,7 +38,8 @@ Plan review
      - high
      - Converter stage 1 runs in the compare cycle from the head register.
        Stage 2 is registered at edge 5 in a west and an east copy.
-     - ``hazard``, placed timing of the crossing path (``runs/``)
+     - ``hazard`` (same-address pixels back to back with source-alpha
+       blends). Placed timing of the crossing path: not yet covered.
    * - R3
      - "No pixel in flight" came from the scoreboard, which empties two edges
        before the last write. A miss then took a slot still being written,
@@ -60,7 +62,8 @@ Plan review
        factors gave 50 where the API gives 100.
      - medium
      - Min and max take the unweighted source and destination.
-     - ``blend_vectors``, ``random``
+     - ``blend_vectors`` (every equation with non-trivial factors),
+       ``random``
    * - R6
      - A command written while an apply was in flight met no wait state and
        overwrote or lost the single handshake.
@@ -83,7 +86,8 @@ Plan review
      - medium
      - A transfer register without reset is loaded at apply and held until
        the acknowledge falls. The core copies it on seeing the request.
-     - ``fabric_reset``, ``reset_sweep``
+     - ``fabric_reset`` (apply cut at 40 points of its crossing),
+       ``reset_sweep`` (fabric reset at minimum length during an apply)
    * - R9
      - The first status read after a flush reported the previous flush as
        done, because busy came back through synchronizers.
@@ -112,7 +116,8 @@ Plan review
      - medium
      - The outline is sized from the first synthesis's measured area, and
        datapath flops have no reset.
-     - First synthesis and floorplan run (``runs/``)
+     - "Eight lanes, synthesis to detailed placement" (outline sized from the
+       synthesized area). The four-lane outline: not yet covered.
    * - R13
      - Static drop near the banks. 26 mW of macros, one M5 strap per net over
        some banks and point feeds gave 2.2 to 4.0% before logic power.
@@ -120,18 +125,20 @@ Plan review
      - Macro grid over the banks with M5 at 2.16 um pitch or less, a bump
        site over the bank block, and a drop budget that includes the
        workload's logic power.
-     - Static drop in the sign-off run (``runs/``)
+     - Not yet covered (static drop of the sign-off run)
    * - L1
      - The eviction skid buffer was not sized, so a falling
        ``l2_evict_ready`` could drop beats already read.
      - low
-     - The buffer holds all beats in flight, four with the planned stages.
-     - ``tiles`` (ready toggled in each cycle of an eviction), ``random``
+     - Eviction reads are issued against credits, so the four-entry buffer
+       holds every beat in flight whatever the pattern of ready.
+     - ``tiles`` (ready toggled in each cycle of an eviction, and held low),
+       ``random``
    * - L2
      - Multi-bit status crossed bit by bit and could be read torn.
      - low
      - Status crosses as qualified data behind a synchronized toggle.
-     - Clock-domain crossing check in the sign-off run
+     - Not yet covered (clock-domain crossing check of the sign-off run)
 
 Second review
 -------------
@@ -157,7 +164,7 @@ Resets.
      - Flush, apply and fast clear act only after all records accepted before
        the core saw the command has retired. The core stops accepting,
        drains, then acts.
-     - ``commands``, ``random``
+     - ``commands`` (records queued ahead of each command), ``random``
    * - S2
      - An AHB write in the first cycle after fabric reset was answered OKAY
        while the register file was still in reset, and was lost.
@@ -165,7 +172,8 @@ Resets.
      - The address phase is captured by flops that the domain reset does not
        hold, and the data phase waits until the register file runs.
        ``fabric_rst_n`` must release synchronously to ``fabric_clk``.
-     - ``fabric_reset``, ``reset_sweep``
+     - ``fabric_reset`` (write, read and apply in the first cycle after
+       release)
    * - S3
      - After a fabric reset alone during a command, busy read 0 and a new
        command started. The core's acknowledge of the old command was taken
@@ -173,7 +181,8 @@ Resets.
      - high
      - Busy resets to 1, and no request starts until the synchronized core
        command-active level and acknowledge are both low.
-     - ``fabric_reset``, ``reset_sweep``
+     - ``fabric_reset`` (fabric reset during a flush, then a new apply),
+       ``reset_sweep``
    * - S4
      - With only the kit synchronizer, an asynchronous assertion reached
        synchronous logic, the ready outputs and the running shader exporter
@@ -182,4 +191,5 @@ Resets.
      - Each domain reset passes a second two-flop stage without asynchronous
        clear, so it asserts and releases on a clock edge. The minimum reset
        length includes the two edges.
-     - ``reset_sweep``, four-state reset simulation
+     - ``reset_sweep``, and the core ports checked in reset in every run.
+       Four-state reset simulation: not yet covered.

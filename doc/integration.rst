@@ -4,8 +4,10 @@ Banksia-ROP integration notes
 Banksia-ROP is one of the 32 render-backend slices of the GPU. It is delivered
 as a hard macro with the shader-export port on its west edge, the L2 slice
 abutting its east edge, and the AHB-Lite register port, clocks, resets and
-test pins on its south edge. Port behaviour is defined in the Banksia-ROP
-interface specification, and the design in the Banksia-ROP specification.
+test pins on its south edge. It is built with four blend lanes and sustains
+one coarse pixel every four ``core_clk`` cycles. Port behaviour is defined in
+the Banksia-ROP interface specification, and the design in the Banksia-ROP
+specification.
 
 Clocks and resets
 -----------------
@@ -35,7 +37,7 @@ Both clocks must run while either reset is asserted. Each reset must stay low
 for at least 16 ns (17 ``core_clk`` cycles, 8 ``fabric_clk`` cycles), as
 derived in the interface specification, section Resets. Either domain can be
 reset alone, and the resets may be released in either order. The AHB master
-must drive IDLE while ``fabric_rst_n`` is low.
+must drive IDLE, with ``ahb_hready`` high, while ``fabric_rst_n`` is low.
 
 Port budgets
 ------------
@@ -136,7 +138,7 @@ Hand-off views
      - The ``func`` and ``shift`` constraints
 
 The SRAM macros have a typical view only. Timing at SS and FF through a macro
-is derived from it with a 10% derate, so the figures in the timing models
+is derived from it with a 10% derate, so every figure in the timing models
 that rests on a macro path is an estimate. The Vt shares and the leakage are
 recorded before and after leakage recovery with the runs of the block.
 
@@ -176,14 +178,15 @@ What the block needs from its neighbours
   beats in index order with ``last`` on beat 31, accepts eviction beats as
   valid/ready, and uses ``core_rst_n`` as its channel reset. It must not send
   a fill beat before the request has been accepted. Beats that break these
-  rules are dropped and counted in the DROPPED register, apart from a wrong
-  ``last`` flag, whose outcome is not specified.
+  rules, a wrong ``last`` flag included, are dropped and counted in the
+  DROPPED register.
 * The AHB fabric routes one 256-byte region to the slave (``ahb_haddr[7:0]``)
   and does not rely on ``ahb_hsize``, since all accesses are word accesses.
   Writes to the blend state and command registers can be held for the whole
   of a flush while a command is in flight, so software reads STATUS.busy
   before writing them.
-* ``fabric_rst_n`` releases on ``fabric_clk``, and both clocks run during
+* ``fabric_rst_n`` releases on ``fabric_clk``, the bus holds ``ahb_hready``
+  high and ``ahb_htrans`` IDLE while it is low, and both clocks run during
   reset.
 * The chip grid provides the bump over the bank block and feeds the M9
   straps.

@@ -198,7 +198,7 @@ domain is in reset (see Resets).
      - in
      - ``fabric_clk``
      - Bus ready. An address phase is taken only when it is high.
-     - ignored
+     - must be 1
    * - ``ahb_hreadyout``
      - 1
      - out
@@ -457,27 +457,30 @@ uncovered ones with the slot's clear color) and drops the clear bit. A pixel
 that covers nothing in a cleared word leaves it cleared.
 
 A fast clear sets, in each valid slot, the slot's clear color to the applied
-clear color, all 32 clear bits and all 64 equal bits, and makes the slot
-dirty. Slots that are not valid are untouched, and so are tiles held in the L2.
-A fill with the clear flag sets the slot's clear color from the beat, with all
-clear and equal bits set, and leaves the slot clean. A later change of the
-clear color register, or a later apply, never changes a tile that is already
-cleared.
+clear color and all 32 clear bits, and makes the slot dirty. Slots that are
+not valid are untouched, and so are tiles held in the L2. A fill with the
+clear flag sets the slot's clear color from the beat and all 32 clear bits,
+and leaves the slot clean. A cleared word has both equal bits set (see Pixel
+function), whatever they held before. A later change of the clear color
+register, or a later apply, never changes a tile that is already cleared.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The block is built with four blend lanes (``LANES`` = 4). The figures for
+eight lanes are given for the parameter's other value.
+
 The latency of a pixel is the number of ``core_clk`` edges from the edge at
 which its record is accepted at ``se`` to the edge at which the tile buffer
 captures the pixel's last word write. For a conflict-free pixel it is at most
-12 with ``LANES`` = 8 and at most 14 with ``LANES`` = 4 (the pipeline gives 11
-and 13). A pixel is conflict-free when its tile is resident, no tile fill,
+14 with ``LANES`` = 4 and at most 12 with ``LANES`` = 8 (the pipeline gives 13
+and 11). A pixel is conflict-free when its tile is resident, no tile fill,
 eviction or command is in progress, all earlier records have issued or issue
 at the full rate ahead of it, and no earlier pixel to the same tile and coarse
 pixel is still being written.
 
 A sustained stream of conflict-free records is accepted at one record every
-16 / ``LANES`` cycles on average (2 cycles at eight lanes). Records offered
+16 / ``LANES`` cycles on average (4 cycles at four lanes). Records offered
 faster are absorbed by the 64-record input queue, after which ``se_ready``
 throttles the stream to that rate.
 
@@ -547,12 +550,17 @@ Otherwise it is evicted as a full tile, in which a cleared word carries the
 clear color in all eight samples with equal = 2'b11, and each other word
 carries its stored samples and equal bits.
 
-A fill beat is dropped when no fill is outstanding, when its tile differs from
-the outstanding request, or when its beat index is not the next one expected
-(0 first, also for a clear beat). A dropped beat is still accepted, since
-``l2_fill_ready`` stays high, and it increments the DROPPED count. The L2
-slice must set ``last`` as above. The outcome of a beat whose ``last`` flag
-disagrees with its index is not specified.
+A fill beat is dropped when any of these holds:
+
+* No fill is outstanding.
+* Its tile differs from the outstanding request.
+* Its beat index is not the next one expected (0 first).
+* It is a clear beat with a beat index other than 0.
+* Its ``last`` flag disagrees with its form. ``last`` must be 1 on a clear
+  beat and on beat 31, and 0 on every other beat.
+
+A dropped beat is still accepted, since ``l2_fill_ready`` stays high, and it
+increments the DROPPED count. It does not disturb the fill in progress.
 
 ``l2_evict_ready`` may fall at any edge. The eviction then pauses, and no beat
 is lost, repeated or reordered for any pattern of ready. Fill beats may arrive
@@ -662,7 +670,9 @@ nothing in the core until an apply. A read returns the value last written.
 
 STATUS.resident and DROPPED are copies of core values. Each follows the core
 value within 32 ``fabric_clk`` cycles of a change and of the end of either
-reset. DROPPED is cleared only by a core reset.
+reset. Both read 0 while STATUS.core_in_reset is 1, and after a fabric reset
+alone until the first copy arrives. The core's dropped count is cleared only
+by a core reset.
 
 Reads complete with no wait state, except the first transfer after a fabric
 reset (see Resets). Writes complete with no wait state except
@@ -698,7 +708,8 @@ Commands
 A COMMAND write with code 1, 2 or 3 sets STATUS.busy at the edge that ends its
 data phase, so a STATUS read in the next transfer returns busy = 1. Busy falls
 after the command has acted in the core. Software polls busy to see
-completion.
+completion. A COMMAND written while STATUS.core_in_reset is 1 sets busy, does
+not reach the core, and busy falls at the next ``fabric_clk`` edge.
 
 While a command is in flight, any write to BLEND, CONSTANT, CLEAR_COLOR or
 COMMAND is held with ``ahb_hreadyout`` low until the command completes, and
@@ -771,9 +782,9 @@ Requests that meet
 Resets
 ------
 
-Each domain has one reset synchronizer. The reset pin clears two kit flops
-(``DFFASRHQNx1``) asynchronously, and two further flops without asynchronous
-clear follow them. The last flop drives the domain reset, which resets the
+Each domain has one reset synchronizer. The reset pin acts asynchronously on
+two kit flops (``DFFASRHQNx1``), and two further flops without asynchronous
+reset follow them. The last flop drives the domain reset, which resets the
 control flops synchronously. Datapath flops have no reset. Both assertion and
 release therefore act on a clock edge of the domain, and asynchronous
 assertion never reaches synchronous logic or an output within a cycle.
@@ -782,7 +793,8 @@ Counting edges of the domain clock from the change of the pin (the first edge
 after the change is edge 1):
 
 * After the pin falls, the domain still runs at edges 1 and 2 and is in reset
-  from edge 3.
+  from edge 3. After ``core_rst_n`` falls, a record or fill beat taken up to
+  edge 3 is dropped with the rest of the core state.
 * After ``core_rst_n`` rises, the core domain is in reset up to edge 4 and
   runs from edge 5, or from edge 6 when the first synchronizer flop resolves
   late.
@@ -801,8 +813,9 @@ Core reset alone
   slice, which takes ``core_rst_n`` as its interface reset, starts with no
   fill or eviction in progress.
 * The fabric domain sees STATUS.core_in_reset = 1. Any command in flight
-  is ended, busy falls and state_lost is set. The registers
-  keep their values and the bus does not wait on the core.
+  is ended, busy falls and state_lost is set. STATUS.resident and DROPPED
+  read 0. The registers keep their values and the bus does not wait on the
+  core.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -811,8 +824,12 @@ Fabric reset alone
   state_lost returns to 1. The core's applied state and tiles are untouched,
   and pixels continue.
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The master must drive
-  ``ahb_htrans`` IDLE, as AHB requires during HRESETn, and no transfer is
-  recorded.
+  ``ahb_htrans`` IDLE with ``ahb_hready`` high, as an AHB master does during
+  HRESETn, and no transfer is recorded. The address-phase flops have no
+  reset, and they clear at the first edge after the pin falls, because the
+  master then drives IDLE with ``ahb_hready`` high.
+* STATUS.resident and DROPPED read 0 until the first copy from the core
+  arrives after the release.
 * An apply cut by the reset is either completed from the state held for it, if
   the core had already seen it, or not started. The core does not apply a mix
   of old and new fields. A fast clear or flush cut by the reset is likewise

@@ -88,10 +88,10 @@ The checks are these:
 
 The model leaves out the pixel pipeline (the other model covers it), the
 ``l2_req_ready`` handshake, which is always taken at the next edge, fill
-beats whose ``last`` flag disagrees with their index (the outcome is not
-specified), and pixel writes to tiles other than tile 0. The other two tiles
-force misses and evictions and become dirty through fast clear, so that their
-evictions are clear tiles. It runs in two configurations to stay within five
+beats whose ``last`` flag disagrees with their index (the design drops and
+counts them by a check local to its fill port register), and pixel writes to
+tiles other than tile 0. The other two tiles force misses and evictions and
+become dirty through fast clear, so that their evictions are clear tiles. It runs in two configurations to stay within five
 minutes:
 
 * ``tile_slot``: commands and core resets, no stray beats, and the L2 sends
@@ -170,7 +170,11 @@ The model leaves out the four-lane configuration, the conversion and blend
 arithmetic, the queue's credit count (the queue never fills at three
 records), the L2 channels (a fill or an eviction takes one edge per word),
 the equal bits and core reset. The tile-slot model covers the L2 side and core
-reset, and the testbench covers four lanes.
+reset. Note that the design is built at four lanes, where a word takes two
+beats and its clear bit drops only with the second. That moves the earliest
+same-address issue to seven edges after the first and the scoreboard to six
+entries (Banksia-ROP specification, section Hazard and scoreboard depth), and
+only the ``hazard`` bench run checks it.
 
 Results
 -------
@@ -282,4 +286,5 @@ Each is also the design's behaviour.
 * The drain condition must include the issue register. A pixel in the issue
   register has not yet entered the retire count.
 * The scoreboard may compare tile addresses or slots with the same result,
-  because no tile changes slot while a pixel is in flight.
+  because no tile changes slot while a pixel is in flight. The design
+  compares tile addresses, so the compare does not wait for the tile lookup.

@@ -48,16 +48,24 @@ Units
      - Port register, queue write, credit count for ``se_ready``
    * - Input queue
      - ``u_input_queue``
-     - Two ``fakeregfile_64x64`` macros (record bits [63:0] and [127:64]),
-       64 records, pointers, head register
+     - Two ``fakeregfile_64x64`` macros (record bits [63:0], and bits
+       [99:64] with the reserved bits stored as zero), 64 records, pointers,
+       head register
    * - Tile directory
      - ``u_directory``
      - Four slots with tag, valid, dirty, clear color and 32 clear bits,
        victim pointer, sequencer for miss, fast clear and flush
    * - Hazard tracker
      - ``u_hazard``
-     - Scoreboard of the last five issue slots, compare and hold in one
+     - Scoreboard of the last 4 + B/2 issue slots, compare and hold in one
        cycle, retire count
+   * - Issue unit
+     - ``u_issue``
+     - Issue register, ungated issue valid flop, beat sequence, read
+       addresses and the clear bit of each beat's word
+   * - Command control
+     - ``u_command``
+     - Applied state, drain before a command acts, miss start
    * - Converter
      - ``u_converter``
      - FP16 to UNORM8 for four channels in two stages, the second in a west
@@ -68,15 +76,22 @@ Units
        write port multiplexing between pixels and the sequencer
    * - Blend lanes
      - ``gen_lane[i].u_lane``
-     - ``LANES`` copies. Destination sample, factor select, eight exact 8x8
-       products, combine, one rounded division by 255, clamp, masked write.
+     - ``LANES`` copies. Destination sample with clear substitution, factor
+       select, eight exact 8x8 products, combine, one rounded division by
+       255, clamp.
+   * - Write-back
+     - ``u_write_back``
+     - Write data and macro write mask of each beat, equal bits of each
+       written word
    * - Metadata unit
      - ``u_metadata``
-     - 256 equal bits, clear substitution on reads, updates on each write
+     - 256 equal bits, written by pixel and fill writes and read by
+       evictions
    * - L2 engine
      - ``u_l2_engine``
-     - Fill request, fill write, eviction read with skid buffer, two register
-       stages across the die on each channel
+     - Fill request, fill write, eviction read with credit-controlled skid
+       buffer, clear substitution on evictions, two register stages across
+       the die on each channel
    * - Register file
      - ``u_regfile``
      - AHB-Lite slave in the fabric domain, shadow state, command, status
@@ -98,9 +113,10 @@ Pipeline
 
 Edges are counted in core cycles from the edge at which a record is accepted
 into the port register (edge 0). A pixel is processed in B = 16 / ``LANES``
-beats (two at eight lanes, four at four lanes). Lane i of eight handles word
-sample i of each beat. With four lanes, beat k handles row k/2 and word
-samples 4(k mod 2) to 4(k mod 2) + 3.
+beats (two at eight lanes, four at four lanes). The block is built with
+``LANES`` = 4 (see Lane count). Lane i of eight handles word sample i of each
+beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
+4(k mod 2) + 3, so the left fine pixel of a row comes first.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +142,20 @@ samples 4(k mod 2) to 4(k mod 2) + 3.
    * - 6 + k
      - Lane stage 1 of beat k: clear substitution and factor select
    * - 7 + k
-     - Lane stage 2: products
+     - Lane stage 2: both products, the negation for subtract and the
+       rounding bias reduced in one carry-save tree
    * - 8 + k
-     - Lane stage 3: combine
+     - Lane stage 3: carry-propagate add, negative sums clamped to zero
    * - 9 + k
-     - Lane stage 4: division by 255 and clamp
+     - Lane stage 4: division by 255 and clamp, min and max, write mask and
+       coverage select
    * - 10 + k
      - Masked write of beat k captured by the banks
+
+The division takes t = p + 128 and computes (t + t/256)/256 with truncating
+shifts. This equals the rounded quotient of the interface specification for
+every sum that a lane can produce, and a sum between -128 and -1 still gives
+zero, so stage 3 only clamps the sign.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +179,12 @@ samples 4(k mod 2) to 4(k mod 2) + 3.
    * - Issue to last write (edges)
      - 7
      - 9
+   * - Issue to the earliest issue on the same coarse pixel (edges)
+     - 6
+     - 7
+   * - Scoreboard entries
+     - 5
+     - 6
    * - Pixels in flight, at most
      - 4
      - 3
@@ -163,10 +192,12 @@ samples 4(k mod 2) to 4(k mod 2) + 3.
 There is no queue bypass. A record always passes through the queue, so the
 latency is the same whether the queue is empty or not.
 
-Converter stage 1 runs from the head register in the compare cycle, so that
-stage 2 can be registered at edge 5 in two copies. The east copy is reached
-by a path that crosses the bank block during cycle 4 to 5, and both sides'
-lanes see the converted color at edge 5.
+Converter stage 1 runs from the head register in the compare cycle and is
+registered with the issue register at edge 4, so that stage 2 can be
+registered at edge 5 in two copies. The east copy is reached by a path that
+crosses the bank block during cycle 4 to 5, and both sides' lanes see the
+converted color at edge 5. The lanes of banks 0 and 2 take the west copy and
+the lanes of banks 1 and 3 the east copy.
 
 Hazard and scoreboard depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -175,11 +206,21 @@ A pixel issued at edge e reads beat k at e + 1 + k and writes it at
 e + 6 + k. A later pixel on the same coarse pixel, issued at e', reads beat k
 at e' + 1 + k. The banks return the old word when a read and a write of one
 address meet at one edge, so the read must come at least one edge after the
-write: e' + 1 + k >= e + 7 + k, which gives e' >= e + 6 for all beats and
-both lane counts. The head therefore compares its {slot, coarse} address with
-the pixels issued in the five preceding issue slots (the issue register and
-four older entries). Slots are compared rather than tile addresses because no
-tile changes slot while a pixel is in flight.
+write: e' + 1 + k >= e + 7 + k, which gives e' >= e + 6.
+
+The clear bit of a word is sampled with the read of each beat and drops with
+the write of the word's last beat. At eight lanes a word is one beat and the
+bound stays at e + 6. At four lanes the clear bit of row r drops with the
+write of beat 2r + 1, one edge after the left half is written, and the later
+pixel samples it with its read of beat 2r. This needs
+e' + 1 + 2r >= e + 8 + 2r, which gives e' >= e + 7. The scoreboard therefore
+holds the issue register and the 3 + B/2 issue slots before it, 4 + B/2
+entries in all (five at eight lanes, six at four).
+
+The head compares its {tile address, coarse index} with every valid entry.
+The tile address is compared rather than the slot, so the compare runs in
+parallel with the tile lookup. The result is the same, because no tile
+changes slot while a pixel is in flight.
 
 The compare and the hold take one cycle. The hold drives only the clock-gate
 enables of the head and issue registers, the queue read enable and the issue
@@ -189,61 +230,82 @@ with head valid and not hold, so a held pixel cannot issue twice.
 The scoreboard guards reads only. The retire count (pixels issued less pixels
 whose last beat has been written) says whether any pixel is still in flight.
 The sequencer and the commands wait for it to reach zero, because the
-scoreboard empties two edges before the last write of its oldest entry.
+scoreboard empties before the last write of its oldest entry (two edges
+before at eight lanes, three at four).
 
 Tiles and clear state
 ---------------------
 
 Each of the four slots holds one tile: a 16-bit tag, valid and dirty bits, its
-clear color and one clear bit per word. The metadata unit holds 64 equal
-bits per slot. A read of a word whose clear bit is set returns the slot's clear
-color in place of the bank data. The first write to such a word writes all
-eight samples and drops the bit. A fast clear or a fill with the clear flag
-sets the clear color, all 32 clear bits and all 64 equal bits of a slot at
-once, so a clear costs no write-port cycles. A clear color per slot means
-that a later change of the clear color register does not change a tile already
-cleared.
+clear color and one clear bit per word. The metadata unit holds 64 equal bits
+per slot. A read of a word whose clear bit is set returns the slot's clear
+color in place of the bank data, in lane stage 1 for a pixel and in the L2
+engine for an eviction. The first write to such a word writes all eight
+samples, drops the clear bit and writes the word's equal bits. A fast clear or
+a fill with the clear flag sets the clear color and all 32 clear bits of a
+slot at once, so a clear costs no write-port cycles. Neither writes the equal
+bits. A cleared word always leaves the block with both equal bits set through
+the substitution, and its equal bits are rewritten by the write that drops its
+clear bit, so stale equal bits never reach a port. A clear color per slot
+means that a later change of the clear color register does not change a tile
+already cleared.
 
-On a miss the sequencer waits for the retire count to reach zero, evicts the
-round-robin victim if it is valid and dirty, sends the fill request after the
-eviction's last beat has been accepted, and writes the fill beats through the
-write port. Fill, eviction, fast clear and flush own both tile-buffer ports
-while they run, so they do not meet a pixel's read or write. A fully cleared
-dirty slot is evicted as one clear beat.
+On a miss the sequencer waits for the retire count to reach zero and takes the
+slot at the victim pointer, which then advances by one (plain round robin).
+Slots become invalid only all together (flush, core reset) or as the victim,
+so the invalid slots always start at the pointer. A valid and dirty victim is
+evicted first, and the fill request is sent after the eviction's last beat has
+been accepted. The victim stays valid through its eviction, is made invalid
+when its fill is requested, and becomes valid with the new tag at the last
+fill beat or at the clear beat. The fill beats are written through the write
+port. Fill, eviction, fast clear and flush own both tile-buffer ports while
+they run, so they do not meet a pixel's read or write. A flush evicts the
+dirty slots in slot order, each after the previous one's last beat has been
+accepted, and then makes all slots invalid. A fully cleared dirty slot is
+evicted as one clear beat.
 
 L2 engine
 ---------
 
 Each channel has two register stages between the tile banks and the east pins,
-and each L2 output is driven from a flop. Fill beats are not stalled, so
-``l2_fill_ready`` is high whenever the core domain runs. Beats that do not
-match the outstanding fill are dropped and counted (DROPPED register).
+and each L2 output is driven from a flop. The fill path has the port register
+and the write register, and the eviction path the skid-buffer entries and the
+output register. Fill beats are not stalled, so ``l2_fill_ready`` is high
+whenever the core domain runs. Beats that do not match the outstanding fill,
+and beats whose last flag disagrees with their index, are dropped and counted
+(DROPPED register).
 
 Skid buffer depth
 ~~~~~~~~~~~~~~~~~
 
-An eviction beat is read at edge n and reaches the output register at n + 2
-through the two stages. ``l2_evict_ready`` is registered at the east edge and
-again beside the sequencer, so the sequencer stops reading at the second edge
-after the one at which the output first stalls. When the beat at the output is
-refused at edge t, the beats read at t - 2, t - 1, t and t + 1 are still
-arriving, and the skid buffer holds four beats. Each register added to the
-forward or the ready path adds one entry. No beat is lost or repeated for any
-pattern of ready.
+Eviction reads are issued against credits. A read is issued only when a
+skid-buffer entry is free, and the entry's credit returns when its beat moves
+on to the output register. A credit comes back four edges after its read is
+issued (read address register, bank read into the entry, output register,
+credit count), so four entries sustain one beat a cycle. At most four beats are
+then in flight or buffered when ``l2_evict_ready`` falls, and all of them fit.
+No beat is lost or repeated for any pattern of ready. A register added to the
+forward or the ready path lowers the eviction rate but cannot overflow the
+buffer. The entries take the bank outputs directly, through the substitution
+multiplexer only, and are placed next to the banks.
 
 Registers and crossings
 -----------------------
 
 The register file sits in the fabric domain and answers with zero wait states,
 except that a write to the shadow state or the command register waits while a
-command is in flight. An apply copies the shadow state into a transfer
-register, which has no reset and holds until the acknowledge falls. The
-command reaches the core through a four-phase request and acknowledge. When
-the core sees the request it copies the transfer register into a staging
-register, stops accepting records, and acts once all records accepted before
-that point has retired and the sequencer is idle. Busy is a fabric flop, set
-by the command write and cleared by the synchronized completion. Register
-fields and the observable rules are in the interface specification, sections
+command is in flight. A command write copies the shadow state and the command
+code into a transfer register, which has no reset and holds until the
+acknowledge falls. The command reaches the core through a four-phase request
+and acknowledge. When the core sees the request it copies the transfer
+register into a staging register, stops accepting records, and acts once all
+records accepted before that point have retired and the sequencer is idle. A
+tile miss at the head is still served during this drain. Busy is a fabric
+flop, set by the command write and cleared by the synchronized completion, by
+the synchronized core-in-reset level, or once the handshake is seen idle (the
+case after a fabric reset). A command written while the fabric sees the core
+in reset raises no request, and busy falls in the next cycle. Register fields
+and the observable rules are in the interface specification, sections
 Registers and Commands.
 
 .. list-table::
@@ -271,8 +333,10 @@ Registers and Commands.
        fall, captured into the staging register on the synchronized request
    * - Resident slots and dropped count
      - core to fabric
-     - Qualified data behind a synchronized toggle, refreshed periodically
-       so that a fabric reset alone is followed by a fresh copy
+     - Qualified data behind a synchronized toggle, sent every 32 core
+       cycles whether or not it changed, so that a fabric reset alone is
+       followed by a fresh copy. The fabric copy is held at zero while the
+       core is in reset.
 
 Synchronizer flops are placed next to each other, and the first stage of a
 synchronizer does not end a scan chain.
@@ -280,9 +344,9 @@ synchronizer does not end a scan chain.
 Resets
 ------
 
-Each domain has one ``banksia_reset_sync``: two non-scan ``DFFASRHQNx1_ASAP7_75t_R``
-flops with asynchronous clear, followed by two flops without asynchronous
-clear. The domain reset is the last flop's output, so it asserts and releases
+Each domain has one ``banksia_reset_sync``: two non-scan
+``DFFASRHQNx1_ASAP7_75t_R`` flops, the first cleared and the second set
+asynchronously by the pin, followed by two flops without asynchronous reset. The domain reset is the last flop's output, so it asserts and releases
 on a clock edge of the domain. Control flops reset synchronously from it.
 Datapath flops have no reset. No flop other than the two kit flops sees a raw
 reset pin. A flop with a reset is either ungated or behind a clock gate that
@@ -355,7 +419,7 @@ Timing
        ``set_false_path -hold``
 
 The macros have a typical view only. Their timing at SS and FF is estimated
-from it with the 10% derate, so the figures that rest on a macro path is an
+from it with the 10% derate, so every figure that rests on a macro path is an
 estimate. The macros need 50 ps of hold at all corners.
 
 The known long paths are the hazard compare and hold, the macro read to lane
@@ -387,9 +451,9 @@ their pins lie on one vertical edge on M4 (the west edge in R0).
      - Tile banks in a 2x2 block. Banks 0 and 2 in the west column R0 (pins
        west), banks 1 and 3 in the east column MY (pins east).
    * - Around the banks
-     - Lanes 0 and 1 against bank 0 and lanes 4 and 5 against bank 2 on the
-       west side, lanes 2 and 3 against bank 1 and lanes 6 and 7 against
-       bank 3 on the east side
+     - Lanes 0 and 1, which serve banks 0 and 2, on the west side, and lanes
+       2 and 3, which serve banks 1 and 3, on the east side. At eight lanes,
+       lanes 0, 1, 4 and 5 are west and 2, 3, 6 and 7 east.
    * - East strip
      - L2 engine and its registers, next to the ``l2_*`` pins
    * - South, centred
@@ -410,42 +474,41 @@ utilization from the cell area that the first synthesis measures, not from the
 estimate. It is fixed at RTL freeze. The estimate (see Sizes and margins) gives
 about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
 
-.. list-table:: Outline from the first synthesis (filled in from the first synthesis run)
+.. list-table:: Outline (core area and outline filled in by the floorplan run)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Estimate
-     - First synthesis
+     - Estimate, eight lanes
+     - First synthesis, four lanes
    * - Cells
      - 50,000
-     - not yet run
-   * - Cell area (um\ :sup:`2`)
-     - 7,500
-     - not yet run
-   * - Macro area (um\ :sup:`2`)
-     - 1,592
-     - 1,592
+     - 48,944, the six macros included
+   * - Cell and macro area (um\ :sup:`2`)
+     - 9,092 (7,500 + 1,592)
+     - 7,318, macros at their Liberty area
    * - Core area at 52% (um\ :sup:`2`)
      - 17,500
-     - not yet run
+     - from the floorplan run
    * - Core outline (um)
      - 162 x 108
-     - not yet run
+     - from the floorplan run
 
 Power grid
 ----------
 
-M1 and M2 carry the follow-pin rails, and M5 and M6 straps run at the
-platform pitch (2.16 um and 4.32 um). M8 and M9 straps carry power only and are
-joined down through M7 by via stacks whose cut pitches are set from the DRC
-deck's via rules. M5 straps cross each macro and connect to its M4 supply
-rails. The block's supply pins are its M9 straps.
+M1 and M2 carry the follow-pin rails, and M5 and M6 straps run at 5.4 um
+pitch. M9 straps carry power only and are the block's supply pins. M7 and M8
+carry no straps, so M7 stays free for signals, and each crossing of an M6 and
+an M9 strap is joined by a via stack at a cut pitch of 0.114 um, which the DRC
+deck accepts for V6 to V8. Each macro has its own grid of M5 straps at
+2.016 um pitch, four a net across its width, joined to its M4 supply rails
+and to the M6 straps.
 
-The four tile banks dissipate 20 mW in about 1,120 um\ :sup:`2`, so the bank
-block gets a separate macro grid with M5 straps at 2.16 um pitch or less, placed
-so that at least four straps of each net cross each bank. A bump site lies
-over the bank block. Static drop is analysed with the macros at 5 mW (tile
+The four tile banks dissipate 20 mW in about 1,120 um\ :sup:`2` (about
+1.7 W/mm\ :sup:`2`), which is why the macro grid needs at least four straps
+of each net across each bank, at 2.16 um pitch or less. A bump site lies over
+the bank block. Static drop is analysed with the macros at 5 mW (tile
 buffer) and 3 mW (queue) plus the logic's power from the workload run, and
 must stay within 3% of the supply on each rail. The feed points model the
 die's bump array on the M9 straps and are fixed with the outline at RTL
@@ -467,39 +530,60 @@ Sizes and margins
        and rises at each queue read. ``se_ready`` is registered from the next
        credit value, so the whole depth is used and no slack entry is needed.
    * - Scoreboard
-     - 5 issue slots
-     - A pixel issued at e may be followed on its address at e + 6 (see
-       Hazard and scoreboard depth).
+     - 6 issue slots
+     - 4 + B/2. A pixel issued at e may be followed on its address at e + 7
+       at four lanes, and at e + 6 with five slots at eight lanes (see Hazard
+       and scoreboard depth).
    * - Retire count
      - 3 bits
-     - At most 4 pixels are in flight at eight lanes (issue every 2 cycles,
-       7 edges from issue to last write) and 3 at four lanes.
+     - At most 3 pixels are in flight at four lanes (issue every 4 cycles,
+       9 edges from issue to last write) and 4 at eight lanes.
    * - Eviction skid buffer
      - 4 beats
-     - Two forward stages and two flops on the ready path (see Skid buffer
-       depth).
+     - A four-edge credit loop at one beat a cycle (see Skid buffer depth).
    * - Fixed latency
-     - 11 of 12 edges
-     - 13 of 14 at four lanes, one edge of margin in both cases.
+     - 13 of 14 edges
+     - 11 of 12 at eight lanes, one edge of margin in both cases.
 
 Area estimate
 ~~~~~~~~~~~~~
 
-The lanes dominate. At eight lanes there are 64 exact 8x8 multipliers with
-their adders, about 130 cells and 17.5 um\ :sup:`2` each, because the platform
-does not allow the xp cells. With about 7,000 scan flops at 0.36 um\ :sup:`2`
-and 43,000 other cells at about 0.11 um\ :sup:`2`, the cells come to about
-7,500 um\ :sup:`2`, and the macros add 1,592 um\ :sup:`2`
-(4 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um). At 52% utilization this is about
-17,500 um\ :sup:`2` of core. Synchronous resets on the control flops only and
+The estimate was made at eight lanes before the RTL was written, and the
+first synthesis replaces it. The lanes dominate. At eight lanes there are 64
+exact 8x8 multipliers with their adders, about 130 cells and
+17.5 um\ :sup:`2` each, because the platform does not allow the xp cells.
+With about 7,000 scan flops at 0.36 um\ :sup:`2` and 43,000 other cells at
+about 0.11 um\ :sup:`2`, the cells come to about 7,500 um\ :sup:`2`, and the
+macros add 1,592 um\ :sup:`2` (4 x 8.36 x 33.6 and 2 x 8.36 x 28.0 um). At
+52% utilization this is about 17,500 um\ :sup:`2` of core. Synchronous resets on the control flops only and
 no reset on the datapath keep the flop area down.
 
-``LANES`` is 8 or 4 (16 samples must divide into whole beats). It is chosen
-at the first synthesis as the value whose placed cell count comes nearest
-50,000, with throughput scaling with it.
+Lane count
+~~~~~~~~~~
 
-**Lane count, completed at the first synthesis:** the first synthesis has
-not been run, so ``LANES`` is not yet fixed and the RTL default of 8 stands.
+``LANES`` is 8 or 4, since 16 samples must divide into whole beats, and it is
+chosen as the value whose cell count comes nearest 50,000. The first synthesis
+of the complete RTL (ORFS synthesis with the hierarchy kept, corner WC, RVT
+first with LVT and SLVT open, stock adder map) gave these counts, with the
+six macros included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``LANES``
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - 8
+     - 82,304
+     - 10,972
+   * - 4
+     - 48,944
+     - 7,318
+
+``LANES`` is therefore 4. Throughput halves to one pixel every four cycles,
+and the last write moves to edge 13 of the 14 allowed. The ``+test=workload``
+bench run measures 4 cycles per pixel and 13 cycles of latency at four lanes.
 
 Vt and leakage recovery
 -----------------------

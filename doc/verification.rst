@@ -3,11 +3,11 @@ Banksia-ROP verification plan
 
 Banksia-ROP is verified against the Banksia-ROP interface specification, which
 defines everything seen at the ports and registers. A Python reference model
-gives the expected tile contents, and a self-checking testbench drives the RTL
-and the netlists through the same runs. The tile-slot protocol and the issue
-pipeline are also model-checked in Murphi. The sign-off command judges the
-bench, coverage, mutants and the netlists. Short project scripts
-cover what it does not measure.
+gives the expected blend results, and a self-checking testbench with its own
+model of the tiles drives the RTL and the netlists through the same runs. The
+tile-slot protocol and the issue pipeline are also model-checked in Murphi.
+The sign-off command judges the bench, coverage, mutants and the netlists.
+Short project scripts cover what it does not measure.
 
 Reference model
 ---------------
@@ -15,9 +15,8 @@ Reference model
 The model in ``model/`` is written from the interface specification, ahead of
 the RTL. It covers the color conversion, the blend factors and equations, the
 clear state and equal bits of each slot, the L2 channel forms, the commands
-and the order of records and commands. It models tiles as contents, not as
-slots, so it does not depend on the choice of victim. Its unit tests run
-with ``make model-test``.
+and the order of records and commands. It keeps four slots with a round-robin
+victim, as the RTL does. Its unit tests run with ``make model-test``.
 
 ``model/gen_vectors.py`` generates ``tb/vectors/blend_cases.hex``, which is
 committed with its generator and says so in its first line. The file holds one
@@ -52,30 +51,34 @@ Testbench
 ---------
 
 The testbench ``banksia_rop_tb`` in ``tb/`` is written from the interface
-specification by an engineer who writes no RTL. It instantiates the design as
-``dut`` and reaches nothing inside it. It contains:
+specification, independently of the RTL. It instantiates the design as
+``dut`` with ``LANES`` = 4 and reaches nothing inside it. It contains:
 
 * a shader-export driver with random gaps in ``se_valid``,
 * an L2 slice model that stores tiles, answers fill requests with clear or
-  full tiles, drives ``l2_evict_ready`` with random or fixed patterns, sends
-  stray beats on request, and drops all partial transfers on ``core_rst_n``,
-* an AHB-Lite master that drives IDLE during ``fabric_rst_n`` and accepts any
-  number of wait states up to a watchdog,
-* a scoreboard that compares each evicted beat and each register read with
-  the model.
+  full tiles after random delays and gaps, drives ``l2_evict_ready`` always
+  high, toggling, random or held low, sends stray beats on request, and drops
+  all partial transfers on ``core_rst_n``,
+* an AHB-Lite master that drives IDLE with ``ahb_hready`` high during
+  ``fabric_rst_n`` and fails a transfer that waits longer than its limit,
+* a model of the tiles that compares each evicted tile and each register read
+  with the expected values, and checks in every run that the core ports are
+  idle in reset.
 
 ``core_clk`` is driven at ``+period_ns`` (0.943 ns from the sign-off command)
 and ``fabric_clk`` at 2.0 ns, with a random phase between them. Latency is
 observed through the package ``banksia_macro_trace``: the bench sets its cycle
 count at each ``core_clk`` edge, and the tile-buffer macro model stamps each
-write with it. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a
-watchdog, and all runs together stay under 40 s.
+write with it. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
+watchdog, and the sign-off configuration gives all runs together 40 s.
 
 Where the interface specification leaves the order free, the bench accepts
-any allowed outcome. For a command it finds the cut point in the sequence of
-accepted records, checks that exactly one position within the allowed bounds
-explains the results, and fails otherwise. For a miss it accepts any victim
-slot and checks the data through its L2 model.
+any allowed outcome. It keeps records and commands in acceptance order and
+resolves them when a fill request or the fall of busy shows how far the block
+has got, so it accepts any victim slot and checks the data through its L2
+model. The runs offer no record between a COMMAND write and the fall of busy,
+so every record lies on a known side of the cut point, and the freedom of the
+cut point itself is not exercised.
 
 Runs
 ~~~~
@@ -88,60 +91,76 @@ Runs
      - What it checks
      - Review finding or case
    * - ``workload``
-     - A sustained conflict-free stream on resident tiles. Checks the latency
-       of each pixel (12 edges at eight lanes, 14 at four) and the rate of
-       16 / ``LANES`` cycles per pixel. Prints ``FIGURE cycles_per_pixel``,
-       ``FIGURE latency_cycles`` and ``FIGURE lanes``, and gives the activity
-       for the power analysis.
+     - 512 pixels on four resident tiles, offered at the block's own rate so
+       that each is conflict-free, each checked against the latency limit
+       (14 edges at four lanes, 12 at eight). Then 1,024 records offered in
+       every cycle, with ``se_ready`` setting the rate. Prints
+       ``FIGURE cycles_per_pixel``, ``FIGURE latency_cycles`` and
+       ``FIGURE lanes``, and gives the activity for the power analysis.
      - Throughput and latency targets
    * - ``blend_vectors``
      - All cases of the generated vector file, one fully covered pixel each,
-       compared sample by sample.
+       compared sample by sample. The bench's own arithmetic is also checked
+       against the file.
      - R5
    * - ``hazard``
-     - Two and more pixels on one coarse pixel at every spacing from 0 to 8
-       cycles, with additive and source-alpha blends. Each result is exact
-       and no word is written twice for one pixel. Replays the pipeline
-       model's counterexamples.
+     - Pairs back to back on every coarse pixel, a chain of eight on one
+       coarse pixel, and a second access after 0 to 8 records and after 1 to
+       8 idle cycles, on cleared and written tiles, with additive,
+       source-alpha, reverse-subtract and max blends. Halves of one coarse
+       pixel. An additive blend applied twice shows as a wrong result.
      - R2, R4
    * - ``tiles``
-     - Misses with clean, dirty and invalid victims. A miss right behind a
-       write to the victim slot at every spacing from 0 to 8 cycles. Stray
-       fill beats and the DROPPED count. ``l2_evict_ready`` toggled in each
-       cycle of an eviction. Replays the tile-slot model's counterexamples.
+     - A working set of eight tiles with a slow and irregular L2 and stray
+       fill beats. ``l2_evict_ready`` toggled in each cycle and held low
+       while records queue. A miss right behind a write to each slot at
+       every spacing from 0 to 8 cycles. The queue filling while a fill
+       request waits. The DROPPED count saturating at 255.
      - R3, R7, L1
    * - ``clear``
      - Fast clear, partial writes, a change of the clear color and a second
        apply, reads and evict and refill of the first tile. Clear-flag fills.
-       Pixels with no coverage on cleared words.
+       Pixels with no coverage on cleared words. A fast clear with no tile
+       resident.
      - R1
    * - ``commands``
-     - Apply, fast clear and flush in back-to-back transfers, shadow writes
-       held while a command is in flight, STATUS read in the transfer after a
-       command, and records offered before, during and after each command.
+     - Register reset values, read-back, unmapped offsets, ignored byte
+       address bits and ``ahb_hsize``, IDLE, BUSY and unselected transfers.
+       COMMAND code 0. A STATUS read in the transfer after each command.
+       Apply, fast clear and flush in back-to-back transfers with a shadow
+       write behind them. Records queued ahead of each command, some of them
+       misses.
      - R6, R9, S1
    * - ``core_reset``
-     - A core reset in each cycle of a fill and of an eviction, then a new
-       miss. The core held in reset while the fabric applies and writes, with
-       no long wait on the bus and state_lost set. A record and a fill beat
-       offered in the first cycle after release.
+     - A core reset in each of 36 cycles from the fill request and from the
+       first eviction beat, then the same tiles again. A reset in mid-traffic
+       with a record and a stray fill beat offered in the first cycle after
+       release. The core held in reset while the fabric writes and issues
+       each command, with no long wait on the bus and state_lost set.
      - R7, R10
    * - ``fabric_reset``
-     - A fabric reset in each cycle of an apply, so that the applied state is
-       the old or the new one. A transfer in the first cycle after release.
-       Busy after the reset and a new command right behind it.
+     - Pixels running through a fabric reset, and the registers at their
+       reset values after it. A write, a read and an apply in the first
+       cycle after release. An apply cut by a fabric reset at 40 points of
+       its crossing, so that the applied state is the old or the new one. A
+       fabric reset while a flush waits for ``l2_evict_ready``, then a new
+       apply.
      - R8, R11, S2, S3
    * - ``reset_sweep``
-     - Each reset at its minimum length (17 ``core_clk`` or 8 ``fabric_clk``
-       cycles), alone and both together, from a random start state, and
-       asserted in each cycle of a command handshake. Checks the port values
-       in reset, the first cycle after each release, and that no transfer is
-       lost or taken twice.
-     - R8, S2, S3, S4
+     - A core reset, a fabric reset and both together, each at its minimum
+       length (17 ``core_clk`` or 8 to 9 ``fabric_clk`` cycles), at 24
+       points of an apply's crossing, from random traffic. Checks the
+       applied state after a fabric reset, STATUS after the others, and the
+       traffic that follows.
+     - R8, S3, S4
    * - ``random``
-     - Random records, tiles, commands, L2 ready patterns and resets with two
-       seeds, compared with the model throughout.
+     - Random records over ten tiles, L2 delays, ready patterns, stray beats
+       and gaps at ``se``, with a flush, fast clear, clear color change or
+       apply after each group, with two seeds. No reset is applied.
      - R5, S1, L1
+
+A fill beat whose ``last`` flag disagrees with its index is not yet covered
+by any run, because the L2 model always keeps the flag consistent.
 
 Protocol models
 ---------------
@@ -151,8 +170,10 @@ fast clear, flush) and the issue-to-write-back pipeline with its scoreboard and
 retire count, at the smallest sizes at which requests collide. They are
 described, with what they leave out, in the Banksia-ROP protocol models
 document. ``make model`` runs them outside CI. Each counterexample that they
-have found is replayed as a directed sequence in the ``hazard`` or ``tiles``
-run.
+have found is covered by a directed sequence in the ``hazard``, ``tiles``,
+``clear``, ``commands`` or ``core_reset`` run. The issue pipeline model is
+built at eight lanes, so the four-lane issue spacing is checked by the
+``hazard`` run alone.
 
 Sign-off checks
 ---------------
