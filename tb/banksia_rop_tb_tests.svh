@@ -531,8 +531,10 @@
     logic [15:0] tiles [4];
     logic [15:0] tile;
     logic [31:0] status;
+    logic [31:0] dropped;
     int unsigned requests;
     int unsigned evictions;
+    int unsigned fills;
     int unsigned cycles;
     longint unsigned started;
 
@@ -603,11 +605,28 @@
     flush_and_check("core reset in traffic");
     check_status("core reset in traffic");
 
+    // two tiles resident and stray beats counted ahead of the reset
+    fills = u_l2.fills_done;
+    for (int index = 0; index < 2; index++) send_pixel(fresh_tile(), 4'(index), 64'd0, 16'h0000);
+    wait_sent();
+    wait_fills(fills + 2);
+    u_l2.strays_wanted = 5;
+    while (u_l2.strays_wanted > 0) wait_core(10);
+    wait_fabric(40);
+    read_register(RegStatus, status);
+    if ($countones(status[7:4]) != 2) fail($sformatf("STATUS.resident %b with two tiles resident", status[7:4]));
+    read_register(RegDropped, dropped);
+    if (dropped == 0 || dropped != 32'(u_l2.strays_accepted)) begin
+      fail($sformatf("DROPPED reads %0d after %0d stray beats", dropped, u_l2.strays_accepted));
+    end
+
     // the core held in reset while the fabric writes and commands
     core_rst_n = 1'b0;
     wait_fabric(12);
     read_register(RegStatus, status);
     if (!status[2] || !status[1]) fail($sformatf("STATUS %08h during a core reset", status));
+    if (status[7:4] != 4'd0) fail($sformatf("STATUS.resident %b during a core reset", status[7:4]));
+    expect_register(RegDropped, 32'h0, "during a core reset");
     u_ahb.longest_wait = 0;
     write_register(RegBlend, BlendAdditive);
     write_register(RegConstant, 32'h0f0f_0f0f);
