@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/banksia_rop.toml
 PYTHON ?= python3
 
-.PHONY: all check function-check model-test flow-check early-check floorplan-check model vectors signoff clean
+.PHONY: all check function-check model-test flow-check vectors clean
 
 all: place
 
@@ -14,13 +14,9 @@ function-check:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-flow-check: floorplan-check early-check
-
-early-check: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
-
-floorplan-check: place
-	$(FLOORPLAN_CHECK)
+# flow through global placement with its checks, then the constraints and taps on that database
+flow-check: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
 # reference vectors
 vectors:

@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # scan_en low selects functional data at every scan flop and leaves the clock gates to their enables
 set_case_analysis 0 [get_ports scan_en]
-# test_mode low keeps the functional reset and clock paths
+# test_mode low lets the reset synchronizers drive the domain resets
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads

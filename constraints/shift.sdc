@@ -10,7 +10,7 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # scan_en high selects the scan input at every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
-# test_mode high holds the test settings for the whole shift
+# test_mode high holds every domain reset released for the whole shift
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

@@ -19,6 +19,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT
+# the platform defaults to the fast corner, so synthesis is pointed at SS
 export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -27,6 +28,9 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The platform's adder map turns every extracted full and half adder into FAx1 and HAxp5, which left the
+# lanes' carry-save trees 230 ps short after placement and bypassed the bar on the xp cells. ABC maps them.
+export ADDER_MAP_FILE =
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(BANKSIA_FLOW)/floorplan.tcl

@@ -5,6 +5,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/banksia_rop/base
 # the platform's config.mk overwrites DONT_USE_CELLS, so the list is passed on make's command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# synthesis maps to RVT alone, and the repairs from the floorplan on may use LVT and SLVT
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -12,11 +15,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 PICTURE ?= $(FLOW_WORK)/placed.png
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: synth floorplan global-place place place-report place-picture check-floorplan flow-ci
 
 synth:
-	$(ORFS) synth
+	$(ORFS) synth DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
 
 floorplan: synth
 	$(ORFS) floorplan
@@ -36,7 +42,7 @@ place-picture: place-report
 	klayout -zz -r $(CURDIR)/flow/placed_picture.py -rd placed_def=$(FLOW_RESULTS)/3_place.def -rd picture=$(PICTURE)
 
 check-floorplan: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(FLOORPLAN_CHECK)
 
 flow-ci: global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_global CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb

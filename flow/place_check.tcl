@@ -5,9 +5,9 @@ read_db [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESU
 set mode $::env(BANKSIA_MODE)
 set failures {}
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
-# constraints as written for the mode, where any name that matches nothing fails
+# constraints as written for the mode
+# Every STA warning raised while they are read fails the check, so a name that matches nothing does too.
 if {$mode eq "func"} {
   set sdc $::env(SDC_FILE)
 } else {
@@ -22,8 +22,9 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# endpoints without a check; shift mode is left out because OpenSTA stops the clock at every clock gate whose
-# test enable is held at 1, so its gated registers read as unclocked
+# unconstrained endpoints
+# The shift mode is left out. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
+# so every gated register would read as unclocked there.
 if {$mode eq "func" && ![check_setup -verbose]} {
   lappend failures "check_setup found unconstrained or unclocked paths"
 }

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# cells by threshold voltage, taps and fill aside
+# cells by threshold voltage, taps and macros aside
 set block [ord::get_db_block]
 set counts [dict create R 0 L 0 SL 0]
 set cells 0

@@ -2,7 +2,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# plain flops become scan flops of the same threshold voltage; the synchronizers' DFFASRHQNx1 stay as they are
+# plain flops to SDFHx1 of the same threshold voltage
+# The reset synchronizers' DFFASRHQNx1 have no scan twin and stay as they are.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

@@ -15,6 +15,7 @@ module banksia_input_stage (
 );
 
   logic       accept;
+  logic       record_read_late;
   logic [6:0] credit;
   logic [6:0] credit_taken;
   logic [6:0] credit_returned;
@@ -35,7 +36,15 @@ module banksia_input_stage (
   end
 
   // credit count
-  // the queue read comes late in the cycle from the hold, so it selects between two prepared values
+  // the queue read comes late in the cycle from the hold, so its credit returns one cycle later
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      record_read_late <= 1'b0;
+    end else begin
+      record_read_late <= record_read;
+    end
+  end
+
   assign credit_taken = accept ? credit - 7'd1 : credit;
   assign credit_returned = credit_taken + 7'd1;
 
@@ -44,8 +53,8 @@ module banksia_input_stage (
       credit <= 7'd64;
       se_ready <= 1'b0;
     end else begin
-      credit <= record_read ? credit_returned : credit_taken;
-      se_ready <= !accept_stop && (record_read || credit_taken != 7'd0);
+      credit <= record_read_late ? credit_returned : credit_taken;
+      se_ready <= !accept_stop && (record_read_late || credit_taken != 7'd0);
     end
   end
 

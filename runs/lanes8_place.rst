@@ -12,8 +12,8 @@ Synthesis gave 82,298 standard cells and 9,413 um2 of cell area, of which the
 eight lanes account for 67,384 cells (8,423 a lane) and 7,379 um2. The same
 RTL at four lanes gave 48,938 cells and 5,759 um2 (synthesis only). After
 placement the eight-lane netlist has 80,952 cells, taps and macros aside, and
-the four-lane one about 49,000 (see the record of the four-lane run), so four
-lanes come nearest the 50,000 placed cells of the plan.
+the four-lane runs have 46,580 to 49,089, so four lanes come nearest the
+50,000 placed cells of the plan.
 
 The plan's estimate of 130 cells for an exact 8x8 multiplier does not hold for
 this RTL. Each lane holds four product-sum trees of about 1,200 cells each,

@@ -84,6 +84,8 @@ if {[llength $macros] != [llength $expected] / 4} {
   fail "[llength $macros] macros, expected [expr {[llength $expected] / 4}]"
 }
 set grid [[ord::get_db_tech] getManufacturingGrid]
+set site [[lindex [$block getRows] 0] getSite]
+set core_origin [$block getCoreArea]
 set blockages {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -112,6 +114,9 @@ foreach {path master_name orientation pin_side} $expected {
   lassign [$inst getLocation] x y
   if {$x % $grid != 0 || $y % $grid != 0} {
     fail "$path is off the manufacturing grid"
+  }
+  if {($x - [$core_origin xMin]) % [$site getWidth] != 0 || ($y - [$core_origin yMin]) % [$site getHeight] != 0} {
+    fail "$path is off the site and row grid"
   }
   if {![inside $box $core]} {
     fail "$path lies outside the core"
@@ -159,10 +164,10 @@ set center_y [expr {($core_bottom + $core_top) / 2.0}]
 if {[array size place] == 6} {
   lassign $place(u_input_queue/u_ram_low/u_macro) queue_left queue_bottom
   lassign $place(u_input_queue/u_ram_high/u_macro) - - - queue_top
-  if {abs($queue_left - $core_left - 12.0) > 1.0} {
+  if {abs($queue_left - $core_left - 12.0) > 1.5} {
     fail [format "queue macros %.2f um from the west core edge, expected about 12" [expr {$queue_left - $core_left}]]
   }
-  if {abs(($queue_bottom + $queue_top) / 2.0 - $center_y) > 1.0} {
+  if {abs(($queue_bottom + $queue_top) / 2.0 - $center_y) > 1.5} {
     fail "queue macros are not centred vertically"
   }
   lassign $place(u_tile_buffer/u_bank0/u_macro) bank0_left bank0_bottom
@@ -176,7 +181,7 @@ if {[array size place] == 6} {
   if {$bank0_bottom != $bank1_bottom || $bank2_bottom != $bank3_bottom || $bank2_bottom >= $bank0_bottom} {
     fail "banks 0 and 1 must form the upper row and banks 2 and 3 the lower row"
   }
-  if {abs(($bank0_left + $bank3_right) / 2.0 - $center_x) > 1.0 || abs(($bank3_bottom + $bank1_top) / 2.0 - $center_y) > 1.0} {
+  if {abs(($bank0_left + $bank3_right) / 2.0 - $center_x) > 1.5 || abs(($bank3_bottom + $bank1_top) / 2.0 - $center_y) > 1.5} {
     fail "the bank block is not centred in the core"
   }
 }

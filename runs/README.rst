@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow on the complete RTL, from synthesis to the
+stage named. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
+at the fast corner (FF) for hold, with ideal clocks, placement parasitics, 5%
+OCV on cells and nets, 10% on the macros and the uncertainties of the
+functional mode. Area is the tool's design area (cells and macros), and
+utilization is that area over the core. Cells are placed standard cells, taps
+and macros aside. No run has reached global routing, so overflow and DRC
+counts do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - stage
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+     - cells
+   * - ``lanes8_place``
+     - 8 lanes, adder map, synthesis on all Vt
+     - detailed placement
+     - -213.7
+     - -208.8
+     - -2.3
+     - not run
+     - not run
+     - 11,549
+     - 54%
+     - 80,952
+   * - ``lanes4_adder_map``
+     - 4 lanes, adder map, synthesis on all Vt
+     - detailed placement
+     - -230.3
+     - -65.0
+     - -2.3
+     - not run
+     - not run
+     - 7,745
+     - 55%
+     - 48,054
+   * - ``lanes4_abc``
+     - 4 lanes, no adder map, synthesis on all Vt
+     - detailed placement
+     - +8.7
+     - 0
+     - -2.1
+     - not run
+     - not run
+     - 8,495
+     - 54%
+     - 46,580
+   * - ``lanes4_rvt``
+     - 4 lanes, no adder map, RVT synthesis
+     - detailed placement
+     - -118.2
+     - -9.8
+     - -2.3
+     - not run
+     - not run
+     - 8,666
+     - 55%
+     - 49,089
+   * - ``lanes4_ci``
+     - committed flow, 4 lanes, later RTL
+     - detailed placement
+     - -99.0
+     - -10.5
+     - -2.3
+     - not run
+     - not run
+     - 8,645
+     - 55%
+     - 48,706
+
+Records
+-------
+
+- Bring-up of the floorplan and placement scripts: the grid's top straps and
+  the supply pins of placement buffers.
+- Eight lanes, synthesis to detailed placement (``lanes8_place``): size and
+  the lane count.
+- Four lanes and the adder map (``lanes4_adder_map``, ``lanes4_abc``).
+- Four lanes, RVT synthesis (``lanes4_rvt``): worst paths and a trial setup
+  repair.
+- Four lanes, committed flow (``lanes4_ci``): ``make flow-ci`` and the
+  databases it leaves.
+- Placement check cases: each check of the flow seen to fail on a bad input.
+
+The placed layouts of ``lanes8_place`` and ``lanes4_ci`` are in
+``placed.png`` in the folder of each run's name, drawn by
+``flow/placed_picture.py`` (``make place-picture``) with cells in
+green, the hold-buffer channels hatched in red, M9 straps in blue and pins in
+yellow (M4, M6) and orange (M5, M7).
