@@ -193,3 +193,42 @@ Resets.
        length includes the two edges.
      - ``reset_sweep``, and the core ports checked in reset in every run.
        Four-state reset simulation: not yet covered.
+
+Changes after the review
+------------------------
+
+Placed timing showed the one-cycle hazard loop 99 ps short at SS (see the run
+record "Four lanes, committed flow"). The tile lookup and the scoreboard compare
+are now computed on the record about to load into the head register and
+registered with it, so the hold comes from flops. The change was worked through
+the cases below before it was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - C1
+     - A fill completes at the edge at which the next record loads into the
+       head. Its registered lookup was made against the directory before the
+       fill, so it reads a miss for a resident tile, or a hit on the victim's
+       old tag.
+     - high
+     - Any change of a slot's valid bit or tag clears a lookup-valid flop for
+       one cycle. The head is held and no miss starts in that cycle, and the
+       lookup is made again on the held head.
+     - RTL assertion that the registered lookup equals a fresh one at every
+       issue; ``tiles``, ``random``
+   * - C2
+     - A same-address pixel issues in the cycle in which the registered
+       scoreboard compare was made, so the compare misses the entry that is
+       being issued.
+     - high
+     - The compare is made against the scoreboard as it will stand after the
+       next edge, including the pixel issuing now.
+     - RTL assertion against a direct compare whenever the head is valid;
+       ``hazard``

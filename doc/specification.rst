@@ -54,11 +54,12 @@ Units
    * - Tile directory
      - ``u_directory``
      - Four slots with tag, valid, dirty, clear color and 32 clear bits,
-       victim pointer, sequencer for miss, fast clear and flush
+       tile lookup registered with the head, victim pointer, sequencer for
+       miss, fast clear and flush
    * - Hazard tracker
      - ``u_hazard``
-     - Scoreboard of the last 4 + B/2 issue slots, compare and hold in one
-       cycle, retire count
+     - Scoreboard of the last 4 + B/2 issue slots, compare registered with
+       the head, hold in one cycle, retire count
    * - Issue unit
      - ``u_issue``
      - Issue register, ungated issue valid flop, beat sequence, read
@@ -131,8 +132,9 @@ beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
    * - 2
      - Queue read address
    * - 3
-     - Head register. The hazard compare, the tile lookup and converter stage
-       1 take place in the following cycle.
+     - Head register, loaded together with its tile lookup and scoreboard
+       compare, which are made on the queue's read data in the cycle before.
+       The hold and converter stage 1 take place in the following cycle.
    * - 4
      - Issue register
    * - 5
@@ -143,9 +145,11 @@ beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
      - Lane stage 1 of beat k: clear substitution and factor select
    * - 7 + k
      - Lane stage 2: both products, the negation for subtract and the
-       rounding bias reduced in one carry-save tree
+       rounding bias reduced to three rows by the first five levels of one
+       carry-save tree
    * - 8 + k
-     - Lane stage 3: carry-propagate add, negative sums clamped to zero
+     - Lane stage 3: the tree's last level, carry-propagate add, negative
+       sums clamped to zero
    * - 9 + k
      - Lane stage 4: division by 255 and clamp, min and max, write mask and
        coverage select
@@ -192,7 +196,7 @@ zero, so stage 3 only clamps the sign.
 There is no queue bypass. A record always passes through the queue, so the
 latency is the same whether the queue is empty or not.
 
-Converter stage 1 runs from the head register in the compare cycle and is
+Converter stage 1 runs from the head register in the hold cycle and is
 registered with the issue register at edge 4, so that stage 2 can be
 registered at edge 5 in two copies. The east copy is reached by a path that
 crosses the bank block during cycle 4 to 5, and both sides' lanes see the
@@ -217,15 +221,36 @@ e' + 1 + 2r >= e + 8 + 2r, which gives e' >= e + 7. The scoreboard therefore
 holds the issue register and the 3 + B/2 issue slots before it, 4 + B/2
 entries in all (five at eight lanes, six at four).
 
-The head compares its {tile address, coarse index} with every valid entry.
-The tile address is compared rather than the slot, so the compare runs in
-parallel with the tile lookup. The result is the same, because no tile
-changes slot while a pixel is in flight.
+The head's {tile address, coarse index} is compared with every valid entry.
+The tile address is compared rather than the slot, so the compare does not
+wait for the tile lookup. The result is the same, because no tile changes
+slot while a pixel is in flight.
 
-The compare and the hold take one cycle. The hold drives only the clock-gate
-enables of the head and issue registers, the queue read enable and the issue
-valid flop. The issue valid flop is not gated. It is loaded in each cycle
-with head valid and not hold, so a held pixel cannot issue twice.
+The compare and the tile lookup are made one cycle early, on the record that
+is about to enter the head register (the queue's read data when the head
+advances, otherwise the head itself), and are registered with the head at
+the same edge. The scoreboard shifts by one entry at every edge, so the
+entries that the next head meets are known a cycle ahead: entry k + 1 after
+the edge is entry k before it, and entry 0 is the current head if it issues.
+Both possible next heads are compared, and the head load selects between the
+two results at the end of the cycle. The read-port busy flag is registered
+in the same way, so every input of the hold comes from a flop, and a
+conflict-free pixel issues at the same edge as with the compare in the hold
+cycle.
+
+A registered lookup goes stale when a slot's valid bit or tag changes, which
+happens only when a fill is requested, when it completes and when a flush
+ends, all while the sequencer runs. The lookup is then marked not valid for
+one cycle, in which the head is held, no miss starts and the lookup is
+recomputed on the held head. Assertions check that the registered matches
+equal a direct compare whenever the head is valid, and that the registered
+lookup equals a direct lookup whenever a pixel issues.
+
+The hold drives only the clock-gate enables of the head and issue registers,
+the queue read enable, the issue valid flop and the read-port busy flop, and
+selects between prepared next values of the queue read pointer, the
+registered lookup and the registered matches. The issue valid flop is not gated. It is loaded in each
+cycle with head valid and not hold, so a held pixel cannot issue twice.
 
 The scoreboard guards reads only. The retire count (pixels issued less pixels
 whose last beat has been written) says whether any pixel is still in flight.
@@ -422,8 +447,9 @@ The macros have a typical view only. Their timing at SS and FF is estimated
 from it with the 10% derate, so every figure that rests on a macro path is an
 estimate. The macros need 50 ps of hold at all corners.
 
-The known long paths are the hazard compare and hold, the macro read to lane
-stage 1 (218 ps clock-to-output plus derate), the color broadcast across the
+The known long paths are the queue read into the registered hazard compare
+and tile lookup, the hold, the macro read to lane stage 1 (218 ps
+clock-to-output plus derate), the color broadcast across the
 bank block, and the fill and eviction data across the die. Each is registered
 as the pipeline table shows.
 

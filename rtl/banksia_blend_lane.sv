@@ -29,15 +29,13 @@ module banksia_blend_lane
   logic [3:0][7:0] select_source_factor;
   logic [3:0][7:0] select_destination_factor;
 
-  logic [3:0][17:0] sum_row;
-  logic [3:0][17:0] carry_row;
+  logic [3:0][2:0][17:0] partial_rows;
   logic [3:0][7:0]  extreme;
   logic             multiply_clk;
   logic             multiply_valid;
   logic             multiply_cover;
   logic             multiply_write;
-  logic [3:0][17:0] multiply_sum_row;
-  logic [3:0][17:0] multiply_carry_row;
+  logic [3:0][2:0][17:0] multiply_rows;
   logic [3:0][7:0]  multiply_extreme;
   logic [3:0][7:0]  multiply_destination;
 
@@ -122,7 +120,8 @@ module banksia_blend_lane
 
   // multiply and sum
   // both products, the subtraction and the rounding bias share one carry-save tree, so the
-  // only carry chain is in the next stage and no stage holds two chained adders
+  // only carry chain is in the next stage and no stage holds two chained adders. The tree's last
+  // level sits in the next stage ahead of the carry chain to even out the two stages.
   for (genvar channel = 0; channel < 4; channel++) begin : gen_multiply
     logic [2:0] equation;
     logic       negate_source;
@@ -140,8 +139,7 @@ module banksia_blend_lane
       .destination_factor (select_destination_factor[channel]),
       .negate_source      (negate_source),
       .negate_destination (negate_destination),
-      .sum_row            (sum_row[channel]),
-      .carry_row          (carry_row[channel])
+      .rows               (partial_rows[channel])
     );
 
     assign source_greater = select_source[channel] > select_destination[channel];
@@ -158,19 +156,22 @@ module banksia_blend_lane
   always_ff @(posedge multiply_clk) begin
     multiply_cover <= select_cover;
     multiply_write <= select_write;
-    multiply_sum_row <= sum_row;
-    multiply_carry_row <= carry_row;
+    multiply_rows <= partial_rows;
     multiply_extreme <= extreme;
     multiply_destination <= select_destination;
   end
 
-  // carry propagate and clamp
+  // last carry-save level, carry propagate and clamp
   for (genvar channel = 0; channel < 4; channel++) begin : gen_combine
-    logic [2:0]  equation;
-    logic [17:0] total;
+    logic [2:0]       equation;
+    logic [1:0][17:0] rows2;
+    logic [17:0]      total;
 
     assign equation = channel == 3 ? blend.alpha_equation : blend.color_equation;
-    assign total = multiply_sum_row[channel] + multiply_carry_row[channel];
+
+    banksia_carry_save_level #(.Rows(3)) u_level6 (.rows(multiply_rows[channel]), .reduced(rows2));
+
+    assign total = rows2[0] + rows2[1];
 
     // a difference between -128 and -1 still divides to zero, so only the sign is clamped
     always_comb begin

@@ -18,6 +18,7 @@ module banksia_command_control
 
   input  logic         head_valid,
   input  logic         lookup_hit,
+  input  logic         lookup_valid,
   input  logic         sequencer_busy,
   input  logic         sequencer_done,
   output logic         miss_start,
@@ -79,7 +80,7 @@ module banksia_command_control
   assign cmd_done = (state == StateDrain && drained && !tile_command) || (state == StateTiles && sequencer_done);
 
   // tile misses, also while a command drains the queue
-  assign miss_start = head_valid && !lookup_hit && retired && !sequencer_busy && (state == StateIdle || state == StateDrain);
+  assign miss_start = head_valid && lookup_valid && !lookup_hit && retired && !sequencer_busy && (state == StateIdle || state == StateDrain);
 
   // applied state
   always_ff @(posedge core_clk) begin

@@ -5,9 +5,13 @@ module banksia_hazard_tracker #(
   input  logic        rst_n,
 
   input  logic        head_valid,
+  input  logic        head_load,
   input  logic [15:0] head_tile,
   input  logic [3:0]  head_coarse,
+  input  logic [15:0] read_tile,
+  input  logic [3:0]  read_coarse,
   input  logic        lookup_hit,
+  input  logic        lookup_valid,
   input  logic        sequencer_busy,
   input  logic        read_port_busy,
   output logic        issue_take,
@@ -25,7 +29,11 @@ module banksia_hazard_tracker #(
   logic [Depth-1:0]       entry_valid;
   logic [Depth-1:0][19:0] entry_address;
   logic [19:0]            head_address;
+  logic [19:0]            read_address;
+  logic [Depth-1:0]       read_match;
+  logic [Depth-1:0]       head_match;
   logic [Depth-1:0]       entry_match;
+  logic [Depth-1:0]       entry_check;
   logic                   conflict;
   logic                   hold;
   logic [2:0]             retire_count;
@@ -34,6 +42,7 @@ module banksia_hazard_tracker #(
   // entry 0 is the issue register, with its address loaded from the head at every edge to match the pixel
   // that the issue valid flop marks
   assign head_address = {head_tile, head_coarse};
+  assign read_address = {read_tile, read_coarse};
   assign entry_valid[0] = issue_valid;
 
   always_ff @(posedge core_clk) begin
@@ -48,13 +57,29 @@ module banksia_hazard_tracker #(
     entry_address <= {entry_address[Depth-2:0], head_address};
   end
 
-  // compare and hold
-  for (genvar entry = 0; entry < Depth; entry++) begin : gen_compare
-    assign entry_match[entry] = entry_valid[entry] && entry_address[entry] == head_address;
+  // compare one cycle ahead
+  // The scoreboard shifts by one entry at every edge, so the match of the next head with each entry
+  // is known a cycle early. Both possible next heads are compared and the late head load selects,
+  // through an and-or so that synthesis does not share one compare behind a multiplexer.
+  assign read_match[0] = issue_take && read_address == head_address;
+  assign head_match[0] = 1'b0;
+
+  for (genvar entry = 1; entry < Depth; entry++) begin : gen_compare
+    assign read_match[entry] = entry_valid[entry-1] && entry_address[entry-1] == read_address;
+    assign head_match[entry] = entry_valid[entry-1] && entry_address[entry-1] == head_address;
   end
 
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entry_match <= '0;
+    end else begin
+      entry_match <= ({Depth{head_load}} & read_match) | ({Depth{!head_load}} & head_match);
+    end
+  end
+
+  // hold
   assign conflict = entry_match != '0;
-  assign hold = conflict || read_port_busy || !lookup_hit || sequencer_busy;
+  assign hold = conflict || read_port_busy || !lookup_hit || !lookup_valid || sequencer_busy;
   assign issue_take = head_valid && !hold;
 
   // retire count, issued less fully written
@@ -68,6 +93,12 @@ module banksia_hazard_tracker #(
 
   assign retired = retire_count == 3'd0 && !issue_valid;
 
+  // registered matches against a direct compare of the head
+  for (genvar entry = 0; entry < Depth; entry++) begin : gen_check
+    assign entry_check[entry] = entry_valid[entry] && entry_address[entry] == head_address;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) !head_valid || entry_match == entry_check);
   assert property (@(posedge core_clk) disable iff (!rst_n) !issue_take || !conflict);
   assert property (@(posedge core_clk) disable iff (!rst_n) !pixel_retire || retire_count != 3'd0);
 

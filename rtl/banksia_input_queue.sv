@@ -8,6 +8,9 @@ module banksia_input_queue (
 
   input  logic        head_take,
   output logic        record_read,
+  output logic [15:0] read_tile,
+  output logic [3:0]  read_coarse,
+  output logic        head_load,
   output logic        head_valid,
   output logic [99:0] head_record,
   output logic        queue_idle
@@ -18,9 +21,13 @@ module banksia_input_queue (
   logic        empty;
   logic        read_valid;
   logic        head_open;
+  logic        read_free;
   logic        read_advance;
+  logic [6:0]  pointer_advanced;
+  logic [6:0]  pointer_kept;
   logic [63:0] read_low;
   logic [35:0] read_high;
+  logic [99:0] read_record;
   logic [27:0] unused_reserved;
   logic        head_clk;
 
@@ -35,12 +42,13 @@ module banksia_input_queue (
     end
   end
 
+  // the read enable arrives late from the hold, so it only selects between two values that already
+  // include the reset
+  assign pointer_advanced = rst_n ? read_pointer + 7'd1 : 7'd0;
+  assign pointer_kept = rst_n ? read_pointer : 7'd0;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      read_pointer <= 7'd0;
-    end else if (record_read) begin
-      read_pointer <= read_pointer + 7'd1;
-    end
+    read_pointer <= record_read ? pointer_advanced : pointer_kept;
   end
 
   // macros
@@ -69,9 +77,14 @@ module banksia_input_queue (
 
   // read stage and head advance
   // the macro output holds while read_enable is low, so it serves as the stage ahead of the head register
+  assign read_free = !read_valid || !head_valid;
   assign head_open = !head_valid || head_take;
-  assign read_advance = !read_valid || head_open;
+  assign read_advance = read_free || head_take;
   assign record_read = read_advance && !empty;
+  assign head_load = head_open && read_valid;
+  assign read_record = {read_high, read_low};
+  assign read_tile = read_record[99:84];
+  assign read_coarse = read_record[83:80];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -90,13 +103,13 @@ module banksia_input_queue (
   // head register
   banksia_clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (head_open && read_valid),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_record <= {read_high, read_low};
+    head_record <= read_record;
   end
 
   assign queue_idle = empty && !read_valid && !head_valid;

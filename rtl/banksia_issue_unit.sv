@@ -38,6 +38,7 @@ module banksia_issue_unit #(
   logic [1:0]          issue_slot;
   logic                beat_active;
   logic [BeatBits-1:0] beat_count;
+  logic                beats_pending;
   logic [BeatBits-1:0] read_beat;
   logic                read_row;
   logic                read_half;
@@ -83,7 +84,17 @@ module banksia_issue_unit #(
 
   assign read_beat = issue_valid ? '0 : beat_count;
   assign read_enable = issue_valid || beat_active;
-  assign read_port_busy = issue_valid || (beat_active && beat_count != LastBeat);
+
+  // read port busy after this edge, registered so that the hold starts from a flop
+  assign beats_pending = issue_valid ? LastBeat != BeatBits'(1) : beat_active && beat_count != LastBeat && beat_count + BeatBits'(1) != LastBeat;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_port_busy <= 1'b0;
+    end else begin
+      read_port_busy <= issue_take || beats_pending;
+    end
+  end
 
   // read address and coverage
   // with four lanes a word takes two beats, left fine pixel first
@@ -119,5 +130,6 @@ module banksia_issue_unit #(
   end
 
   assert property (@(posedge core_clk) disable iff (!rst_n) !issue_take || !read_port_busy);
+  assert property (@(posedge core_clk) disable iff (!rst_n) read_port_busy == (issue_valid || (beat_active && beat_count != LastBeat)));
 
 endmodule

@@ -1,12 +1,11 @@
 module banksia_product_sum (
-  input  logic [7:0]  source,
-  input  logic [7:0]  source_factor,
-  input  logic [7:0]  destination,
-  input  logic [7:0]  destination_factor,
-  input  logic        negate_source,
-  input  logic        negate_destination,
-  output logic [17:0] sum_row,
-  output logic [17:0] carry_row
+  input  logic [7:0]       source,
+  input  logic [7:0]       source_factor,
+  input  logic [7:0]       destination,
+  input  logic [7:0]       destination_factor,
+  input  logic             negate_source,
+  input  logic             negate_destination,
+  output logic [2:0][17:0] rows
 );
 
   localparam int Level1 = 17;
@@ -14,15 +13,12 @@ module banksia_product_sum (
   localparam int Level3 = 2 * (Level2 / 3) + Level2 % 3;
   localparam int Level4 = 2 * (Level3 / 3) + Level3 % 3;
   localparam int Level5 = 2 * (Level4 / 3) + Level4 % 3;
-  localparam int Level6 = 2 * (Level5 / 3) + Level5 % 3;
 
   logic [Level1-1:0][17:0] rows1;
   logic [Level2-1:0][17:0] rows2;
   logic [Level3-1:0][17:0] rows3;
   logic [Level4-1:0][17:0] rows4;
   logic [Level5-1:0][17:0] rows5;
-  logic [Level6-1:0][17:0] rows6;
-  logic [1:0][17:0]        rows7;
 
   // partial products, a negated product is the sum of its inverted rows plus one per row
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_partial
@@ -38,15 +34,11 @@ module banksia_product_sum (
   // rounding bias of the divide, plus one for each inverted row
   assign rows1[16] = 18'd128 + (negate_source ? 18'd8 : 18'd0) + (negate_destination ? 18'd8 : 18'd0);
 
-  // carry-save reduction, 17 rows to 2
+  // carry-save reduction, 17 rows to 3
   banksia_carry_save_level #(.Rows(Level1)) u_level1 (.rows(rows1), .reduced(rows2));
   banksia_carry_save_level #(.Rows(Level2)) u_level2 (.rows(rows2), .reduced(rows3));
   banksia_carry_save_level #(.Rows(Level3)) u_level3 (.rows(rows3), .reduced(rows4));
   banksia_carry_save_level #(.Rows(Level4)) u_level4 (.rows(rows4), .reduced(rows5));
-  banksia_carry_save_level #(.Rows(Level5)) u_level5 (.rows(rows5), .reduced(rows6));
-  banksia_carry_save_level #(.Rows(Level6)) u_level6 (.rows(rows6), .reduced(rows7));
-
-  assign sum_row = rows7[0];
-  assign carry_row = rows7[1];
+  banksia_carry_save_level #(.Rows(Level5)) u_level5 (.rows(rows5), .reduced(rows));
 
 endmodule

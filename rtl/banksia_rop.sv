@@ -69,12 +69,15 @@ module banksia_rop #(
   logic [99:0]         port_record;
   logic                input_idle;
   logic [27:0]         unused_reserved;
+  logic                head_load;
   logic                head_valid;
   logic [99:0]         head_record;
   logic [63:0]         head_color;
   logic [15:0]         head_cover;
   logic [3:0]          head_coarse;
   logic [15:0]         head_tile;
+  logic [3:0]          read_coarse;
+  logic [15:0]         read_tile;
   logic                queue_idle;
 
   // hazard and issue
@@ -113,9 +116,9 @@ module banksia_rop #(
   logic [255:0]        tile_read_data;
 
   // tiles
-  logic [15:0]         lookup_tile;
   logic                lookup_hit;
   logic [1:0]          lookup_slot;
+  logic                lookup_valid;
   logic                miss_start;
   logic [15:0]         miss_tile;
   logic                command_start;
@@ -209,6 +212,9 @@ module banksia_rop #(
     .write_record (port_record),
     .head_take    (issue_take),
     .record_read  (record_read),
+    .read_tile    (read_tile),
+    .read_coarse  (read_coarse),
+    .head_load    (head_load),
     .head_valid   (head_valid),
     .head_record  (head_record),
     .queue_idle   (queue_idle)
@@ -226,9 +232,13 @@ module banksia_rop #(
     .core_clk       (core_clk),
     .rst_n          (core_rst_sync_n),
     .head_valid     (head_valid),
+    .head_load      (head_load),
     .head_tile      (head_tile),
     .head_coarse    (head_coarse),
+    .read_tile      (read_tile),
+    .read_coarse    (read_coarse),
     .lookup_hit     (lookup_hit),
+    .lookup_valid   (lookup_valid),
     .sequencer_busy (sequencer_busy),
     .read_port_busy (read_port_busy),
     .issue_take     (issue_take),
@@ -360,6 +370,7 @@ module banksia_rop #(
     .accept_stop         (accept_stop),
     .head_valid          (head_valid),
     .lookup_hit          (lookup_hit),
+    .lookup_valid        (lookup_valid),
     .sequencer_busy      (sequencer_busy),
     .sequencer_done      (sequencer_done),
     .miss_start          (miss_start),
@@ -371,15 +382,18 @@ module banksia_rop #(
   );
 
   // tile directory, metadata and L2 engine
-  assign lookup_tile = head_tile;
   assign miss_tile = head_tile;
 
   banksia_tile_directory u_directory (
     .core_clk            (core_clk),
     .rst_n               (core_rst_sync_n),
-    .lookup_tile         (lookup_tile),
+    .read_tile           (read_tile),
+    .head_tile           (head_tile),
+    .head_load           (head_load),
+    .pixel_issue         (issue_take),
     .lookup_hit          (lookup_hit),
     .lookup_slot         (lookup_slot),
+    .lookup_valid        (lookup_valid),
     .miss_start          (miss_start),
     .miss_tile           (miss_tile),
     .command_start       (command_start),

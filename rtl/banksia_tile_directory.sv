@@ -8,9 +8,13 @@ module banksia_tile_directory
   input  logic         rst_n,
 
   // lookup
-  input  logic [15:0]  lookup_tile,
+  input  logic [15:0]  read_tile,
+  input  logic [15:0]  head_tile,
+  input  logic         head_load,
+  input  logic         pixel_issue,
   output logic         lookup_hit,
   output logic [1:0]   lookup_slot,
+  output logic         lookup_valid,
 
   // miss and commands
   input  logic         miss_start,
@@ -64,16 +68,50 @@ module banksia_tile_directory
   logic [15:0]            target_tile;
 
   // lookup
-  logic [3:0] slot_hit;
+  logic [3:0] read_hit;
+  logic [3:0] head_hit;
+  logic       read_any;
+  logic       head_any;
+  logic [1:0] read_slot;
+  logic [1:0] head_slot;
   logic [3:0] miss_resident;
 
   for (genvar slot = 0; slot < Slots; slot++) begin : gen_lookup
-    assign slot_hit[slot] = slot_valid[slot] && slot_tag[slot] == lookup_tile;
+    assign read_hit[slot] = slot_valid[slot] && slot_tag[slot] == read_tile;
+    assign head_hit[slot] = slot_valid[slot] && slot_tag[slot] == head_tile;
     assign miss_resident[slot] = slot_valid[slot] && slot_tag[slot] == miss_tile;
   end
 
-  assign lookup_hit = slot_hit != 4'd0;
-  assign lookup_slot = {slot_hit[3] || slot_hit[2], slot_hit[3] || slot_hit[1]};
+  assign read_any = read_hit != 4'd0;
+  assign head_any = head_hit != 4'd0;
+  assign read_slot = {read_hit[3] || read_hit[2], read_hit[3] || read_hit[1]};
+  assign head_slot = {head_hit[3] || head_hit[2], head_hit[3] || head_hit[1]};
+
+  // The lookup is made for the record that enters the head register at the same edge, so the hold cycle
+  // starts from flops. An edge that changes a slot's valid bit or tag leaves it stale for one cycle, in
+  // which it is recomputed on the held head and lookup_valid is low.
+  // The late head load selects through an and-or rather than a multiplexer, because synthesis moves a
+  // multiplexer on two compares ahead of a single compare, which puts the compare after the hold.
+  logic       directory_change;
+  logic       next_hit;
+  logic [1:0] next_slot;
+
+  assign next_hit = (head_load && read_any) || (!head_load && head_any);
+  assign next_slot = ({2{head_load}} & read_slot) | ({2{!head_load}} & head_slot);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lookup_hit <= 1'b0;
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_hit <= next_hit;
+      lookup_valid <= !directory_change;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lookup_slot <= next_slot;
+  end
 
   // sequencer events
   logic       miss_begin;
@@ -176,6 +214,7 @@ module banksia_tile_directory
   logic fill_complete;
 
   assign fill_complete = state == StateMissFill && fill_done;
+  assign directory_change = fill_start || fill_complete || flush_end;
 
   for (genvar slot = 0; slot < Slots; slot++) begin : gen_slot
     logic replaced;
@@ -244,7 +283,8 @@ module banksia_tile_directory
   // protocol checks
   always @(posedge core_clk) begin
     if (rst_n) begin
-      assert ((slot_hit & (slot_hit - 4'd1)) == 4'd0);
+      assert ((head_hit & (head_hit - 4'd1)) == 4'd0);
+      assert (!pixel_issue || (lookup_valid && lookup_hit == head_any && lookup_slot == head_slot));
       assert ((slot_dirty & ~slot_valid) == 4'd0);
       assert (!(miss_start && (sequencer_busy || command_start)));
       assert (!(miss_start && miss_resident != 4'd0));
