@@ -80,6 +80,18 @@ counts do not exist yet.
      - 55%
      - 48,706
 
+   * - ``lanes4_lookup``
+     - 4 lanes, lookup ahead of the head register
+     - detailed placement
+     - +3.6
+     - 0
+     - -2.2
+     - not run
+     - not run
+     - 8,654
+     - 54%
+     - 48,010
+
 Records
 -------
 
@@ -92,9 +104,12 @@ Records
   repair.
 - Four lanes, committed flow (``lanes4_ci``): ``make flow-ci`` and the
   databases it leaves.
+- Four lanes, lookup ahead of the head register (``lanes4_lookup``): the
+  hazard loop taken out of the hold cycle, placed setup met.
 - Placement check cases: each check of the flow seen to fail on a bad input.
+- Mutants and coverage: survivors and what became of them.
 
-The placed layouts of ``lanes8_place`` and ``lanes4_ci`` are in
+The placed layouts of ``lanes8_place``, ``lanes4_ci`` and ``lanes4_lookup`` are in
 ``placed.png`` in the folder of each run's name, drawn by
 ``flow/placed_picture.py`` (``make place-picture``) with cells in
 green, the hold-buffer channels hatched in red, M9 straps in blue and pins in

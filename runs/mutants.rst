@@ -25,7 +25,13 @@ them (26 and 28).
      - 99.28%
      - 99.28%
 
-The four remaining survivors were read against the RTL and judged to change
+After the hazard-loop change (lookup ahead of the head register) the same run on
+commit ``01d8614`` caught 28 of 30 and 19 of 20, with 99.69% of lines and 99.31% of
+branches. Its survivors were 8 (the alignment bit below, renumbered), 12 (bit 2 of
+the retire count stuck at 0: at four lanes at most three pixels are in flight, so
+the bit is never set) and 109 (``sequencer_busy`` stuck at 0, below).
+
+The four survivors of the first run were read against the RTL and judged to change
 nothing at the ports. The tool's own proof did not decide any of them within its
 time, so they stay survivors, and the reasoning below is not a proof.
 
