@@ -500,25 +500,33 @@ utilization from the cell area that the first synthesis measures, not from the
 estimate. It is fixed at RTL freeze. The estimate (see Sizes and margins) gives
 about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
 
-.. list-table:: Outline (core area and outline filled in by the floorplan run)
+.. list-table:: Outline
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Estimate, eight lanes
      - First synthesis, four lanes
+     - Floorplan run ``lanes4_lookup``
    * - Cells
      - 50,000
      - 48,944, the six macros included
+     - 48,010 placed, taps and macros aside
    * - Cell and macro area (um\ :sup:`2`)
      - 9,092 (7,500 + 1,592)
      - 7,318, macros at their Liberty area
+     - 8,340 (6,748 RVT cells + 1,592 macros by their LEF)
    * - Core area at 52% (um\ :sup:`2`)
      - 17,500
-     - from the floorplan run
+     -
+     - 16,068 (51.9%)
    * - Core outline (um)
      - 162 x 108
-     - from the floorplan run
+     -
+     - 155.79 x 103.14, die 157.95 x 105.30
+
+The floorplan script computes the outline from the synthesized area of each run,
+so the figures above move with the RTL until the outline is frozen.
 
 Power grid
 ----------
