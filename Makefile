@@ -27,3 +27,4 @@ clean:
 
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/own_checks.mk

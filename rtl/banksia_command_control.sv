@@ -57,7 +57,7 @@ module banksia_command_control
         end
         StateDrain: begin
           if (drained) begin
-            state <= tile_command ? StateTiles : StateRelease;
+            state <= state_t'(tile_command ? StateTiles : StateRelease);
           end
         end
         StateTiles: begin

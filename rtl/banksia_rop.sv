@@ -292,8 +292,10 @@ module banksia_rop #(
     assign lane_destination = beat_half ? tile_read_data[255:128] : tile_read_data[127:0];
   end
 
+  genvar lane;
+
   // lanes of banks 0 and 2 sit west of the bank block, those of banks 1 and 3 east
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+  for (lane = 0; lane < LANES; lane++) begin : gen_lane
     banksia_blend_lane u_lane (
       .core_clk       (core_clk),
       .rst_n          (core_rst_sync_n),

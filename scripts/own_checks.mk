@@ -1,0 +1,9 @@
+VT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: reset-xcheck vt-report
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+vt-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_report VT_ODB=$(VT_ODB)
