@@ -39,7 +39,9 @@ Plan review
      - Converter stage 1 runs in the compare cycle from the head register.
        Stage 2 is registered at edge 5 in a west and an east copy.
      - ``hazard`` (same-address pixels back to back with source-alpha
-       blends). Placed timing of the crossing path: not yet covered.
+       blends). Placed timing of the crossing path: met with every other
+       path in "Four lanes, lookup ahead of the head register" (ideal
+       clocks); routed timing not yet run.
    * - R3
      - "No pixel in flight" came from the scoreboard, which empties two edges
        before the last write. A miss then took a slot still being written,
@@ -117,7 +119,8 @@ Plan review
      - The outline is sized from the first synthesis's measured area, and
        datapath flops have no reset.
      - "Eight lanes, synthesis to detailed placement" (outline sized from the
-       synthesized area). The four-lane outline: not yet covered.
+       synthesized area), and "Four lanes, lookup ahead of the head register"
+       for the four-lane outline.
    * - R13
      - Static drop near the banks. 26 mW of macros, one M5 strap per net over
        some banks and point feeds gave 2.2 to 4.0% before logic power.
@@ -192,7 +195,7 @@ Resets.
        clear, so it asserts and releases on a clock edge. The minimum reset
        length includes the two edges.
      - ``reset_sweep``, and the core ports checked in reset in every run.
-       Four-state reset simulation: not yet covered.
+       Four-state reset simulation (``make reset-xcheck``).
 
 Changes after the review
 ------------------------
