@@ -29,6 +29,7 @@ run of the function checks on that commit, unless the row names another run.
 | design area (cells and macros) | | 8,654 um2 placed | `lanes4_lookup` |
 | Vt shares after placement | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.1%, LVT 5.0%, SLVT 8.0% | `lanes4_lookup` |
 | static IR drop | 3% per rail | not analysed | |
+| leakage | recorded before and after recovery | 1.14 mW at SS, 0.83 mW at TT, placed | `make vt-report` on `lanes4_lookup` |
 | bench, coverage, mutants | sign-off bars | 11 runs pass; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## What is closed and what is open
@@ -37,7 +38,10 @@ Closed: the specification, the Python reference model, two Murphi protocol model
 size, the testbench (every run passes), coverage and mutants, constraints for both modes, and the flow through
 floorplan, power grid, scan flop swap and placement, with the CI checks on the globally placed database.
 
-Open, each listed in `signoff/pending`: scan chain stitching, clock trees, routing, GDS, power and static drop,
+Own checks: the four-state reset simulation passes; the Vt report passes on the placed database (SLVT 8.0%,
+RVT 87.1%, leakage 1.14 mW at SS and 0.83 mW at TT, macros by their typical view).
+
+Open, each listed in `signoff/pending` (the one list of open items, bench misses included): scan chain stitching, clock trees, routing, GDS, power and static drop,
 the whole sign-off run in both modes, the hand-off views, and leakage recovery. `make` builds the placed
 database only, not yet the hand-off views.
 
@@ -61,6 +65,8 @@ the globally placed database. Other targets:
 | `make place-report place-picture` | placed timing report and layout picture |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates `tb/vectors/blend_cases.hex` from the reference model |
+| `make reset-xcheck` | four-state Icarus simulation: no control output unknown after either reset |
+| `make vt-report` | Vt shares, core utilization and leakage at SS and TT (`VT_ODB` selects the database) |
 
 ## Layout of the repository
 
