@@ -1,5 +1,5 @@
 BANKSIA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BANKSIA_FLOW := $(BANKSIA_ROOT)/flow
+export BANKSIA_FLOW := $(BANKSIA_ROOT)/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM = asap7
@@ -11,6 +11,8 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(BANKSIA_ROOT)/rtl/*.sv))
 export SDC_FILE = $(BANKSIA_ROOT)/constraints/func.sdc
 export BANKSIA_SHIFT_SDC = $(BANKSIA_ROOT)/constraints/shift.sdc
+# the flow drops SDC_FILE after synthesis, and the repair after the clock tree reads the constraints again
+export BANKSIA_FUNC_SDC = $(SDC_FILE)
 
 # register-file macros
 export ADDITIONAL_LEFS = $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef
@@ -51,3 +53,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl
+
+# scan chains and clock trees
+export PRE_CTS_TCL = $(BANKSIA_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(BANKSIA_FLOW)/cts_post.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# routing and finishing
+export SKIP_REPORT_METRICS = 1
+# The technology LEF has no antenna rules, and without a diode cell the repair after global routing spent
+# minutes finding nothing.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_FINAL_REPORT_TCL = $(BANKSIA_FLOW)/final_rc.tcl

@@ -20,7 +20,8 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: synth floorplan global-place place place-report place-picture check-floorplan flow-ci
+.PHONY: synth floorplan global-place place place-report place-picture check-floorplan flow-ci \
+	cts clock-report global-route route finish stage-report gds-picture
 
 synth:
 	$(ORFS) synth DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
@@ -47,3 +48,36 @@ check-floorplan: place
 
 flow-ci: global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_global CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# after placement
+# Each stage reads the database that the one before it saved, so a changed stage is rerun alone with the
+# flow's do- targets (for example do-cts), which skip the checks of earlier files.
+ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
+
+cts: place
+	$(ORFS) cts
+
+# clock slew, skew and latency at each corner, on the tree as built or, with CLOCK_SPEF, as routed
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+clock-report:
+	for corner in TT SS FF; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) || exit 1; \
+	done
+
+global-route: cts
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# timing, Vt shares and electrical checks of one stage's database, with its SPEF where the flow wrote one
+REPORT_STAGE ?= 6_final
+stage-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report REPORT_STAGE=$(REPORT_STAGE)
+
+gds-picture:
+	klayout -zz -r $(CURDIR)/flow/routed_picture.py -rd routed_gds=$(FLOW_RESULTS)/6_final.gds -rd picture=$(ROUTED_PICTURE)

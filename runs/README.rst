@@ -3,12 +3,13 @@ Runs
 
 Each row is one run of the flow on the complete RTL, from synthesis to the
 stage named. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
-at the fast corner (FF) for hold, with ideal clocks, placement parasitics, 5%
-OCV on cells and nets, 10% on the macros and the uncertainties of the
-functional mode. Area is the tool's design area (cells and macros), and
-utilization is that area over the core. Cells are placed standard cells, taps
-and macros aside. No run has reached global routing, so overflow and DRC
-counts do not exist yet.
+at the fast corner (FF) for hold, with 5% OCV on cells and nets, 10% on the
+macros and the uncertainties of the functional mode. Area is the tool's design
+area (cells and macros), and utilization is that area over the core. Cells are
+placed standard cells, taps and macros aside. Runs that stop at placement have
+ideal clocks and placement parasitics. Later stages have the built clock
+trees, and a routed run has the parasitics extracted from its wires. Overflow
+is global routing's, and DRC is the detailed router's own count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +92,17 @@ counts do not exist yet.
      - 8,654
      - 54%
      - 48,010
+   * - ``lanes4_routed``
+     - 4 lanes, scan chains and clock trees, from the placed ``lanes4_lookup``
+     - GDS
+     - +4.5
+     - 0
+     - -6.7
+     - 0
+     - 0
+     - 9,220
+     - 57%
+     - 52,866
 
 Records
 -------
@@ -106,6 +118,8 @@ Records
   databases it leaves.
 - Four lanes, lookup ahead of the head register (``lanes4_lookup``): the
   hazard loop taken out of the hold cycle, placed setup met.
+- Four lanes, clock trees and routing (``lanes4_routed``): scan chains, the
+  macros' clock pins, the scan enable's buffer tree, routing and the GDS.
 - Placement check cases: each check of the flow seen to fail on a bad input.
 - Mutants and coverage: survivors and what became of them.
 

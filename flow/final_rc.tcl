@@ -1,0 +1,5 @@
+# supply straps on M8 and M9
+# The platform gives both layers no resistance, which stops the drop analysis, so they get the values of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
