@@ -3,7 +3,7 @@ PYTHON ?= python3
 
 .PHONY: all check function-check model-test flow-check vectors clean
 
-all: place
+all: finish
 
 # continuous integration
 check: function-check model-test flow-check

@@ -37,23 +37,13 @@ model = ["macros/fakeregfile_64x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by placement before the clock trees"
 
 # structure
 [[allow]]
 what = "constant_output"
 names = ["ahb_hresp"]
 reason = "every transfer ends OKAY, as the interface specification defines the slave"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "scan outputs are tied low until the chains are stitched after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "scan inputs drive nothing until the chains are stitched after placement"
 
 [[allow]]
 what = "unread_input"

@@ -6,44 +6,53 @@ pixels from the shader export, converts their FP16 color to RGBA8, blends it int
 and moves whole tiles to and from the L2 slice. It is implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C)
 with four blend lanes.
 
-![placed layout](runs/lanes4_lookup/placed.png)
+![routed layout](runs/lanes4_routed/routed.png)
 
-The picture is the placed layout of run `lanes4_lookup` (queue macros west, tile banks in the centre, M9 straps in
-blue). The design is not signed off: it has been taken through detailed placement only.
+The picture is the routed layout of run `lanes4_routed` (queue macros west, tile banks in the centre). The
+design is not signed off: its first full pass to GDS leaves a few misses, listed below.
 
 ## Targets and results
 
-Figures come from the RTL and scripts of commit `01d8614`, in run `lanes4_lookup` (runs/) and in the sign-off
-run of the function checks on that commit, unless the row names another run.
+Placed figures come from run `lanes4_lookup` on the RTL and scripts of commit `01d8614`, routed figures from
+run `lanes4_routed` (runs/) on the same RTL with the scripts of commit `c14a3c8` and from the sign-off run on
+that database. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles per coarse pixel at four lanes | 16 / LANES = 4 | 4 | bench `workload` |
 | fixed latency, cycles | 14 at four lanes | 13 | bench `workload` |
 | lanes | 4 or 8, nearest 50,000 cells | 4 (82,304 cells at 8, 48,944 at 4) | first synthesis, `lanes8_place` |
-| cells | about 50,000 (ceiling 100,000) | 48,010 placed | `lanes4_lookup` |
-| core clock setup WNS at SS, placed | within 5% of 943 ps (-47 ps) | +3.6 ps (TNS 0), ideal clocks | `lanes4_lookup` |
-| hold at SS and FF | met | not judged before clock trees | |
+| cells | about 50,000 (ceiling 100,000) | 48,010 placed, 52,866 routed | `lanes4_lookup`, `lanes4_routed` |
+| setup WNS at SS | met (placed: within 47 ps) | +3.6 ps placed (ideal clocks), +4.5 ps routed, TNS 0 | `lanes4_lookup`, sign-off `lanes4_routed` |
+| hold at SS and FF | met | -4.8 ps at FF (6 endpoints), -0.7 ps at TT, met at SS | sign-off `lanes4_routed` |
+| clock-pin slew at TT | 60 ps | 49.5 ps | sign-off `lanes4_routed` |
+| port registers against the mean clock arrival | 5% of the period | 50.3 ps on one register of 738 (limit 47.2 ps) | sign-off `lanes4_routed` |
 | die and core outline, 1.5:1 | fixed at RTL freeze | die 157.95 x 105.30 um, core 155.79 x 103.14 um (not yet frozen) | `lanes4_lookup` |
-| starting utilization | 52% | 51.9% at floorplan, 54% placed | `lanes4_lookup` |
-| design area (cells and macros) | | 8,654 um2 placed | `lanes4_lookup` |
-| Vt shares after placement | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.1%, LVT 5.0%, SLVT 8.0% | `lanes4_lookup` |
-| static IR drop | 3% per rail | not analysed | |
-| leakage | recorded before and after recovery | 1.14 mW at SS, 0.83 mW at TT, placed | `make vt-report` on `lanes4_lookup` |
+| starting utilization | 52% | 51.9% at floorplan, 54% placed, 57.4% routed | `lanes4_lookup`, `lanes4_routed` |
+| design area (cells and macros) | | 9,220 um2 routed | `lanes4_routed` |
+| Vt shares | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.5%, LVT 4.9%, SLVT 7.7% routed | `make vt-report` on `lanes4_routed` |
+| leakage | recorded before and after recovery | 1.18 mW at SS, 0.83 mW at TT (macros 0.77 mW by their typical view) | `make vt-report` on `lanes4_routed` |
+| power, workload | | 75.1 mW (estimate: macros by their typical view and stated power) | sign-off `lanes4_routed` |
+| static IR drop | 3% per rail | 2.64% | sign-off `lanes4_routed` |
+| router violations, DRC, LVS | none | 0 router violations; 65 DRC markers of M7.W.2; LVS clean | sign-off `lanes4_routed` |
 | bench, coverage, mutants | sign-off bars | 11 runs pass; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification, the Python reference model, two Murphi protocol models, the RTL of every unit at full
-size, the testbench (every run passes), coverage and mutants, constraints for both modes, and the flow through
-floorplan, power grid, scan flop swap and placement, with the CI checks on the globally placed database.
+size, the testbench (every run passes), coverage and mutants, constraints for both modes, and the flow from
+synthesis to GDS: floorplan, power grid, scan insertion and stitching, placement, clock trees, routing and fill,
+with the CI checks on the globally placed database. On the routed database, equivalence with the synthesized
+netlist and the RTL, crossings, structure, gate-level simulation, placement, grid, routing, power, static drop
+and LVS pass.
 
-Own checks: the four-state reset simulation passes; the Vt report passes on the placed database (SLVT 8.0%,
-RVT 87.1%, leakage 1.14 mW at SS and 0.83 mW at TT, macros by their typical view).
+Own checks: the four-state reset simulation passes; the Vt report passes on the routed database.
 
-Open, each listed in `signoff/pending` (the one list of open items, bench misses included): scan chain stitching, clock trees, routing, GDS, power and static drop,
-the whole sign-off run in both modes, the hand-off views, and leakage recovery. `make` builds the placed
-database only, not yet the hand-off views.
+Open, each listed with its figure in `signoff/pending` (the one list of open items, bench misses included):
+hold at FF and TT by a few picoseconds, slew at one node of one lane, one port register's skew, and the M7 width
+rule at the grid's via stacks. Not yet done: the scan shift simulation, repair in shift mode, the hand-off views
+(`make` builds the GDS but not yet LEF and Liberty), the frozen outline and feed-point model, and leakage
+recovery. The design is not signed off.
 
 ## Use
 
@@ -61,7 +70,9 @@ the globally placed database. Other targets:
 
 | target | does |
 |---|---|
-| `make place` | synthesis, floorplan and placement into `build/flow/` |
+| `make` (`make finish`) | synthesis to routed database and GDS in `build/flow/` (stages `place`, `cts`, `global-route`, `route` on the way) |
+| `make place` | synthesis, floorplan and placement |
+| `make clock-report` | clock-pin slew, skew and latency at TT, SS and FF |
 | `make place-report place-picture` | placed timing report and layout picture |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates `tb/vectors/blend_cases.hex` from the reference model |
