@@ -73,6 +73,7 @@ the globally placed database. Other targets:
 | `make` (`make finish`) | synthesis to routed database and GDS in `build/flow/` (stages `place`, `cts`, `global-route`, `route` on the way) |
 | `make place` | synthesis, floorplan and placement |
 | `make clock-report` | clock-pin slew, skew and latency at TT, SS and FF |
+| `make signoff` | everything to GDS, the whole `signoff run` and the own checks (written, not yet run from a clean checkout) |
 | `make place-report place-picture` | placed timing report and layout picture |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates `tb/vectors/blend_cases.hex` from the reference model |
