@@ -82,3 +82,15 @@ max = 1.0
 figure = "latency_excess_cycles"
 value = "bench_latency_cycles - 16 / bench_lanes"
 max = 10.0
+
+# outline fixed at RTL freeze: 52% starting utilization, 1.5 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 16631.0
+max = 16633.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
