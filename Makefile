@@ -23,6 +23,7 @@ flow-check: flow-ci
 signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(FLOORPLAN_CHECK) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) vt-report || status=1; \
