@@ -8,6 +8,9 @@ create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 28 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# clock slew at every pin of both trees
+set_max_transition 60 -clock_path [all_clocks]
+
 # scan_en low selects functional data at every scan flop and leaves the clock gates to their enables
 set_case_analysis 0 [get_ports scan_en]
 # test_mode low lets the reset synchronizers drive the domain resets

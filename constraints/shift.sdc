@@ -8,6 +8,9 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 28 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
+# clock slew at every pin of both trees
+set_max_transition 60 -clock_path [all_clocks]
+
 # scan_en high selects the scan input at every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 # test_mode high holds every domain reset released for the whole shift

@@ -71,7 +71,6 @@ foreach line [lrange $over_pins 0 19] {
 report_clock_skew
 report_clock_latency
 
-# the 60 ps limit holds at typical, and the tree is built to meet it at the slow corner too
-if {$corner in {TT SS} && $over > 0} {
+if {$over > 0} {
   utl::error FLW 930 "clock slew over $limit ps at $over pins at $corner in $mode"
 }
