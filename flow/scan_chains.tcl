@@ -105,7 +105,11 @@ foreach chain $chains {
 set chains $ordered
 
 # cells at the ports
+# The scan inputs are constrained from the mean clock arrival, and a chain may start at a flop clocked up to
+# about 50 ps after it at SS. Four buffers at each scan input give about 35 ps at FF and 70 ps at SS, so
+# that hold there is met by the chain itself and not by a repair that a later change can undo.
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_in_stages 4
 set port_inverter [$db findMaster INVx2_ASAP7_75t_R]
 proc place_near {inst x y} {
   set core [[ord::get_db_block] getCoreArea]
@@ -128,13 +132,15 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   lappend lengths [llength $chain]
 
   set input_port [$block findBTerm "scan_in\[$index\]"]
-  set input_net [$input_port getNet]
+  set previous [$input_port getNet]
   lassign [$input_port getFirstPinLocation] found port_x port_y
-  set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$index]
-  [$buffer findITerm A] connect $input_net
-  set previous [odb::dbNet_create $block scan_in_buffered_$index]
-  [$buffer findITerm Y] connect $previous
-  place_near $buffer $port_x $port_y
+  for {set stage 0} {$stage < $scan_in_stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $port_buffer scan_in_delay_${index}_$stage]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_in_delayed_${index}_$stage]
+    [$buffer findITerm Y] connect $previous
+    place_near $buffer $port_x $port_y
+  }
 
   set position 0
   foreach inst $chain {

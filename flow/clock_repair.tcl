@@ -1,0 +1,250 @@
+set ::clock_buffer_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# tree drivers: buffers of the tree and clock gates, with the loads of their output nets
+proc clock_tree_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend drivers [list $inst $output]
+  }
+  return $drivers
+}
+
+# worst slew at the loads of a driver's net, in ps, over the loaded corners
+proc load_slew {output} {
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# slow tree nets
+# A driver whose loads see more than the limit is swapped for the next larger RVT buffer. A clock gate, or a
+# buffer that is already the largest, keeps its size, and the half of its loads farthest from it (at least one)
+# gets a BUFx12 of its own, halfway between the driver and their centre. A net is split once.
+proc repair_clock_slew {limit stage estimate} {
+  set sizes $::clock_buffer_sizes
+  set split 0
+  for {set round 0} {$round < 6} {incr round} {
+    set swapped 0
+    set splits {}
+    foreach entry [clock_tree_drivers] {
+      lassign $entry inst output
+      if {[load_slew $output] <= $limit} {
+        continue
+      }
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {[string match clkbuf_split* [$inst getName]]} {
+        continue
+      }
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr swapped
+      } else {
+        lappend splits $output
+      }
+    }
+    foreach output $splits {
+      lassign [$output getAvgXY] found driver_x driver_y
+      set loads {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+        }
+      }
+      set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {max(1, [llength $loads] / 2) - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_split_${stage}_$split]
+      set net [odb::dbNet_create $block clknet_split_${stage}_$split]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$output getNet]
+      [$buffer findITerm Y] connect $net
+      foreach load $far {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {($driver_x + $sum_x / [llength $far]) / 2}] [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+    puts "clock tree: $stage round $round, $swapped drivers upsized, [llength $splits] nets split"
+    if {!$swapped && ![llength $splits]} {
+      break
+    }
+    {*}$estimate
+  }
+}
+
+# registers on port paths, found from the ports through combinational cells
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach forward {1 0} {
+    set pending {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || $name in {core_clk fabric_clk scan_en test_mode}} {
+        continue
+      }
+      if {([$bterm getIoType] eq "INPUT") == $forward} {
+        lappend pending [$bterm getNet]
+      }
+    }
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF)} $master]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# port registers near the mean arrival
+# Registers on port paths must arrive within 5% of the period of the mean arrival of their clock, and the tree
+# builder balances sinks only against each other. The port registers of one net that are more than the given
+# share of that window early get a BUFx4 of their own. A late one moves to the nearest leaf net, within 30 um, whose registers
+# arrive closer to the mean.
+proc balance_port_registers {share stage estimate} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set port_registers [port_registers]
+  puts "clock tree: [dict size $port_registers] registers on port paths"
+  set index 0
+  foreach clock {core_clk fabric_clk} {
+    set window [expr {0.05 * [[sta::find_clock $clock] period]}]
+    for {set round 0} {$round < 3} {incr round} {
+      lassign [::clock_arrival::measure $clock] name pins means
+      set corner [expr {[dict exists $means WC] ? "WC" : [lindex [dict keys $means] 0]}]
+      set mean [dict get $means $corner]
+
+      # arrival of each ungated leaf net, from its registers
+      set leaf_arrivals {}
+      set arrivals {}
+      dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set arrival [dict get $corners $corner]
+        dict set arrivals $iterm $arrival
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match clkbuf_leaf* [[$driver getInst] getName]]} {
+          dict lappend leaf_arrivals $net $arrival
+        }
+      }
+      set leaves {}
+      dict for {net values} $leaf_arrivals {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        lappend leaves [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $x $y]
+      }
+
+      set early {}
+      set moves {}
+      set late 0
+      dict for {iterm arrival} $arrivals {
+        set inst [$iterm getInst]
+        if {![dict exists $port_registers [$inst getName]]} {
+          continue
+        }
+        set offset [expr {$arrival - $mean}]
+        if {$offset < -$share * $window} {
+          dict lappend early [[$iterm getNet] getName] $iterm
+        } elseif {$offset > $share * $window} {
+          incr late
+          lassign [$iterm getAvgXY] found x y
+          set best "NULL"
+          set best_offset [expr {abs($offset) - 5e-12}]
+          foreach leaf $leaves {
+            lassign $leaf net leaf_arrival leaf_x leaf_y
+            if {abs($leaf_x - $x) + abs($leaf_y - $y) > 30 * $micron} {
+              continue
+            }
+            if {abs($leaf_arrival - $mean) < $best_offset} {
+              set best $net
+              set best_offset [expr {abs($leaf_arrival - $mean)}]
+            }
+          }
+          if {$best ne "NULL"} {
+            lappend moves $iterm $best
+          }
+        }
+      }
+      puts [format "clock tree: %s %s round %d, mean %.1f ps at %s, %d nets with early port registers, %d late registers, %d moved" \
+        $stage $clock $round [expr {$mean * 1e12}] $corner [dict size $early] $late [expr {[llength $moves] / 2}]]
+
+      dict for {net loads} $early {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkbuf_port_${stage}_$index]
+        set output [odb::dbNet_create $block clknet_port_${stage}_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+        [$buffer findITerm Y] connect $output
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          $iterm disconnect
+          $iterm connect $output
+        }
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+      }
+      foreach {iterm net} $moves {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {![dict size $early] && ![llength $moves]} {
+        break
+      }
+      {*}$estimate
+    }
+  }
+}

@@ -1,0 +1,23 @@
+source $::env(BANKSIA_FLOW)/clock_repair.tcl
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+
+# tree and port registers on global-route parasitics
+# Placement estimates missed the routed slew of the longest tree nets by up to 1.6 times, and a port register
+# by 23 ps of arrival. Global routing is repeated after each round of changes, and the flow routes again
+# afterwards.
+# The placement estimate clears the record of changed nets, which the global-route estimate leaves, and
+# without which the repairs stop with EST-0104.
+proc route_and_estimate {} {
+  detailed_placement
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+set_propagated_clock [all_clocks]
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+
+repair_clock_slew 50 grt route_and_estimate
+balance_port_registers 0.6 grt route_and_estimate
+report_clock_skew
