@@ -21,7 +21,7 @@ GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: synth floorplan global-place place place-report place-picture check-floorplan flow-ci \
-	cts clock-report global-route route finish stage-report gds-picture
+	cts clock-report global-route route finish stage-report gds-picture unit-picture
 
 synth:
 	$(ORFS) synth DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
@@ -85,3 +85,8 @@ stage-report:
 
 gds-picture:
 	klayout -zz -r $(CURDIR)/flow/routed_picture.py -rd routed_gds=$(FLOW_RESULTS)/6_final.gds -rd picture=$(ROUTED_PICTURE)
+
+# cells by unit, each unit's centroid and middle 80%, on the final database or UNIT_ODB
+UNIT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+unit-picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/unit_picture.tcl RUN_LOG_NAME_STEM=unit_picture UNIT_ODB=$(UNIT_ODB)
