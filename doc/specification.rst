@@ -411,10 +411,40 @@ within 5% of the period of the tree's mean arrival (47 ps on ``core_clk``,
 The tree builder places each root buffer near the centre of its sinks, far
 from the clock pin on the south edge. A ``BUFx12`` is therefore placed beside
 each clock pin once the tree is built, so that the wire to the root is not
-driven by the port alone. The tree balances its sinks against each other but
-not the port registers against the mean, so a port register that the tree
-clocks more than half the window early gets a clock buffer of its own before
-timing repair.
+driven by the port alone.
+
+Each macro gets a branch buffer beside its clock pins, driven from the net one
+level above the nearest ungated leaf buffer of the register tree, and each
+macro clock pin a ``BUFx12`` of its own on that branch. A macro pin then sees
+as many buffer stages as a register, and the leaf nets that the tree builder
+sized carry no macro load. On the first routed block the macro buffers hung on
+two level-4 nets, whose leaf inputs read 111 ps at SS.
+
+The tree is judged by the slew at the loads of every net, not at its driver.
+Far loads of a long net saw up to 1.6 times the driver's slew as routed. A
+driver whose loads exceed 50 ps at SS is swapped for the next larger RVT
+buffer, up to ``BUFx24``. A clock gate or a ``BUFx24`` that still exceeds it
+keeps its size, and the far half of its loads gets a ``BUFx12`` halfway between
+the driver and them. This is done on placement estimates after the tree is
+built and again on global-route estimates before global routing, with 10 ps
+of the 60 ps kept for detailed routing. The constraints of both modes state the
+limit (``set_max_transition 60 -clock_path``), so that the sign-off electrical
+check and the chip's own timing hold it at every corner.
+
+The tree balances its sinks against each other but not the port registers
+against the mean. The port registers of a leaf net that arrive more than a
+share of the window early get a ``BUFx4`` of their own, and a late port
+register moves to the leaf net within 30 um whose registers arrive nearest the
+mean. The share is 40% of the window on placement estimates and 60% on
+global-route estimates, so that at least 5 ps of the window stays spare as
+routed. The port budgets are set from a reference register near the mean
+arrival only after these changes, because a reference chosen earlier had moved
+125 ps from the routed mean.
+
+Each scan input passes four ``BUFx2`` cells placed at its pin before the first
+flop of its chain. A chain may start at a flop clocked up to about 50 ps after
+the mean arrival at SS, and the scan inputs' minimum delay counts from the
+mean, so the four buffers give the hold margin by structure.
 
 Timing
 ------
@@ -460,6 +490,13 @@ and tile lookup, the hold, the macro read to lane stage 1 (218 ps
 clock-to-output plus derate), the color broadcast across the
 bank block, and the fill and eviction data across the die. Each is registered
 as the pipeline table shows.
+
+Timing is repaired after the tree on placement estimates and after global
+routing on global-route estimates, with 5 ps of setup and 15 ps of hold margin.
+After detailed routing the flow extracts the block and reads setup and hold
+again. A miss there is repaired in place, with no margin for setup and 3 ps for
+hold, and the nets of every new, moved or resized cell are routed again in the
+same session.
 
 Floorplan
 ---------
@@ -533,10 +570,14 @@ about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
      -
      - 155.79 x 103.14, die 157.95 x 105.30
 
-The floorplan script computes the outline from the synthesized area. The RTL
-is frozen, so the outline is fixed at a die of 157.95 x 105.30 um (1.5:1) and
-a core of 155.79 x 103.14 um, with the core 1.08 um (four rows) inside the die
-on every side.
+The outline was computed from the synthesized area up to RTL freeze. It is now
+fixed: the floorplan script takes the die of 157.95 x 105.30 um (1.5:1,
+16,632 um\ :sup:`2`) from the flow settings and places the core of 155.79 x
+103.14 um four rows (1.08 um) inside it on every side, so that a rebuild or an
+ECO cannot move the die away from the bump feed points. The outline that 52%
+would give from the current synthesis is printed beside it for comparison.
+``make signoff`` runs the floorplan check, which compares the placed die with
+the frozen figures.
 
 Power grid
 ----------
