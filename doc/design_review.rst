@@ -240,3 +240,72 @@ the cases below before it was taken.
        next edge, including the pixel issuing now.
      - RTL assertion against a direct compare whenever the head is valid;
        ``hazard``
+
+Review of the routed block
+--------------------------
+
+The routed block of run ``lanes4_signoff`` was read with its scripts, records
+and documents against the requirements. Nothing was run for the review itself.
+Runs are named by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The macro clock buffers hung on two level-4 tree nets that the tree
+       builder had sized without them. Leaf inputs under those nets read
+       90.3 ps at TT and 111.5 ps at SS. Tree buffers were upsized by the
+       slew at their own output on placement estimates, which the routed
+       loads exceeded by up to 1.6 times, and the clock report did not fail
+       at FF.
+     - high
+     - Macro clock pins on branch buffers one level up; tree nets judged at
+       their loads on placement and global-route estimates; 60 ps stated in
+       both modes' constraints; the clock report fails at every corner and
+       mode.
+     - own clock report and the sign-off electrical check, run
+       ``lanes4_closure``
+   * - B2
+     - The FF timing model carried the late clock-to-output only (346 ps at
+       ``ahb_hrdata`` against an earliest 174 ps) and no derates, so hold at
+       a receiver in the chip passed where the block could fail.
+     - high
+     - FF model from the earliest arcs with early derates, SS model from the
+       latest with late derates, supply pins declared, and an own check of
+       each boundary arc against the routed block's timing.
+     - view check (``make view-check``)
+   * - B3
+     - The static drop of 2.51% rested on a VDD bump over the tile banks,
+       which a slice tiled 32 times at 157.95 um under a 43.2 um bump pitch
+       cannot have at every position.
+     - medium
+     - Drop read with the bump array as placed and shifted by half a pitch
+       in x, in y and in both; the worst alignment is the sign-off source
+       set.
+     - ``signoff run --only power,ir`` at each alignment, record
+       "Bump alignment"
+   * - B4
+     - The outline was recomputed from the synthesized area in every run and
+       compared with the frozen figures only in CI, so a rebuild or an ECO
+       could move the die away from the bump feed points.
+     - medium
+     - Die and core taken from the frozen figures; the floorplan check runs
+       in ``make signoff``; die area and aspect ratio are sign-off goals.
+     - sign-off goals ``die_area_um2`` and ``die_aspect_ratio``, floorplan
+       check
+   * - B5
+     - No run showed where the lanes were placed, although the worst setup
+       path of ``lanes4_scan_margin`` ran from lane 3 across the banks.
+       Scan-input hold was met by repairing against a -30 ps input delay that
+       any later repair would lose.
+     - medium
+     - Placed picture by unit with lane centroids; four buffers at each scan
+       input, placed at stitching, and every repair against the real
+       constraints.
+     - record "Placement by unit", run ``lanes4_closure``
