@@ -308,4 +308,4 @@ Runs are named by their record in ``runs/``.
      - Placed picture by unit with lane centroids; four buffers at each scan
        input, placed at stitching, and every repair against the real
        constraints.
-     - record "Placement by unit", run ``lanes4_closure``
+     - record "Four lanes, placement by unit", run ``lanes4_closure``
