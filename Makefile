@@ -24,6 +24,7 @@ signoff: views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(FLOORPLAN_CHECK) || status=1; \
+	$(MAKE) view-check || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) vt-report || status=1; \
