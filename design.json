@@ -65,7 +65,7 @@
       "tb"
     ],
     "data": [
-      "tb/vectors"
+      "tests/cases/blend_cases.hex"
     ],
     "seconds": 40,
     "plusargs": [

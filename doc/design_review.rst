@@ -30,7 +30,7 @@ Plan review
      - Each slot keeps its own clear color, loaded by fast clear or by a
        clear-flag fill. The clear beat carries the color in data[31:0] in
        both directions.
-     - ``clear``
+     - ``clear``, fault r1_global_clear_color
    * - R2
      - The converted color reached the east lanes one edge after they
        selected it. Either issue stalled, or a same-address pixel read banks
@@ -51,7 +51,7 @@ Plan review
      - A retire count (issued less fully written). The sequencer and all
        commands wait for zero.
      - ``tiles`` (a miss right behind a write to the victim slot, spacing 0
-       to 8 cycles)
+       to 8 cycles), fault r3_scoreboard_gates_sequencer
    * - R4
      - The hold stopped the issue register's clock with its valid bit set,
        so the issued pixel issued again and was blended twice, and the pair
@@ -59,7 +59,8 @@ Plan review
      - medium
      - The issue valid flop is ungated and loaded in each cycle with head valid
        and not hold.
-     - ``hazard`` (two same-address pixels back to back, additive blend)
+     - ``hazard`` (two same-address pixels back to back, additive blend),
+       fault r4_issue_valid_gated
    * - R5
      - Min and max were applied to the weighted products. MIN with SRC_ALPHA
        factors gave 50 where the API gives 100.
@@ -82,7 +83,7 @@ Plan review
      - ``core_rst_n`` also resets the L2 slice's channel ends. Fill beats
        carry tile and beat index, and stray beats are dropped and counted.
      - ``core_reset`` (reset in each cycle of a fill and of an eviction, then
-       a new miss)
+       a new miss), fault r7_stray_beats_taken
    * - R8
      - A fabric reset during an apply reset the shadow state while the core
        could still sample it, giving reset values or a mix.
@@ -172,7 +173,8 @@ Resets.
      - Flush, apply and fast clear act only after all records accepted before
        the core saw the command has retired. The core stops accepting,
        drains, then acts.
-     - ``commands`` (records queued ahead of each command), ``random``
+     - ``commands`` (records queued ahead of each command), ``random``,
+       fault s1_command_before_drain
    * - S2
      - An AHB write in the first cycle after fabric reset was answered OKAY
        while the register file was still in reset, and was lost.
@@ -181,7 +183,7 @@ Resets.
        hold, and the data phase waits until the register file runs.
        ``fabric_rst_n`` must release synchronously to ``fabric_clk``.
      - ``fabric_reset`` (write, read and apply in the first cycle after
-       release)
+       release), fault s2_address_phase_in_reset
    * - S3
      - After a fabric reset alone during a command, busy read 0 and a new
        command started. The core's acknowledge of the old command was taken
@@ -190,7 +192,7 @@ Resets.
      - Busy resets to 1, and no request starts until the synchronized core
        command-active level and acknowledge are both low.
      - ``fabric_reset`` (fabric reset during a flush, then a new apply),
-       ``reset_sweep``
+       ``reset_sweep``, fault s3_idle_before_acknowledge
    * - S4
      - With only the kit synchronizer, an asynchronous assertion reached
        synchronous logic, the ready outputs and the running shader exporter

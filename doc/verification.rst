@@ -18,7 +18,7 @@ clear state and equal bits of each slot, the L2 channel forms, the commands
 and the order of records and commands. It keeps four slots with a round-robin
 victim, as the RTL does. Its unit tests run with ``make model-test``.
 
-``model/gen_vectors.py`` generates ``tb/vectors/blend_cases.hex``, which is
+``model/gen_vectors.py`` generates ``tests/cases/blend_cases.hex``, which is
 committed with its generator and says so in its first line. The file holds one
 32-bit word per line in ``$readmemh`` format, with ``//`` comment lines. Word
 0 is the number of cases N, followed by N cases of 36 words:

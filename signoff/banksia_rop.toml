@@ -111,3 +111,39 @@ reason = "the transfer register holds from the command write until the acknowled
 scheme = "qualified"
 from = ["u_crossing.status_hold"]
 reason = "the status copy holds while its toggle crosses, and the fabric loads it only on the synchronized toggle"
+
+# design-review fixes undone in a copy, each caught by the run that the review table names
+[[fault]]
+name = "r1_global_clear_color"
+patch = "tests/faults/r1_global_clear_color.patch"
+fails = "bench:run/test=clear"
+
+[[fault]]
+name = "r3_scoreboard_gates_sequencer"
+patch = "tests/faults/r3_scoreboard_gates_sequencer.patch"
+fails = "bench:run/test=tiles"
+
+[[fault]]
+name = "r4_issue_valid_gated"
+patch = "tests/faults/r4_issue_valid_gated.patch"
+fails = "bench:run/test=hazard"
+
+[[fault]]
+name = "r7_stray_beats_taken"
+patch = "tests/faults/r7_stray_beats_taken.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "s1_command_before_drain"
+patch = "tests/faults/s1_command_before_drain.patch"
+fails = "bench:run/test=commands"
+
+[[fault]]
+name = "s2_address_phase_in_reset"
+patch = "tests/faults/s2_address_phase_in_reset.patch"
+fails = "bench:run/test=fabric_reset"
+
+[[fault]]
+name = "s3_idle_before_acknowledge"
+patch = "tests/faults/s3_idle_before_acknowledge.patch"
+fails = "bench:run/test=fabric_reset"

@@ -131,9 +131,9 @@
     tile_image_t image;
     logic first;
 
-    file = $fopen("tb/vectors/blend_cases.hex", "r");
+    file = $fopen("tests/cases/blend_cases.hex", "r");
     if (file == 0) begin
-      fail("tb/vectors/blend_cases.hex cannot be read, so no blend vector was checked");
+      fail("tests/cases/blend_cases.hex cannot be read, so no blend vector was checked");
       return;
     end
     count = 0;
@@ -527,12 +527,23 @@
     check_status("queued records");
   endtask
 
+  task automatic wait_request(input int unsigned limit = 2000);
+    int unsigned requests;
+    int unsigned cycles;
+    requests = u_l2.requests;
+    wait_sent();
+    cycles = 0;
+    while (u_l2.requests == requests && cycles < limit) begin
+      wait_core(1);
+      cycles++;
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [15:0] tiles [4];
     logic [15:0] tile;
     logic [31:0] status;
     logic [31:0] dropped;
-    int unsigned requests;
     int unsigned evictions;
     int unsigned fills;
     int unsigned cycles;
@@ -544,18 +555,16 @@
     for (int delay = 0; delay < 36; delay++) begin
       tile = fresh_tile();
       preload_tile(tile, data_image(tile));
-      requests = u_l2.requests;
       send_pixel(tile, 4'(delay % 16), pick_color(next_random()), 16'hffff);
-      wait_sent();
-      cycles = 0;
-      while (u_l2.requests == requests && cycles < 2000) begin
-        wait_core(1);
-        cycles++;
-      end
+      wait_request();
       wait_core(delay);
       core_reset_pulse(CoreResetCycles, real'(pick(100)) / 100.0);
       wait_core_running();
       send_pixel(tile, 4'(delay % 16), pick_color(next_random()), 16'hffff);
+
+      // beats of the cut fill that turn up inside the new one must be dropped and counted
+      wait_request();
+      u_l2.strays_wanted = 2;
       flush_and_check($sformatf("core reset %0d cycles into a fill", delay));
     end
 

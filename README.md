@@ -91,7 +91,7 @@ the globally placed database. Other targets:
 | `make stage-report` | timing and Vt of one stage's database (`REPORT_STAGE`) |
 | `make place-picture`, `make gds-picture` | placed and routed layout pictures |
 | `make model` | the two Murphi models (outside CI) |
-| `make vectors` | regenerates `tb/vectors/blend_cases.hex` from the reference model |
+| `make vectors` | regenerates `tests/cases/blend_cases.hex` from the reference model |
 
 ## Layout of the repository
 
@@ -99,8 +99,9 @@ the globally placed database. Other targets:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `banksia_rop` |
 | `macros/` | models of the two register-file macros with the pins of their LEF |
-| `tb/` | the self-checking testbench and its vectors |
-| `tests/cases/` | benches of the own checks (reset simulation, scan shift) |
+| `tb/` | the self-checking testbench |
+| `tests/cases/` | blend vectors, benches of the own checks (reset simulation, scan shift) and the mutant proofs |
+| `tests/faults/` | design-review fixes undone, for the sign-off faults check |
 | `model/` | Python reference model and vector generator; `model/murphi/` protocol models |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration, the floorplan, macro, pin, grid, scan, clock-tree and view scripts |
