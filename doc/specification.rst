@@ -583,8 +583,10 @@ Power grid
 ----------
 
 M1 and M2 carry the follow-pin rails, and M5 and M6 straps run at 5.4 um
-pitch. M8 straps run at 10.8 um pitch and M9 straps at 10.8 um, both 1.6 um
-wide and for power only. The M9 straps are the block's supply pins. M7 carries
+pitch. M8 straps run at 5.4 um pitch and M9 straps at 10.8 um, both 1.6 um
+wide and for power only. M8 has twice the straps of M9 because, at some bump
+alignments, the west third of the block is fed sideways along M8, and the deck
+allows no M8 strap wider than 2.0 um. The M9 straps are the block's supply pins. M7 carries
 0.544 um straps at 21.6 um pitch, under every other pair of M9 straps, to join
 M6 to M8. A via stack straight from M6 to M9 is not used, because its M7 pad
 takes the width of the M9 strap and breaks the deck's 0.64 um limit on
@@ -601,8 +603,14 @@ analysed with the macros at 5 mW (tile buffer) and 3 mW (queue) plus the
 logic's power from the workload run, and must stay within 3% of the supply on
 each rail.
 
-The die's bump array is modelled by feed points on the M9 straps, fixed with
-the outline.
+The die's bump array is modelled by feed points on the M9 straps. The block is
+one of 32 slices placed side by side at 157.95 um, which is not a multiple of
+the 43.2 um bump pitch, so slice k meets the array k times 28.35 um off in x.
+Snapped to the nearest strap of its net, a bump takes one of four x alignments
+(0, 10.8, 21.6 and 32.4 um from the first routed block's array), and a row of
+slices one of two y alignments (0 and 21.6 um). Sign-off reads each rail at
+its worst alignment, where the rail's west column of bumps falls just off the
+die.
 
 .. list-table:: Bump model
    :header-rows: 1
@@ -612,13 +620,10 @@ the outline.
      - Value
    * - Pitch
      - 43.2 um in both directions for each rail
-   * - VDD bumps
-     - Centred at x = 29.88, 73.08 and 116.28 um and y = 9.2, 52.4 and
-       95.6 um (nine bumps). The bump at (73.08, 52.4) lies over the tile
-       banks.
-   * - VSS bumps
-     - Offset from VDD by 18.4 um in x and 21.6 um in y: x = 5.08, 48.28,
-       91.48 and 134.68 um, y = 30.8 and 74.0 um (eight bumps)
+   * - VDD bumps, sign-off alignment
+     - x = 40.68, 83.88 and 127.08 um, y = 30.8 and 74.0 um (six bumps)
+   * - VSS bumps, sign-off alignment
+     - x = 37.48, 80.68 and 123.88 um, y = 30.8 and 74.0 um (six bumps)
    * - Pad
      - 16 um square. Each bump lies over one M9 strap of its own net.
    * - Feed points
@@ -626,7 +631,8 @@ the outline.
        3 um and 6 um above and below it
 
 The pitch is a multiple of the M9 strap pitch, so every bump of a rail lands on
-a strap of that rail.
+a strap of that rail at every alignment. The drop at all eight alignments is
+recorded in the run record "Static drop against the bump alignment".
 
 Sizes and margins
 -----------------

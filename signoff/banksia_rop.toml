@@ -32,31 +32,28 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["macros/fakeregfile_64x64.v"]
 
-# feed points of the bump array
-# Each rail has bumps on a 43.2 um square grid, VSS offset from VDD by 18.4 um across and 21.6 um up, so that
-# every bump lies over an M9 strap of its own net. The VDD bump at (73.08, 52.4) is over the tile banks. A
-# bump is modelled by five points along its strap, 3 um apart, under the 16 um pad.
+# feed points of the bump array at its worst alignment
+# Each rail has bumps on a 43.2 um square grid over an M9 strap of its own net. The block is tiled 32 times at
+# 157.95 um, so the array meets it at four x alignments and two y alignments. The sources are each rail's
+# worst of these (VDD shifted 10.8 um in x and 21.6 um in y, VSS 32.4 um in x from the placement of the
+# first routed block), where the rail's west column falls just off the die. A bump is modelled by five points
+# along its strap, 3 um apart, under the 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 29.88, 3.2], ["M9", 29.88, 6.2], ["M9", 29.88, 9.2], ["M9", 29.88, 12.2], ["M9", 29.88, 15.2],
-  ["M9", 73.08, 3.2], ["M9", 73.08, 6.2], ["M9", 73.08, 9.2], ["M9", 73.08, 12.2], ["M9", 73.08, 15.2],
-  ["M9", 116.28, 3.2], ["M9", 116.28, 6.2], ["M9", 116.28, 9.2], ["M9", 116.28, 12.2], ["M9", 116.28, 15.2],
-  ["M9", 29.88, 46.4], ["M9", 29.88, 49.4], ["M9", 29.88, 52.4], ["M9", 29.88, 55.4], ["M9", 29.88, 58.4],
-  ["M9", 73.08, 46.4], ["M9", 73.08, 49.4], ["M9", 73.08, 52.4], ["M9", 73.08, 55.4], ["M9", 73.08, 58.4],
-  ["M9", 116.28, 46.4], ["M9", 116.28, 49.4], ["M9", 116.28, 52.4], ["M9", 116.28, 55.4], ["M9", 116.28, 58.4],
-  ["M9", 29.88, 89.6], ["M9", 29.88, 92.6], ["M9", 29.88, 95.6], ["M9", 29.88, 98.6], ["M9", 29.88, 101.6],
-  ["M9", 73.08, 89.6], ["M9", 73.08, 92.6], ["M9", 73.08, 95.6], ["M9", 73.08, 98.6], ["M9", 73.08, 101.6],
-  ["M9", 116.28, 89.6], ["M9", 116.28, 92.6], ["M9", 116.28, 95.6], ["M9", 116.28, 98.6], ["M9", 116.28, 101.6],
+  ["M9", 40.68, 24.8], ["M9", 40.68, 27.8], ["M9", 40.68, 30.8], ["M9", 40.68, 33.8], ["M9", 40.68, 36.8],
+  ["M9", 83.88, 24.8], ["M9", 83.88, 27.8], ["M9", 83.88, 30.8], ["M9", 83.88, 33.8], ["M9", 83.88, 36.8],
+  ["M9", 127.08, 24.8], ["M9", 127.08, 27.8], ["M9", 127.08, 30.8], ["M9", 127.08, 33.8], ["M9", 127.08, 36.8],
+  ["M9", 40.68, 68.0], ["M9", 40.68, 71.0], ["M9", 40.68, 74.0], ["M9", 40.68, 77.0], ["M9", 40.68, 80.0],
+  ["M9", 83.88, 68.0], ["M9", 83.88, 71.0], ["M9", 83.88, 74.0], ["M9", 83.88, 77.0], ["M9", 83.88, 80.0],
+  ["M9", 127.08, 68.0], ["M9", 127.08, 71.0], ["M9", 127.08, 74.0], ["M9", 127.08, 77.0], ["M9", 127.08, 80.0],
 ]
 sources.VSS = [
-  ["M9", 5.08, 24.8], ["M9", 5.08, 27.8], ["M9", 5.08, 30.8], ["M9", 5.08, 33.8], ["M9", 5.08, 36.8],
-  ["M9", 48.28, 24.8], ["M9", 48.28, 27.8], ["M9", 48.28, 30.8], ["M9", 48.28, 33.8], ["M9", 48.28, 36.8],
-  ["M9", 91.48, 24.8], ["M9", 91.48, 27.8], ["M9", 91.48, 30.8], ["M9", 91.48, 33.8], ["M9", 91.48, 36.8],
-  ["M9", 134.68, 24.8], ["M9", 134.68, 27.8], ["M9", 134.68, 30.8], ["M9", 134.68, 33.8], ["M9", 134.68, 36.8],
-  ["M9", 5.08, 68.0], ["M9", 5.08, 71.0], ["M9", 5.08, 74.0], ["M9", 5.08, 77.0], ["M9", 5.08, 80.0],
-  ["M9", 48.28, 68.0], ["M9", 48.28, 71.0], ["M9", 48.28, 74.0], ["M9", 48.28, 77.0], ["M9", 48.28, 80.0],
-  ["M9", 91.48, 68.0], ["M9", 91.48, 71.0], ["M9", 91.48, 74.0], ["M9", 91.48, 77.0], ["M9", 91.48, 80.0],
-  ["M9", 134.68, 68.0], ["M9", 134.68, 71.0], ["M9", 134.68, 74.0], ["M9", 134.68, 77.0], ["M9", 134.68, 80.0],
+  ["M9", 37.48, 24.8], ["M9", 37.48, 27.8], ["M9", 37.48, 30.8], ["M9", 37.48, 33.8], ["M9", 37.48, 36.8],
+  ["M9", 80.68, 24.8], ["M9", 80.68, 27.8], ["M9", 80.68, 30.8], ["M9", 80.68, 33.8], ["M9", 80.68, 36.8],
+  ["M9", 123.88, 24.8], ["M9", 123.88, 27.8], ["M9", 123.88, 30.8], ["M9", 123.88, 33.8], ["M9", 123.88, 36.8],
+  ["M9", 37.48, 68.0], ["M9", 37.48, 71.0], ["M9", 37.48, 74.0], ["M9", 37.48, 77.0], ["M9", 37.48, 80.0],
+  ["M9", 80.68, 68.0], ["M9", 80.68, 71.0], ["M9", 80.68, 74.0], ["M9", 80.68, 77.0], ["M9", 80.68, 80.0],
+  ["M9", 123.88, 68.0], ["M9", 123.88, 71.0], ["M9", 123.88, 74.0], ["M9", 123.88, 77.0], ["M9", 123.88, 80.0],
 ]
 
 # scan, added after synthesis
