@@ -24,6 +24,7 @@ set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set slew_misses [clock_slew_misses 55]
 puts [format "route repair: setup %.1f ps, hold %.1f ps, %d tree nets over 55 ps" $setup $hold $slew_misses]
+report_checks -path_delay min -group_path_count 3 -digits 1
 if {$setup >= 0 && $hold >= 0} {
   puts "route repair: nothing to repair"
   return
@@ -35,10 +36,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -start_incremental -allow_congestion -congestion_iterations 30
 repair_timing -setup_margin 0 -hold_margin 3
 detailed_placement
-global_route -end_incremental -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -allow_congestion -congestion_iterations 30
 
 # every net of a new, moved or resized cell is routed again
 set touched {}
