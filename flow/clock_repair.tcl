@@ -100,6 +100,22 @@ proc repair_clock_slew {limit stage estimate} {
   }
 }
 
+# clock gate or port at the top of the buffers that drive a net
+proc clock_source {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
 # registers on port paths, found from the ports through combinational cells
 proc port_registers {} {
   set block [ord::get_db_block]
@@ -150,8 +166,9 @@ proc port_registers {} {
 # port registers near the mean arrival
 # Registers on port paths must arrive within 5% of the period of the mean arrival of their clock, and the tree
 # builder balances sinks only against each other. The port registers of one net that are more than the given
-# share of that window early get a BUFx4 of their own. A late one moves to the nearest leaf net, within 30 um, whose registers
-# arrive closer to the mean.
+# share of that window early get a BUFx4 of their own. A late one moves to a leaf net within 30 um under the
+# same clock gate (or none) whose registers arrive closer to the mean. Moved across gates, a register would
+# change function, as one did in run lanes4_closure_dev.
 proc balance_port_registers {share stage estimate} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -181,7 +198,7 @@ proc balance_port_registers {share stage estimate} {
       set leaves {}
       dict for {net values} $leaf_arrivals {
         lassign [[$net getFirstOutput] getAvgXY] found x y
-        lappend leaves [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $x $y]
+        lappend leaves [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $x $y [clock_source $net]]
       }
 
       set early {}
@@ -198,11 +215,12 @@ proc balance_port_registers {share stage estimate} {
         } elseif {$offset > $share * $window} {
           incr late
           lassign [$iterm getAvgXY] found x y
+          set source [clock_source [$iterm getNet]]
           set best "NULL"
           set best_offset [expr {abs($offset) - 5e-12}]
           foreach leaf $leaves {
-            lassign $leaf net leaf_arrival leaf_x leaf_y
-            if {abs($leaf_x - $x) + abs($leaf_y - $y) > 30 * $micron} {
+            lassign $leaf net leaf_arrival leaf_x leaf_y leaf_source
+            if {$leaf_source ne $source || abs($leaf_x - $x) + abs($leaf_y - $y) > 30 * $micron} {
               continue
             }
             if {abs($leaf_arrival - $mean) < $best_offset} {
