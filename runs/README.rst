@@ -147,6 +147,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 9,400
      - 59%
      - 55,299
+   * - ``lanes4_closure_dev``
+     - tree sized at its loads, macro clock branches, port registers balanced at global route, ``aab6f39``
+     - GDS (sign-off failed: a port register moved across a clock gate, post-route re-route faults)
+     - +5.5
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 9,371
+     - 59%
+     - 55,964
 
 Records
 -------
@@ -173,6 +184,12 @@ Records
   scan inputs' hold margin.
 - Four lanes, sign-off from a clean checkout (``lanes4_signoff``): the
   database of the README's figures.
+- Placement by unit (``lanes4_units``): the units' centroids on the database
+  of ``lanes4_signoff``.
+- Static drop against the bump alignment: the drop of ``lanes4_signoff`` at
+  eight bump alignments, and the M8 straps that bring the worst under 3%.
+- Four lanes, clock-tree closure, development run (``lanes4_closure_dev``):
+  the tree within 60 ps at every pin, and the two script faults it found.
 - Scan shift simulation: the 17 chains of the routed netlist and the broken
   inputs it failed on.
 - Own checks: the bad input on which each of the project's own checks failed.
