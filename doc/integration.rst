@@ -106,26 +106,34 @@ Pins
      - M9 straps
 
 Signals inside the block use M1 to M7. M8 and M9 carry power only, and the
-block's supply pins are its M9 straps. The chip grid must feed them from the
-bump array that the specification gives (Power grid, bump model): 43.2 um a
-rail, with a VDD bump over the tile-bank block. The block keeps its static
-drop within 3% of the supply on each rail with the feed points of that model. The chip's drop down to the M9 straps
-adds to this figure and must be budgeted at the chip level.
+block's supply pins are its M9 straps. The chip grid feeds them from the bump
+array, 43.2 um a rail, with a 16 um pad over one M9 strap of the bump's net.
+The block needs no particular alignment of the array: its static drop is
+signed off at the worst of the four x and two y alignments that the 32 slices
+meet (see the specification, Power grid, bump model), and stays within 3% of
+the supply on each rail there. The chip's drop down to the M9 straps adds to
+this figure and must be budgeted at the chip level.
 
 Hand-off views
 --------------
 
-``make`` writes the views into ``build/views/`` from the routed database.
+``make views`` writes the hand-off views into ``build/views/`` from the routed
+database, and ``make view-check`` times both timing models against the block.
+``VIEWS_ODB`` names the database, by default the flow's ``6_final.odb``, and
+the SPEF, netlist and GDS are taken from beside it, so the leakage-recovery
+database gets its views from the same targets. ``make views-commit`` copies the
+LEF, the Liberty files and the SDC files into ``views/`` once the check has
+passed, and sign-off compares those copies with the views that it rebuilt.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 28 44
+   :widths: 18 34 48
 
    * - View
      - File
      - Content
    * - Routed database
-     - ``build/flow/results/.../6_final.odb``
+     - ``build/flow/results/asap7/banksia_rop/base/6_final.odb``
      - OpenROAD database of the final layout
    * - GDS
      - ``banksia_rop.gds``
@@ -140,40 +148,105 @@ Hand-off views
      - Verilog of the final layout with scan inserted
    * - SPEF
      - ``banksia_rop.spef``
-     - Parasitics extracted from the final layout
+     - Parasitics extracted from the final layout. ASAP7 has one set of
+       extraction rules, so it serves every corner.
    * - Liberty
      - ``banksia_rop_SS.lib``, ``banksia_rop_FF.lib``
-     - Timing models of the ``func`` mode at SS and FF
+     - Timing models of the ``func`` mode
    * - SDC
-     - ``banksia_rop.sdc``
-     - The ``func`` constraints as the flow wrote them after the clock tree
+     - ``banksia_rop_func.sdc``, ``banksia_rop_shift.sdc``
+     - The constraints of both modes, as the block is signed off with them
 
-Each timing model is written in a session of its own with only that corner's
-libraries loaded, since a session with both corners gave the fast model the
-slow clock-to-output. The models are written from the ``func`` constraints
-without ``set_driving_cell``, because the model generator otherwise counts the
-driver of the clock port into every arc (65 ps at SS). The chip's own driver
-of each port must be timed at the chip level.
+Timing models
+~~~~~~~~~~~~~
 
-The models have these limits, which the chip's timing must allow for:
+The SS model is for setup and the FF model is for hold. Each is written in a
+session with the libraries of its corner alone, from the routed block and its
+parasitics, with the derates that sign-off applies: 5% on cells and nets, and
+10% on the register-file macros.
 
-- Each output arc holds the late clock-to-output only, so hold at a receiver
-  is read with a later data change than the block can give. At FF the
-  earliest change at ``ahb_hrdata`` is about 174 ps against 346 ps in the
-  model, and at most 19 ps earlier than the model on the ``core_clk``
-  outputs.
-- The derates (5% and the 10% on the macros) are not in the models.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Content
+     - ``banksia_rop_SS.lib``
+     - ``banksia_rop_FF.lib``
+   * - Corner
+     - SS, 0.63 V, 100 C
+     - FF, 0.77 V, 0 C
+   * - Chip analysis
+     - Setup
+     - Hold at FF
+   * - Clock-to-output
+     - Latest, with late derates on the clock tree and the data path
+     - Earliest, with early derates on the clock tree and the data path
+   * - Setup and hold at the inputs
+     - The block's requirement at SS. Setup takes late data against the
+       early capture clock, hold early data against the late clock.
+     - The same at FF
+   * - Clock latency arcs
+     - Earliest and latest arrival at the register and macro clock pins
+     - The same at FF
+   * - Supplies
+     - VDD and VSS as ``pg_pin``, with ``voltage_map`` and the corner's
+       operating conditions. Every signal pin names both.
+     - The same
+
+Every arc is the block's own figure at the conditions of the ``func``
+constraints. The pins are characterized at the slews that the constraints'
+driver (``BUFx2``) gives, without the driver's delay, which the chip times
+itself. A clock-to-output table passes through the block's arrival at the
+constraints' load (5 fF, 10 fF on ``se_ready``) plus the pin's own
+capacitance, which is the load inside the block and which the timer adds when
+it reads the table.
+
+``make view-check`` times the netlist with its SPEF at each corner, with the
+derates, and each model as a cell in a wrapper at the same loads. It fails
+where a figure differs by more than 0.1 ps or where an arc exists on one side
+only. The tolerance covers rounding in the Liberty tables, which was at most
+0.0001 ps on run ``lanes4_signoff``, where the earlier FF model missed the
+block's earliest clock-to-output by up to 182 ps.
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+- The arcs already hold the block's derates. A chip derate on the block's
+  instance applies again to the clock-to-output and latency arcs, though not
+  to the setup and hold arcs unless the chip derates cell checks. That adds
+  5% of pessimism, unless the chip sets a derate of 1.0 on the instance with
+  a written reason.
+- Neither model covers hold at SS alone. The SS model holds the latest
+  clock-to-output, so it must not be used for hold on paths that the block
+  launches. The block's earliest clock-to-output at SS lies above the FF
+  model's figure on every output, so the FF figure is safe there but
+  pessimistic. The hold requirement at the inputs is larger at SS than at
+  FF, so hold at SS on paths into the block must take it from the SS model.
+- The arcs do not depend on the slew at the clock pins. At SS, a 60 ps slew
+  at both clock pins made every clock-to-output and hold requirement 12 ps
+  later in the ``core_clk`` domain and 16 to 17 ps later in the
+  ``fabric_clk`` domain, and every setup requirement smaller by the same.
+  The chip must drive the clock pins near the characterization slews (about
+  20 ps at SS and 10 ps at FF) or allow for the difference.
+- Setup and hold arcs are scalars, exact at the characterization slews of
+  the data inputs. Away from the constraints' load, a clock-to-output table
+  has the output buffer's nominal slope without its derate, about 2 ps off
+  at 23 fF at SS and 1 ps at FF.
+- ``core_rst_n`` and ``fabric_rst_n`` carry a setup arc against their clock
+  that includes the clock latency, and no hold arc. The block bounds them by
+  one period, ignoring clock latency, without a hold check. The chip must
+  bound its own reset wiring.
 - Only the ``func`` mode is modelled. ``scan_en`` and ``test_mode`` have no
-  arcs, and no shift-mode model is written.
-- VDD and VSS appear as plain input pins.
-- The SDC view keeps the reference registers that the flow chose for the port
-  budgets after the tree, and it names internal pins, so it reads only with
-  the netlist.
-
-The SRAM macros have a typical view only. Timing at SS and FF through a macro
-is derived from it with a 10% derate, so every figure in the timing models
-that rests on a macro path is an estimate. The Vt shares and the leakage are
-recorded before and after leakage recovery with the runs of the block.
+  arcs. Shift timing is read from the netlist and SPEF with
+  ``banksia_rop_shift.sdc``.
+- Clock reconvergence pessimism can't be removed across the boundary,
+  because the common clock path of the chip's launch and the block's capture
+  is not visible to the chip.
+- The register-file macros have a typical view only, so every figure that
+  rests on a macro path is an estimate.
+- The SDC files source the sign-off command's helper for the port budgets,
+  which count from a register near the mean clock arrival. They are read
+  with the netlist and SPEF, in a session that has that command installed.
 
 Scan and test mode
 ------------------
@@ -221,5 +294,4 @@ What the block needs from its neighbours
 * ``fabric_rst_n`` releases on ``fabric_clk``, the bus holds ``ahb_hready``
   high and ``ahb_htrans`` IDLE while it is low, and both clocks run during
   reset.
-* The chip grid provides the bump over the bank block and feeds the M9
-  straps.
+* The chip grid feeds the M9 straps from the bump array, at any alignment.
