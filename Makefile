@@ -18,7 +18,8 @@ model-test:
 flow-check: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
-# whole sign-off from a clean checkout, with the project's own checks
+# whole sign-off from a clean checkout, with the project's own checks, then the leakage-recovery ECO and its
+# own sign-off
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: views
 	status=0; \
@@ -29,6 +30,7 @@ signoff: views
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) vt-report || status=1; \
 	$(MAKE) clock-report CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # reference vectors
@@ -36,9 +38,10 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 clean:
-	rm -rf build/flow build/signoff build/views build/scan_shift
+	rm -rf build/flow build/signoff build/views build/scan_shift build/eco
 
 -include flow/flow.mk
 -include flow/views.mk
 -include model/murphi/model.mk
 -include scripts/own_checks.mk
+-include eco/eco.mk

@@ -723,3 +723,181 @@ Flat level
 The design is one flat sign-off level. There is no hierarchy to harden, so
 flat timing across a hierarchy and the sharing of the drop limit between
 levels do not apply.
+
+Leakage recovery
+----------------
+
+Leakage is recovered by an ECO on the frozen routed database that changes
+only the threshold-voltage flavour of cells. ``make eco`` runs
+``eco/vt_swap.tcl`` on the flow's ``6_final.odb`` with the flow's extracted
+parasitics, and writes the new database, netlist, DEF and GDS to
+``build/eco``, with copies of the parasitics, constraints and scan chains.
+Each swap replaces a cell by the same cell of the next higher threshold
+voltage. The flavours share footprint and pins, so placement, wires, vias,
+pins and the clock tree stay as they are, and the GDS is streamed again from
+the new DEF as the flow's finishing stage does it. The RTL and the flow
+scripts are not changed, and the ECO has no patch.
+
+Clock-tree cells and the macros are never swapped. A clock-tree cell is any
+cell with an output on a clock network, clock gates and the tree's dummy
+loads included.
+
+Swaps
+~~~~~
+
+Cells are swapped in two passes, SLVT to LVT and then LVT to RVT. In each
+pass the cells are taken in order of the setup slack of their worst path at
+SS, most first, and a cell is taken only while that slack is at least its
+floor (see below) plus 5 ps. A batch holds up to 512 cells. After each batch
+the block is timed for setup at SS and for hold at SS and FF, with the
+parasitics of the frozen database read for each corner.
+
+A batch is kept when every endpoint keeps its floor. An endpoint above its
+floor must stay above it, and an endpoint already below it must not lose
+slack. Both allow 0.5 ps, because a swap changes the input capacitance that a
+driver sees and so moves neighbouring paths by a fraction of a picosecond.
+No pin may go over a slew or capacitance limit, or further over it. A miss
+undoes the batch's cells on the worst path to the missing endpoint, the other
+loads of each net on that path and of the clock nets at its two registers,
+since a swapped register changes the load on its clock net. A pin over a
+limit undoes the batch's cells at its driver, on the driver's output net and
+at the drivers of its inputs. The rest of the batch is then timed again, and a cell undone twice keeps its flavour. A miss
+that no swapped cell explains undoes the whole batch and halves the next one,
+down to single cells.
+
+A higher-Vt cell is slower, so the hold slack of its own paths can only grow,
+and its weaker drive raises the slew at its loads, which the limit check
+catches. The swaps therefore need no hold, slew or capacitance repair. The
+script times the result once more after the last batch and fails, rather
+than repair, if anything misses its floor.
+
+Guard slack and risk groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every endpoint has the guard slack as its floor, for setup at SS and for hold
+at SS and FF. The known risk paths of the block form four groups, whose
+setup endpoints at SS have a higher floor, the group's share. A cell on a
+path of a group takes the highest share among its groups as its own floor.
+The floors and the groups are written once, in ``eco/risk_paths.tcl``, which
+the swap script and the leakage report both read.
+
+.. list-table:: Floors
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Paths
+     - Floor
+     - Derivation
+   * - Every endpoint, setup at SS, hold at SS and FF
+     - 10 ps
+     - The guard slack. The swaps keep every wire, so sign-off extracts the
+       same parasitics, and on the frozen database of run ``lanes4_signoff``
+       the ECO's timing gave sign-off's worst slack to 0.01 ps (setup at SS
+       4.83 ps, hold at FF 7.64 ps). The ECO reads the flow's parasitics, not
+       sign-off's extraction, so 10 ps, about 1% of the period, covers a
+       difference between the two that the ECO cannot see.
+   * - Read-modify-write
+     - 90 ps
+     - The macros have only a typical view, which sign-off derates by 10% at
+       SS (218 ps clock-to-output becomes 240 ps). The kit's RVT scan flop
+       slows by a factor of 1.46 from TT to SS (``SDFHx1`` clock to ``QN`` at
+       20 ps input slew), and a macro that slowed alike would take 318 ps,
+       78 ps more than the derated view. The share is the guard plus that
+       estimate, 88 ps, rounded up.
+   * - Hazard hold, color broadcast, west to east
+     - 25 ps
+     - These paths cross the bank block. In ``lanes4_signoff`` the worst path
+       of each had 50, 57 and 28 ps of wire delay. The kit has one set of RC
+       rules for every corner, so sign-off sees no spread of wire delay. The
+       share is the guard plus 20% of 60 ps, 22 ps, rounded up. The 20% is an
+       allowance for the wire spread of a metal stack without RC corners,
+       not a figure of the kit.
+
+A group that is already below its share before recovery (read-modify-write
+and west to east in ``lanes4_signoff``) must not lose slack. The groups are
+defined by the names of their start and end pins.
+
+.. list-table:: Risk groups
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Group
+     - Startpoints
+     - Endpoints
+   * - Hazard hold
+     - Any
+     - The registered compare (``u_hazard/entry_match*``), the clock-gate
+       enables of ``u_input_queue/u_head_gate``, ``u_issue/u_issue_gate`` and
+       ``u_converter/u_align_gate``, the registers ``u_issue/issue_valid``,
+       ``u_issue/read_port_busy``, ``u_input_queue/read_pointer``,
+       ``read_valid`` and ``head_valid``, and the queue macros' ``ren_in``
+       and ``raddr_in``
+   * - Read-modify-write
+     - Tile-bank macros (``rclk``) for the read, lane and ``u_write_back``
+       registers for the write
+     - Lane registers for the read, the tile-bank macros' ``wdata_in`` and
+       ``wmask_in`` for the write
+   * - Color broadcast
+     - ``u_converter/color_west*`` and ``color_east*``
+     - Lane registers
+   * - West to east
+     - Registers of ``u_input_stage``, ``u_input_queue``, ``u_converter``,
+       ``u_hazard``, lanes 0 and 1, and the queue macros
+     - Registers and clock-gate enables of lanes 2 and 3, ``u_l2_engine``,
+       ``u_issue``, ``u_directory``, ``u_metadata`` and ``u_write_back``
+
+The issue unit, tile directory, metadata unit and write-back lie east of the
+bank block in ``lanes4_signoff`` (centroids at x = 93 to 109 um, east of the
+banks' edge at 88 um), unlike the floorplan table, so they count as east.
+
+Targets
+~~~~~~~
+
+The Vt mix of the requirements (SLVT at most 25% and RVT at least 30% of
+cells) was met before recovery, at 7.5% SLVT and 87.5% RVT in
+``lanes4_signoff``, and the project's Vt report holds it after recovery. The
+leakage targets recover at least half of the standard cells' leakage. In
+``lanes4_signoff`` the low-Vt cells whose worst path has 50 ps or more of
+slack at SS carried about 70% of the standard cells' leakage at SS, so half
+leaves room for the cells that must keep their flavour. The register files'
+leakage (0.7734 mW, typical view) does not change.
+
+.. list-table:: Leakage targets
+   :header-rows: 1
+   :widths: 36 22 20 22
+
+   * - Figure
+     - Before, ``lanes4_signoff``
+     - Of which standard cells
+     - Target after recovery
+   * - Vt report at SS (0.63 V, 100 C)
+     - 1.1884 mW
+     - 0.4150 mW
+     - 0.98 mW
+   * - Vt report at TT (0.70 V, 25 C)
+     - 0.8321 mW
+     - 0.0587 mW
+     - 0.80 mW
+   * - Sign-off leakage at TT, workload activity
+     - 0.8505 mW
+     - 0.0771 mW
+     - 0.812 mW
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/banksia_rop_eco.toml``.
+It includes the same locked limits and repeats the settings of the block's
+configuration, with the files of ``build/eco``. Its ``[frozen]`` table starts
+from the frozen routed database and keeps the ports, logic, clock tree,
+placement, pins, pin order, outline and every routing and supply layer with
+its vias (M1 to M9, V1 to V9). The netlist is left out because every swap
+gives a cell another master, and the base layers because the swapped cells
+are other cells in the same places. Its goal bounds sign-off's leakage figure
+by the target above.
+
+``make eco-checks`` runs the project's own checks on the ECO database: the
+Vt report before and after recovery, the leakage report with the targets at
+SS and TT, the clock report, and the scan shift simulation on the ECO
+netlist. The reset simulation runs on the RTL, which the ECO does not
+change.
