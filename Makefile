@@ -23,7 +23,7 @@ flow-check: flow-ci
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
 	$(FLOORPLAN_CHECK) || status=1; \
 	$(MAKE) view-check || status=1; \
 	$(MAKE) reset-xcheck || status=1; \

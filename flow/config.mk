@@ -69,7 +69,6 @@ export SLEW_MARGIN = 15
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(BANKSIA_FLOW)/grt_pre.tcl
-export POST_DETAIL_ROUTE_TCL = $(BANKSIA_FLOW)/route_repair.tcl
 export SKIP_REPORT_METRICS = 1
 # The technology LEF has no antenna rules, and without a diode cell the repair after global routing spent
 # minutes finding nothing.
