@@ -158,6 +158,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 9,371
      - 59%
      - 55,964
+   * - ``lanes4_closure2``
+     - M8 at 5.4 um, worst bump alignment, moves within a clock gate, ``ada6312`` and ``1242581``
+     - GDS (sign-off failed: routing faults from the extraction hook, fault patch headers)
+     - +13.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,355
+     - 59%
+     - 55,821
 
 Records
 -------
@@ -190,6 +201,9 @@ Records
   eight bump alignments, and the M8 straps that bring the worst under 3%.
 - Four lanes, clock-tree closure, development run (``lanes4_closure_dev``):
   the tree within 60 ps at every pin, and the two script faults it found.
+- Four lanes, closure with the denser M8 (``lanes4_closure2``): timing, clocks
+  and the static drop at the worst alignment, and the routing faults of the
+  post-route hook.
 - Scan shift simulation: the 17 chains of the routed netlist and the broken
   inputs it failed on.
 - Own checks: the bad input on which each of the project's own checks failed.

@@ -69,8 +69,10 @@ The post-route stage read a hold miss of 27 ps at SS in its own extraction
 touched nets again in the same session. The router reported no violation, but
 sign-off found 13,905 minimum-area faults on M2 alone, corner-spacing faults
 on M2 to M7, and 15 wires missing from the GDS, and DRC and LVS failed. Sign-off
-read +32.7 ps of hold at SS after the repair. The stage now extracts and
-reports only.
+read +32.7 ps of hold at SS after the repair. The stage was first cut down to
+extract and report only. ``lanes4_closure2`` then showed the same routing
+faults without any re-route, which puts them on the extraction inside the
+route session, and the stage was removed.
 
 Setup, hold at all three corners, port skew, clock slew, electrical limits,
 crossings, constraints and the goals (die area 16,632.1 um2, aspect ratio 1.50)
