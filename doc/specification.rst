@@ -493,10 +493,10 @@ as the pipeline table shows.
 
 Timing is repaired after the tree on placement estimates and after global
 routing on global-route estimates, with 5 ps of setup and 15 ps of hold margin.
-After detailed routing the flow extracts the block and reads setup and hold
-again. A miss there is repaired in place, with no margin for setup and 3 ps for
-hold, and the nets of every new, moved or resized cell are routed again in the
-same session.
+No repair follows detailed routing. A post-route stage that extracted the block
+inside the routing session left minimum-area and corner-spacing faults and
+wires missing from the GDS in two runs, so the routed block is judged by the
+sign-off extraction alone, and a miss there is the next run's work.
 
 Floorplan
 ---------
