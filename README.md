@@ -9,61 +9,68 @@ with four blend lanes.
 ![routed layout](runs/lanes4_signoff/routed.png)
 
 The picture is the routed layout of run `lanes4_signoff` (queue macros west, tile banks in the centre, M8 and
-M9 straps hatched). Every check of the sign-off command passes on it; the one open item is the project's own clock report, which finds tree pins (leaf-buffer inputs) over 60 ps of slew, so the design is not yet signed off.
+M9 straps hatched), before the clock-tree closure and the denser M8. The design is not signed off: the latest
+complete sign-off run (`lanes4_closure2`) passed timing, clocks, power and static drop, and failed on routing
+faults that a post-route extraction hook put into the database, since removed. A clean run without the hook
+is the next step.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from run `lanes4_signoff`: `make signoff` from a clean checkout
-of commit `c49c965` (the RTL of commit `e8b9296`), with the sign-off command's run on that database. Timing
-is with the extracted parasitics, 5% OCV and 10% on the macros. Figures that rest on a macro path or on the
-macros' power are estimates, because the macros have a typical view only.
+Unless a row says otherwise, the figures come from run `lanes4_closure2`: `make signoff` in a clean clone of
+commit `ada6312`, continued from the clock-tree stage at commit `1242581` (the RTL of commit `e8b9296`), with
+the sign-off command's run on that database. Timing is with the extracted parasitics, 5% OCV and 10% on the
+macros. Figures that rest on a macro path or on the macros' power are estimates, because the macros have a
+typical view only.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles per coarse pixel at four lanes | 16 / LANES = 4 | 4 | bench `workload` |
 | fixed latency, cycles | 14 at four lanes | 13 | bench `workload` |
 | lanes | 4 or 8, nearest 50,000 cells | 4 (82,304 cells at 8, 48,944 at 4) | first synthesis, `lanes8_place` |
-| cells | about 50,000 (ceiling 100,000) | 55,299 placed standard cells | `lanes4_signoff` |
-| setup WNS and TNS at SS | met | +4.8 ps, TNS 0 (both modes) | `lanes4_signoff` |
-| hold WNS and TNS at SS | met | +35.0 ps, TNS 0 | `lanes4_signoff` |
-| hold WNS and TNS at FF | met | +7.6 ps, TNS 0 (TT +19.9 ps) | `lanes4_signoff` |
-| clock-pin slew at TT | 60 ps | 50.7 ps (sign-off); own report: 7 tree pins over 60 ps at TT, 24 at SS, worst 90.3 ps at TT at a leaf-buffer input | `lanes4_signoff` |
-| port registers against the mean clock arrival | 5% of the period (47.2 ps) | 46.8 ps | `lanes4_signoff` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | `lanes4_signoff` |
-| die and core outline, 1.5:1 | fixed at RTL freeze | die 157.95 x 105.30 um, core 155.79 x 103.14 um (frozen) | `lanes4_signoff` |
-| starting utilization | 52% | 51.9% at floorplan, 58.5% routed | `lanes4_lookup`, `lanes4_signoff` |
-| design area | | 7,734 um2 of cells and 1,592 um2 of macros | `lanes4_signoff` |
-| Vt shares | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.5%, LVT 5.1%, SLVT 7.5% (before recovery) | `make vt-report` on `lanes4_signoff` |
-| leakage | recorded before and after recovery | 1.19 mW at SS, 0.83 mW at TT, macros 0.77 mW by their typical view (before recovery) | `make vt-report` on `lanes4_signoff` |
-| power, workload | | 75.5 mW (estimate: macros by their typical view and stated power) | `lanes4_signoff` |
-| static IR drop, bump model | 3% per rail | 2.51% VDD, 2.48% VSS | `lanes4_signoff` |
-| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; 0 DRC markers beyond the stock classes (15,003 stock markers); LVS 0 shorts and 0 opens | `lanes4_signoff` |
-| scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops, every bit out as expected | `make scan-shift` on `lanes4_signoff` |
-| bench, coverage, mutants | sign-off bars | 11 runs pass on RTL and both netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants | `lanes4_signoff` |
+| cells | about 50,000 | 55,821 placed standard cells | `lanes4_closure2` |
+| setup WNS and TNS at SS | met | +13.6 ps, TNS 0 (both modes) | `lanes4_closure2` |
+| hold WNS and TNS at SS | met | +31.6 ps, TNS 0 | `lanes4_closure2` |
+| hold WNS and TNS at FF | met | +6.0 ps, TNS 0 (TT +17.0 ps) | `lanes4_closure2` |
+| clock-tree slew at every pin, SS, TT, FF, both modes | 60 ps | own report: 52.3, 41.4, 38.9 ps, no pin over | `lanes4_closure_dev` |
+| port registers against the mean clock arrival | 5% of the period (47.2 ps) | 30.9 ps at SS | `lanes4_closure2` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | `lanes4_closure2` |
+| die outline | 16,631 to 16,633 um2, aspect 1.49 to 1.51 | die 157.95 x 105.30 um (16,632.1 um2, 1.50), core 155.79 x 103.14 um | `lanes4_closure2` |
+| starting utilization | 52% | 51.9% at floorplan, 58.7% routed | `lanes4_lookup`, `lanes4_closure2` |
+| design area | | 7,764 um2 of cells and 1,592 um2 of macros | `lanes4_closure2` |
+| Vt shares | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.5%, LVT 5.1%, SLVT 7.5% before recovery; 97.2%, 2.2%, 0.6% after | `lanes4_signoff`, ECO record on it |
+| leakage | recorded before and after recovery | 1.19 to 0.91 mW at SS, 0.83 to 0.79 mW at TT | ECO record on `lanes4_signoff` |
+| power, workload | | 75.5 mW (estimate: macros by their typical view and stated power) | `lanes4_closure2` |
+| static IR drop at the worst bump alignment | 3% per rail | 2.75% VDD, 2.36% VSS | `lanes4_closure2` |
+| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; sign-off found 13,951 minimum-area faults on M2 and 12 wires missing from the GDS | `lanes4_closure2` |
+| scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops | `make scan-shift` on `lanes4_closure_dev` |
+| bench, coverage, mutants, faults | sign-off bars | every run passes on RTL and netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants, the three survivors proved to change no output; seven review faults caught | `lanes4_closure2`, fault run |
 
 ## RTL freeze
 
-The RTL is frozen at commit `e8b9296`. The outline is fixed with it: die 157.95 x 105.30 um (1.5:1), core
-155.79 x 103.14 um, four rows of margin on every side. The bump model is fixed with the outline: bumps at
-43.2 um pitch for each rail, a VDD bump at (73.08, 52.4) um over the tile banks, five feed points a bump along
-its M9 strap (the specification, Power grid). The CI floorplan check fails on any other die.
+The RTL is frozen at commit `e8b9296`. The outline is fixed with it: die 157.95 x 105.30 um (1.5:1,
+16,632 um2), core 155.79 x 103.14 um, four rows of margin on every side. The floorplan script takes the die from
+these figures, the sign-off goals hold its area and aspect ratio, and `make signoff` and CI run the floorplan
+check. The bump array is modelled at 43.2 um pitch for each rail, five feed points a bump along its M9 strap,
+and the static drop is signed off at each rail's worst alignment against the array (the specification, Power
+grid).
 
 ## What is closed and what is open
 
 Closed: the specification, the Python reference model, two Murphi protocol models, the RTL of every unit at full
-size (frozen), the testbench (every run passes on the RTL and on both netlists), coverage and mutants in CI,
-constraints for both modes, and the flow from synthesis to GDS and the hand-off views. `make signoff` from a clean
-checkout rebuilt everything in 71 minutes, and the sign-off command's run on that database passed every check in
-both modes at SS, TT and FF: equivalence, crossings, structure, gate-level simulation, placement, grid, routing,
-setup and hold, clocks and port skew, slew, power, static drop, DRC and LVS (`runs/signoff.csv`). The own reset
-simulation, scan shift simulation and Vt report pass.
+size (frozen), the testbench, coverage, mutants and the review faults, constraints for both modes with the 60 ps
+clock-path limit, and the flow from synthesis to GDS with the frozen outline. The clock trees meet 60 ps at every
+pin at SS, TT and FF in both modes, with the macro clock pins on branches of their own; the port registers sit
+within the 5% window with 16 ps to spare; the scan inputs meet hold by four buffers at stitching. The static
+drop is within 3% at the worst of the eight bump alignments that the 32 slices meet, with M8 straps at 5.4 um.
+The timing models carry the earliest arcs (FF) and the latest (SS) with their derates, and `make view-check`
+times them against the block. The leakage-recovery ECO (`make eco`) and its sign-off configuration exist and were
+run on `lanes4_signoff`, where its sign-off passed every check but the record.
 
-Open, in `signoff/pending`: the own clock report reads 7 pins of the core tree over 60 ps at TT (90.3 ps at the
-inputs of the leaf buffers under one level-4 buffer that also drives two macro clock buffers) and 24 at SS, so the
-tree is not yet built to meet 60 ps at every pin at SS. The register and macro clock pins themselves are within
-60 ps at TT. Not yet done: leakage recovery to the product's Vt mix and its sign-off. The timing models carry the
-late clock-to-output only and no derates (the integration notes list their limits). The port-register window is met
-with 0.3 ps to spare. The design is not signed off.
+Open: a clean `make signoff` with every check passing (the last run's routing faults came from the removed
+post-route hook); a post-route repair stage that does not damage the routing; the ECO, its sign-off and the own
+checks on the closed database; the views committed under `views/` with their rebuilt entries; release 1.0. The
+east copy of converter stage 2, the tile directory and the issue register are placed east of the banks, against
+the floorplan table (record "Four lanes, placement by unit"). The design is not signed off.
 
 ## Use
 
@@ -82,12 +89,16 @@ the globally placed database. Other targets:
 | target | does |
 |---|---|
 | `make` (`make views`) | synthesis to the routed database and GDS in `build/flow/`, then the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything to GDS and the views, the whole `signoff run`, and the own checks below; about 67 minutes on 8 threads |
+| `make signoff` | everything to GDS and the views, the whole `signoff run --record`, the own checks below, then the leakage-recovery ECO with its own sign-off and checks |
+| `make eco` | Vt swaps by slack on the routed database, into `build/eco/` |
 | `make place`, `make cts`, `make route` | the flow up to a stage |
 | `make reset-xcheck` | four-state Icarus simulation: no control output unknown after either reset |
 | `make scan-shift` | shifts a pattern through the 17 scan chains of the routed netlist |
 | `make vt-report` | Vt shares, core utilization and leakage at SS and TT (`VT_ODB` selects the database) |
-| `make clock-report` | clock slew at every tree pin, skew and insertion delay at TT, SS and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`) |
+| `make clock-report` | clock slew at every tree pin, skew and insertion delay at TT, SS and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`); fails on any pin over 60 ps |
+| `make view-check` | times each boundary arc of the SS and FF timing models against the routed netlist and SPEF; fails over 0.1 ps |
+| `make views-commit` | copies the checked LEF, Liberty and SDC views into `views/` |
+| `make unit-picture` | cells by unit with each unit's centroid, and a picture colored by unit (`UNIT_ODB`) |
 | `make stage-report` | timing and Vt of one stage's database (`REPORT_STAGE`) |
 | `make place-picture`, `make gds-picture` | placed and routed layout pictures |
 | `make model` | the two Murphi models (outside CI) |
