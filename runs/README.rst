@@ -169,6 +169,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 9,355
      - 59%
      - 55,821
+   * - ``lanes4_closure``
+     - no post-route hook, ``make signoff`` from a clean clone of ``ada6312`` continued at ``1242581`` and ``fe16e7e``
+     - GDS, SIGNOFF PASS (own clock report: 2 pins at 62.8 ps at SS)
+     - +13.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,355
+     - 59%
+     - 55,821
 
 Records
 -------
@@ -204,6 +215,9 @@ Records
 - Four lanes, closure with the denser M8 (``lanes4_closure2``): timing, clocks
   and the static drop at the worst alignment, and the routing faults of the
   post-route hook.
+- Four lanes, closure from a clean checkout (``lanes4_closure``): the database
+  of the README's figures, its worst paths, the units' placement and the
+  routed picture (``lanes4_closure/``).
 - Scan shift simulation: the 17 chains of the routed netlist and the broken
   inputs it failed on.
 - Own checks: the bad input on which each of the project's own checks failed.

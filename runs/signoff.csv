@@ -2,18 +2,19 @@ name,figure,value
 banksia_rop,bench_cycles_per_pixel,4
 banksia_rop,bench_lanes,4
 banksia_rop,bench_latency_cycles,13
-banksia_rop,cell_area_um2,7734.02
+banksia_rop,cell_area_um2,7763.66
 banksia_rop,core_area_um2,16068.2
 banksia_rop,die_area_um2,16632.1
+banksia_rop,die_aspect_ratio,1.5
 banksia_rop,excepted_endpoints,450
 banksia_rop,exceptions,20
-banksia_rop,hold_slack_ns,0.007635
+banksia_rop,hold_slack_ns,0.005964
 banksia_rop,latency_excess_cycles,9
 banksia_rop,max_delays_ns,12.943
 banksia_rop,period_ns,0.943
-banksia_rop,power_mw,75.5165
-banksia_rop,setup_slack_ns,0.004826
+banksia_rop,power_mw,75.5008
+banksia_rop,setup_slack_ns,0.013596
 banksia_rop,synth_cells,49740
 banksia_rop,throughput_ratio,1
 banksia_rop,timed_endpoints,25224
-banksia_rop,wire_length_um,284559
+banksia_rop,wire_length_um,287099

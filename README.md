@@ -6,19 +6,19 @@ pixels from the shader export, converts their FP16 color to RGBA8, blends it int
 and moves whole tiles to and from the L2 slice. It is implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C)
 with four blend lanes.
 
-![routed layout](runs/lanes4_signoff/routed.png)
+![routed layout](runs/lanes4_closure/routed.png)
 
-The picture is the routed layout of run `lanes4_signoff` (queue macros west, tile banks in the centre, M8 and
-M9 straps hatched), before the clock-tree closure and the denser M8. The design is not signed off: the latest
-complete sign-off run (`lanes4_closure2`) passed timing, clocks, power and static drop, and failed on routing
-faults that a post-route extraction hook put into the database, since removed. A clean run without the hook
-is the next step.
+The picture is the routed layout of run `lanes4_closure` (queue macros west, tile banks in the centre, M8 and
+M9 straps hatched). The sign-off command passes on it in both modes at SS, TT and FF (SIGNOFF PASS). The
+project's own clock report still finds two register clock pins at 62.8 ps at SS, so the design is not yet
+signed off, and the leakage-recovery ECO has not yet run on this database.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from run `lanes4_closure2`: `make signoff` in a clean clone of
-commit `ada6312`, continued from the clock-tree stage at commit `1242581` (the RTL of commit `e8b9296`), with
-the sign-off command's run on that database. Timing is with the extracted parasitics, 5% OCV and 10% on the
+Unless a row says otherwise, the figures come from run `lanes4_closure`: `make signoff` in a clean clone of
+commit `ada6312`, continued in that checkout from the clock-tree stage at commit `1242581` and from detailed
+routing at commit `fe16e7e` (the RTL of commit `e8b9296`), with the sign-off command's run on that database
+(`runs/signoff.csv`). Timing is with the extracted parasitics, 5% OCV and 10% on the
 macros. Figures that rest on a macro path or on the macros' power are estimates, because the macros have a
 typical view only.
 
@@ -27,23 +27,23 @@ typical view only.
 | throughput, cycles per coarse pixel at four lanes | 16 / LANES = 4 | 4 | bench `workload` |
 | fixed latency, cycles | 14 at four lanes | 13 | bench `workload` |
 | lanes | 4 or 8, nearest 50,000 cells | 4 (82,304 cells at 8, 48,944 at 4) | first synthesis, `lanes8_place` |
-| cells | about 50,000 | 55,821 placed standard cells | `lanes4_closure2` |
-| setup WNS and TNS at SS | met | +13.6 ps, TNS 0 (both modes) | `lanes4_closure2` |
-| hold WNS and TNS at SS | met | +31.6 ps, TNS 0 | `lanes4_closure2` |
-| hold WNS and TNS at FF | met | +6.0 ps, TNS 0 (TT +17.0 ps) | `lanes4_closure2` |
-| clock-tree slew at every pin, SS, TT, FF, both modes | 60 ps | own report: 52.3, 41.4, 38.9 ps, no pin over | `lanes4_closure_dev` |
-| port registers against the mean clock arrival | 5% of the period (47.2 ps) | 30.9 ps at SS | `lanes4_closure2` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | `lanes4_closure2` |
-| die outline | 16,631 to 16,633 um2, aspect 1.49 to 1.51 | die 157.95 x 105.30 um (16,632.1 um2, 1.50), core 155.79 x 103.14 um | `lanes4_closure2` |
-| starting utilization | 52% | 51.9% at floorplan, 58.7% routed | `lanes4_lookup`, `lanes4_closure2` |
-| design area | | 7,764 um2 of cells and 1,592 um2 of macros | `lanes4_closure2` |
+| cells | about 50,000 | 55,821 placed standard cells | `lanes4_closure` |
+| setup WNS and TNS at SS | met | +13.6 ps, TNS 0 (both modes) | `lanes4_closure` |
+| hold WNS and TNS at SS | met | +31.6 ps, TNS 0 | `lanes4_closure` |
+| hold WNS and TNS at FF | met | +6.0 ps, TNS 0 (TT +17.0 ps) | `lanes4_closure` |
+| clock-tree slew at every pin, SS, TT, FF, both modes | 60 ps | sign-off: no pin over at any corner; own report: 62.8 ps at SS (2 register clock pins), 47.5 ps at TT, 43.3 ps at FF | `lanes4_closure` |
+| port registers against the mean clock arrival | 5% of the period (47.2 ps) | 30.9 ps at SS | `lanes4_closure` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | `lanes4_closure` |
+| die outline | 16,631 to 16,633 um2, aspect 1.49 to 1.51 | die 157.95 x 105.30 um (16,632.1 um2, 1.50), core 155.79 x 103.14 um | `lanes4_closure` |
+| starting utilization | 52% | 51.9% at floorplan, 58.7% routed | `lanes4_lookup`, `lanes4_closure` |
+| design area | | 7,764 um2 of cells and 1,592 um2 of macros | `lanes4_closure` |
 | Vt shares | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.5%, LVT 5.1%, SLVT 7.5% before recovery; 97.2%, 2.2%, 0.6% after | `lanes4_signoff`, ECO record on it |
 | leakage | recorded before and after recovery | 1.19 to 0.91 mW at SS, 0.83 to 0.79 mW at TT | ECO record on `lanes4_signoff` |
-| power, workload | | 75.5 mW (estimate: macros by their typical view and stated power) | `lanes4_closure2` |
-| static IR drop at the worst bump alignment | 3% per rail | 2.75% VDD, 2.36% VSS | `lanes4_closure2` |
-| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; sign-off found 13,951 minimum-area faults on M2 and 12 wires missing from the GDS | `lanes4_closure2` |
-| scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops | `make scan-shift` on `lanes4_closure_dev` |
-| bench, coverage, mutants, faults | sign-off bars | every run passes on RTL and netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants, the three survivors proved to change no output; seven review faults caught | `lanes4_closure2`, fault run |
+| power, workload | | 75.5 mW (estimate: macros by their typical view and stated power) | `lanes4_closure` |
+| static IR drop at the worst bump alignment | 3% per rail | 2.75% VDD, 2.36% VSS | `lanes4_closure` |
+| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; 0 DRC markers beyond the stock classes (16,847 stock markers); LVS 0 shorts and 0 opens | `lanes4_closure` |
+| scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops | `make scan-shift` on `lanes4_closure` |
+| bench, coverage, mutants, faults | sign-off bars | every run passes on RTL and netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants, the three survivors proved to change no output; seven review faults caught | `lanes4_closure` |
 
 ## RTL freeze
 
@@ -58,19 +58,19 @@ grid).
 
 Closed: the specification, the Python reference model, two Murphi protocol models, the RTL of every unit at full
 size (frozen), the testbench, coverage, mutants and the review faults, constraints for both modes with the 60 ps
-clock-path limit, and the flow from synthesis to GDS with the frozen outline. The clock trees meet 60 ps at every
-pin at SS, TT and FF in both modes, with the macro clock pins on branches of their own; the port registers sit
-within the 5% window with 16 ps to spare; the scan inputs meet hold by four buffers at stitching. The static
-drop is within 3% at the worst of the eight bump alignments that the 32 slices meet, with M8 straps at 5.4 um.
-The timing models carry the earliest arcs (FF) and the latest (SS) with their derates, and `make view-check`
-times them against the block. The leakage-recovery ECO (`make eco`) and its sign-off configuration exist and were
-run on `lanes4_signoff`, where its sign-off passed every check but the record.
+clock-path limit, and the flow from synthesis to GDS with the frozen outline. `make signoff` gave SIGNOFF PASS in
+both modes at SS, TT and FF (run `lanes4_closure`). The port registers sit within the 5% window with 16 ps to
+spare, and the scan inputs meet hold by four buffers placed at stitching. The static drop is within 3% at the
+worst of the eight bump alignments that the 32 slices meet, with M8 straps at 5.4 um. The timing models carry the
+earliest arcs (FF) and the latest (SS) with their derates, and `make view-check` passes on them. The floorplan
+check, reset simulation, scan shift simulation and Vt report pass.
 
-Open: a clean `make signoff` with every check passing (the last run's routing faults came from the removed
-post-route hook); a post-route repair stage that does not damage the routing; the ECO, its sign-off and the own
-checks on the closed database; the views committed under `views/` with their rebuilt entries; release 1.0. The
-east copy of converter stage 2, the tile directory and the issue register are placed east of the banks, against
-the floorplan table (record "Four lanes, placement by unit"). The design is not signed off.
+Open, in `signoff/pending`: the own clock report reads two register clock pins of one lane-3 leaf at 62.8 ps at
+SS with the flow's SPEF, where sign-off's own extraction reads every clock pin within 60 ps. Also open: a
+post-route repair stage (the one tried damaged the routing and was removed); the leakage-recovery ECO, which
+exists (`make eco`, `signoff/banksia_rop_eco.toml`) and passed its sign-off on `lanes4_signoff` but has not run
+on this database; the views committed under `views/` with their rebuilt entries; release 1.0. The issue register
+and tile directory are placed east of the banks, against the floorplan table. The design is not signed off.
 
 ## Use
 
