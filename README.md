@@ -37,8 +37,8 @@ typical view only.
 | die outline | 16,631 to 16,633 um2, aspect 1.49 to 1.51 | die 157.95 x 105.30 um (16,632.1 um2, 1.50), core 155.79 x 103.14 um | `lanes4_closure` |
 | starting utilization | 52% | 51.9% at floorplan, 58.7% routed | `lanes4_lookup`, `lanes4_closure` |
 | design area | | 7,764 um2 of cells and 1,592 um2 of macros | `lanes4_closure` |
-| Vt shares | SLVT at most 25%, RVT at least 30% after recovery | RVT 87.5%, LVT 5.1%, SLVT 7.5% before recovery; 97.2%, 2.2%, 0.6% after | `lanes4_signoff`, ECO record on it |
-| leakage | recorded before and after recovery | 1.19 to 0.91 mW at SS, 0.83 to 0.79 mW at TT | ECO record on `lanes4_signoff` |
+| Vt shares | SLVT at most 25%, RVT at least 30% after recovery | before recovery RVT 87.7%, LVT 5.2%, SLVT 7.1%; the ECO on `lanes4_signoff` gave 97.2%, 2.2%, 0.6% | `make vt-report` on `lanes4_closure`; ECO record |
+| leakage | recorded before and after recovery | before recovery 1.18 mW at SS, 0.83 mW at TT (macros 0.77 mW by their typical view); the ECO on `lanes4_signoff` took 1.19 to 0.91 mW at SS, 0.83 to 0.79 mW at TT | `make vt-report` on `lanes4_closure`; ECO record |
 | power, workload | | 75.5 mW (estimate: macros by their typical view and stated power) | `lanes4_closure` |
 | static IR drop at the worst bump alignment | 3% per rail | 2.75% VDD, 2.36% VSS | `lanes4_closure` |
 | router violations, DRC, LVS | none beyond a stock block's | 0 router violations; 0 DRC markers beyond the stock classes (16,847 stock markers); LVS 0 shorts and 0 opens | `lanes4_closure` |
