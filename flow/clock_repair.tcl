@@ -38,7 +38,8 @@ proc load_slew {output} {
 # slow tree nets
 # A driver whose loads see more than the limit is swapped for the next larger RVT buffer. A clock gate, or a
 # buffer that is already the largest, keeps its size, and the half of its loads farthest from it (at least one)
-# gets a BUFx12 of its own, halfway between the driver and their centre. A net is split once.
+# gets a BUFx12 of its own, halfway between the driver and their centre. A net is split once, and the new
+# buffer is upsized like any other driver.
 proc repair_clock_slew {limit stage estimate} {
   set sizes $::clock_buffer_sizes
   set split 0
@@ -51,13 +52,10 @@ proc repair_clock_slew {limit stage estimate} {
         continue
       }
       set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {[string match clkbuf_split* [$inst getName]]} {
-        continue
-      }
       if {$size >= 0 && $size < [llength $sizes] - 1} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
         incr swapped
-      } else {
+      } elseif {![string match clkbuf_split* [$inst getName]]} {
         lappend splits $output
       }
     }
@@ -103,7 +101,9 @@ proc repair_clock_slew {limit stage estimate} {
 # registers far from their leaf driver
 # The tree builder can leave a register tens of microns from the rest of its leaf when the placer pulled it
 # away. Routed, such a wire gave its far end 63 to 77 ps of slew behind any driver size, so the registers
-# beyond the reach get a BUFx12 of their own, halfway between the driver and their centre.
+# beyond the reach get a BUFx12 of their own, halfway between the driver and their centre. The new buffer
+# hangs on the leaf buffer's input net, so that those registers keep the leaf's number of stages. Hung on the
+# leaf net itself, it made a lane-3 port register 46 ps late against the mean arrival at SS.
 proc split_far_registers {reach stage} {
   set block [ord::get_db_block]
   set reach_dbu [expr {$reach * [$block getDbUnitsPerMicron]}]
@@ -137,10 +137,14 @@ proc split_far_registers {reach stage} {
       incr sum_x [lindex $load 0]
       incr sum_y [lindex $load 1]
     }
+    set source [$output getNet]
+    if {[$inst findITerm A] ne "NULL"} {
+      set source [[$inst findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_far_${stage}_$split]
     set net [odb::dbNet_create $block clknet_far_${stage}_$split]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach load $far {
       set iterm [lindex $load 2]

@@ -27,3 +27,9 @@ if {[split_far_registers 40 grt]} {
 repair_clock_slew 45 grt route_and_estimate
 balance_port_registers 0.6 grt route_and_estimate
 report_clock_skew
+
+# no buffer removal in the repair that follows
+# The flow's setup repair at global route removed a buffer that shared out a lane multiplier's operand, so one
+# BUFx10 drove 106 loads. Its slew passed on the global-route estimate and reached 419 ps routed (run
+# lanes4_tree_fix). Buffer removal does not apply the slew margin that buffering works to.
+set ::env(SKIP_BUFFER_REMOVAL) 1
