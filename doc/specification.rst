@@ -427,14 +427,20 @@ routed, and in ``lanes4_release_dev`` a ``BUFx16f`` in place of the ``BUFx8``
 made them 77.3 ps, because the wire and not the driver sets their slew. Every
 register more than 40 um from its leaf driver therefore gets a ``BUFx12`` of
 its own, halfway between the driver and the centre of those registers, after
-the tree is built and again before global routing.
+the tree is built and again before global routing. The new buffer is driven
+from the leaf buffer's input net, so those registers keep the leaf's number of
+stages. Hung on the leaf net itself, it made a lane-3 port register 46 ps late
+against the mean arrival at SS in ``lanes4_handoff``.
 
 The tree is judged by the slew at the loads of every net, not at its driver.
 Far loads of a long net saw up to 1.6 times the driver's slew as routed. A
 driver whose loads exceed the repair limit at SS is swapped for the next larger
 RVT buffer, up to ``BUFx24``. A clock gate or a ``BUFx24`` that still exceeds it
 keeps its size, and the far half of its loads gets a ``BUFx12`` halfway between
-the driver and them. This is done on placement estimates after the tree is
+the driver and them. Such a split buffer is upsized in later rounds like any
+other driver but is not split again. In ``lanes4_handoff`` split buffers kept
+their first size, and three leaf inputs on one of them read 70.3 ps at SS as
+routed. This is done on placement estimates after the tree is
 built, with a limit of 50 ps, and again on global-route estimates before global
 routing, with a limit of 45 ps. On ``lanes4_closure`` the global-route
 estimate agreed with the routed slew within 15% on every tree net but one, a
@@ -505,6 +511,11 @@ as the pipeline table shows.
 
 Timing is repaired after the tree on placement estimates and after global
 routing on global-route estimates, with 5 ps of setup and 15 ps of hold margin.
+Slew and capacitance are repaired with 15% of margin. The setup repair after
+global routing removes no buffer, because a removal is judged against the
+limit without that margin. In ``lanes4_tree_fix`` it removed one of the two
+buffers that share out a lane multiplier's operand, and the remaining
+``BUFx10`` drove 106 loads at 419 ps as routed.
 What the routed block still misses is repaired on its extracted parasitics, in
 two stages of their own after the flow.
 
@@ -799,8 +810,10 @@ parasitics of the frozen database read for each corner.
 
 A batch is kept when every endpoint keeps its floor. An endpoint above its
 floor must stay above it, and an endpoint already below it must not lose
-slack. Both allow 0.5 ps, because a swap changes the input capacitance that a
-driver sees and so moves neighbouring paths by a fraction of a picosecond.
+more than 0.5 ps, because a swap changes the input capacitance that a driver
+sees and so moves neighbouring paths by a fraction of a picosecond. The first
+rule had the same allowance until run ``lanes4_release``, which ended 0.46 ps
+under the guard with it.
 No pin may go over a slew or capacitance limit, or further over it. A miss
 undoes the batch's cells on the worst path to the missing endpoint, the other
 loads of each net on that path and of the clock nets at its two registers,

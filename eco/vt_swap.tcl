@@ -6,8 +6,9 @@ set batch_limit $::env(ECO_BATCH)
 set started [clock seconds]
 
 # A swap changes the input capacitance that a net's driver sees, which moves neighbouring paths by a fraction
-# of a picosecond either way. An endpoint may fall this far below its floor, or below its start slack, before
-# the batch fails.
+# of a picosecond either way. An endpoint already below its floor at the start may lose this much before the
+# batch fails. One above its floor must stay there, since with the allowance lanes4_release ended at 9.54 ps
+# against a 10 ps guard.
 set tolerance 0.5
 
 # setup at SS, hold at SS and FF, with the extracted parasitics at each
@@ -94,7 +95,7 @@ proc batch_failures {} {
     set before [dict get $::start_state $name]
     dict for {pin slack} [dict get $now $name] {
       if {![dict exists $before $pin]} {
-        if {$slack < [lindex $floor 1] - $::tolerance} {
+        if {$slack < [lindex $floor 1]} {
           lappend failures [list $floor $pin [format "%s %s %.2f ps, floor %.1f" $name $pin $slack [lindex $floor 1]]]
         }
       } elseif {$slack < [dict get $before $pin] - $::tolerance} {

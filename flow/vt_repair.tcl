@@ -4,8 +4,8 @@ set out $::env(RESULTS_DIR)
 set started [clock seconds]
 
 # Each endpoint must keep the guard slack, as in the leakage-recovery ECO. A swap moves its neighbours by a
-# fraction of a picosecond through the input capacitance that their drivers see, so an endpoint may lose this
-# much before the swap is undone.
+# fraction of a picosecond through the input capacitance that their drivers see, so an endpoint already below
+# the guard may lose this much before the swap is undone.
 set guard 10.0
 set tolerance 0.5
 
@@ -69,7 +69,7 @@ proc swap_failures {before target} {
   foreach name {setup_SS hold_SS hold_FF} {
     dict for {pin slack} [dict get $now $name] {
       if {![dict exists $before $name $pin]} {
-        if {$slack < $::guard - $::tolerance} {
+        if {$slack < $::guard} {
           lappend failures [format "%s %s %.2f ps" $name $pin $slack]
         }
       } elseif {$slack < [dict get $before $name $pin] - $::tolerance} {

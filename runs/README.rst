@@ -213,6 +213,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - not read
      - not read
      - not read
+   * - ``lanes4_tree_fix2``
+     - the same and no buffer removal at global route, from the tree database of ``lanes4_tree_fix``, on 6 threads
+     - GDS and Vt repair; ``--only clocks,slack,electrical`` pass; own clock report 49.1 ps at SS, none over
+     - +15.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - not read
+     - not read
+     - not read
 
 Records
 -------

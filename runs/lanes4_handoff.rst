@@ -186,9 +186,24 @@ the leaf's number of stages. The tree stage split the same three nets.
 Both clock figures came right, but the trial broke the data slew limit at 53
 pins of one product-sum tree of lane 2 (``gen_multiply[3].u_product_sum``,
 up to 405 ps), which one faster flavour at the drivers did not mend, so the
-Vt repair stopped with ``FLW-0942``. The cause was not found, and the changes
-were not committed: the flow stays as it produced ``lanes4_handoff``. The
-figures above come from ``signoff run --only clocks,slack,electrical`` and the
+Vt repair stopped with ``FLW-0942``. The changes were not committed at
+first, and the flow stayed as it produced ``lanes4_handoff``.
+
+The cause was read afterwards from this trial's stage databases. In
+``lanes4_handoff`` the operand net of that multiplier was shared by two
+buffers, ``place5257`` (``BUFx10``, 59 loads) and ``place5256`` (``BUFx5``,
+48 loads), with 185 ps at the farthest load. Both were present in the
+trial's tree database and only ``place5257`` in its global-route database:
+the setup repair after global routing removed two buffers (``RSZ-0059``),
+where ``lanes4_handoff`` removed none. The remaining buffer drove 106 loads::
+
+   106  133.9225  125.9332   63.5905  747.2607 v .../place5257/Y (BUFx10_ASAP7_75t_L)
+                  397.4969  130.2701  877.5308 v .../_221_/B (XOR2x1_ASAP7_75t_R)
+
+Buffer removal is judged against the slew limit on the global-route estimate
+without the 15% margin that ``repair_design`` works to, so the flow now turns
+it off for that repair (``flow/grt_pre.tcl``) and keeps both clock tree
+changes. The figures above come from ``signoff run --only clocks,slack,electrical`` and the
 own clock report at SS and TT in the ``func`` mode only; nothing else was run
 on this database.
 

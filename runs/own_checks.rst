@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-``make signoff`` runs four scripts of the project's own after ``signoff run``,
-for what the sign-off command does not measure. Each was run once on a bad
-input and failed. The passing figures of the final database are in the record
+``make signoff`` runs the Vt repair before ``signoff run``, which fails where
+a miss remains, and four scripts of the project's own after it, for what the
+sign-off command does not measure. Each was run once on a bad input and
+failed. The passing figures of the final database are in the record
 of that run.
 
 .. list-table::
@@ -32,12 +33,19 @@ of that run.
        ``FAIL: SLVT share 7.7% is over 5%``, FLW-0930, exit 2
    * - ``make clock-report``
      - a pin of either clock tree (buffers, inverters, gates and clock pins)
-       over 60 ps of slew at TT or at SS, in the ``func`` or the ``shift``
+       over 60 ps of slew at SS, TT or FF, in the ``func`` or the ``shift``
        mode, read with the routed parasitics
      - the routed database of ``lanes4_routed``, whose root wire was driven by
        the port alone: 2 pins over at TT (69.0 ps at ``clkbuf_0_core_clk/A``)
        and 73 at SS (102.0 ps there, 64 to 74 ps at the roots of the gated
        lane trees), in both modes, FLW-0930, exit 2
+   * - ``make repair``
+     - a setup endpoint at SS below the 10 ps guard, or a pin over a slew or
+       capacitance limit, left after the Vt repair of the routed database
+     - the routed database of the trial ``lanes4_tree_fix``, with 55 data pins
+       over the slew limit behind one ``BUFx10``:
+       ``[ERROR FLW-0942] 55 setup endpoints or limit pins still miss after
+       the vt repair``, exit 1
 
 The Vt report also gives the core utilization and the leakage at SS and TT,
 and the clock report gives the skew and the insertion delay at the registers
