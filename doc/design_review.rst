@@ -272,9 +272,10 @@ Runs are named by their record in ``runs/``.
        from their leaf on a buffer of their own; 60 ps stated in both modes'
        constraints; the clock report fails at every corner and mode.
      - own clock report and the sign-off electrical check, runs
-       ``lanes4_closure``, ``lanes4_release_dev`` and ``lanes4_handoff``
-       (the last still 70.3 ps at three buffer inputs, see the pending
-       list)
+       ``lanes4_closure``, ``lanes4_release_dev``, ``lanes4_handoff``
+       (70.3 ps at three inputs behind a split buffer that was never
+       upsized) and ``lanes4_release`` (49.1 ps at SS, 37.9 ps at TT,
+       33.8 ps at FF, both modes)
    * - B2
      - The FF timing model carried the late clock-to-output only (346 ps at
        ``ahb_hrdata`` against an earliest 174 ps) and no derates, so hold at

@@ -256,7 +256,7 @@ Vt mix and leakage
 The views are of the block after leakage recovery. The recovery changes only
 the threshold-voltage flavour of cells, in place, so pins, outline, supply
 straps and wiring are those of the routed block. Figures of run
-``lanes4_handoff``, from the project's Vt and leakage reports (leakage without
+``lanes4_release``, from the project's Vt and leakage reports (leakage without
 activity) and the sign-off power check at TT with the workload's activity:
 
 .. list-table::
@@ -266,21 +266,21 @@ activity) and the sign-off power check at TT with the workload's activity:
    * - Figure
      - Before recovery
      - Handed off
-   * - RVT, LVT, SLVT share of 55,836 cells
-     - 87.7%, 5.2%, 7.1%
-     - 97.8%, 1.7%, 0.5%
+   * - RVT, LVT, SLVT share of 55,652 cells
+     - 87.6%, 5.2%, 7.2%
+     - 97.6%, 1.9%, 0.5%
    * - Leakage at SS (0.63 V, 100 C)
-     - 1.1759 mW
-     - 0.8947 mW
+     - 1.1800 mW
+     - 0.8973 mW
    * - Leakage at TT (0.70 V, 25 C)
-     - 0.8300 mW
-     - 0.7845 mW
+     - 0.8307 mW
+     - 0.7848 mW
    * - Leakage at TT, workload activity
-     - 0.8475 mW
-     - 0.7871 mW
+     - 0.8483 mW
+     - 0.7874 mW
    * - Setup WNS at SS
-     - +19.7 ps
-     - +10.6 ps
+     - +15.8 ps
+     - +10.3 ps
 
 The register files account for 0.7734 mW of each leakage figure, from their
 typical view, so those parts are estimates. The Vt mix of the specification

@@ -812,7 +812,7 @@ A batch is kept when every endpoint keeps its floor. An endpoint above its
 floor must stay above it, and an endpoint already below it must not lose
 more than 0.5 ps, because a swap changes the input capacitance that a driver
 sees and so moves neighbouring paths by a fraction of a picosecond. The first
-rule had the same allowance until run ``lanes4_release``, which ended 0.46 ps
+rule had the same allowance until run ``lanes4_prerelease``, which ended 0.46 ps
 under the guard with it.
 No pin may go over a slew or capacitance limit, or further over it. A miss
 undoes the batch's cells on the worst path to the missing endpoint, the other

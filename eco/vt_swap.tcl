@@ -7,7 +7,7 @@ set started [clock seconds]
 
 # A swap changes the input capacitance that a net's driver sees, which moves neighbouring paths by a fraction
 # of a picosecond either way. An endpoint already below its floor at the start may lose this much before the
-# batch fails. One above its floor must stay there, since with the allowance lanes4_release ended at 9.54 ps
+# batch fails. One above its floor must stay there, since with the allowance lanes4_prerelease ended at 9.54 ps
 # against a 10 ps guard.
 set tolerance 0.5
 

@@ -224,6 +224,28 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - not read
      - not read
      - not read
+   * - ``lanes4_prerelease``
+     - both tree changes and no buffer removal at global route, ``make signoff`` from a clean clone of ``8ab5bed``
+     - GDS, ECO and views; SIGNOFF PASS for the routed database; the ECO ended at 9.54 ps against its 10 ps guard
+     - +15.8 (+9.5 after the ECO)
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 9,345
+     - 58.6%
+     - 55,652
+   * - ``lanes4_release``
+     - the ECO's guard without allowance for endpoints above it, ``make signoff`` from a clean clone of ``38b41a5``
+     - GDS, ECO and views, SIGNOFF PASS for the routed database, the ECO's with ``--release`` after its views were committed
+     - +15.8 (+10.3 after the ECO)
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 9,345
+     - 58.6%
+     - 55,652
 
 Records
 -------
@@ -269,6 +291,10 @@ Records
   the database of the README's figures, the Vt repair, the ECO's before and
   after, the routed picture (``lanes4_handoff/``), and the tree repair trial
   ``lanes4_tree_fix``.
+- Four lanes, release (``lanes4_release``): the trials ``lanes4_tree_fix2``
+  and ``lanes4_prerelease``, the database of the README's figures and of
+  release 1.0, its worst paths, the ECO's before and after, the units'
+  placement and the routed picture (``lanes4_release/``).
 - Post-route repair (``post_route_repair``): the incremental-route repair on
   the database of ``lanes4_closure``.
 - Scan shift simulation: the 17 chains of the routed netlist and the broken

@@ -2,38 +2,38 @@ name,figure,value
 banksia_rop,bench_cycles_per_pixel,4
 banksia_rop,bench_lanes,4
 banksia_rop,bench_latency_cycles,13
-banksia_rop,cell_area_um2,7765.99
+banksia_rop,cell_area_um2,7752.97
 banksia_rop,core_area_um2,16068.2
 banksia_rop,die_area_um2,16632.1
 banksia_rop,die_aspect_ratio,1.5
 banksia_rop,excepted_endpoints,450
 banksia_rop,exceptions,20
-banksia_rop,hold_slack_ns,0.009567
+banksia_rop,hold_slack_ns,0.002933
 banksia_rop,latency_excess_cycles,9
 banksia_rop,max_delays_ns,12.943
 banksia_rop,period_ns,0.943
-banksia_rop,power_mw,75.5241
-banksia_rop,setup_slack_ns,0.019727
+banksia_rop,power_mw,75.5482
+banksia_rop,setup_slack_ns,0.015817
 banksia_rop,synth_cells,49740
 banksia_rop,throughput_ratio,1
 banksia_rop,timed_endpoints,25224
-banksia_rop,wire_length_um,288545
+banksia_rop,wire_length_um,287199
 banksia_rop_eco,bench_cycles_per_pixel,4
 banksia_rop_eco,bench_lanes,4
 banksia_rop_eco,bench_latency_cycles,13
-banksia_rop_eco,cell_area_um2,7765.99
+banksia_rop_eco,cell_area_um2,7752.97
 banksia_rop_eco,core_area_um2,16068.2
 banksia_rop_eco,die_area_um2,16632.1
 banksia_rop_eco,die_aspect_ratio,1.5
 banksia_rop_eco,excepted_endpoints,450
 banksia_rop_eco,exceptions,20
-banksia_rop_eco,hold_slack_ns,0.009567
+banksia_rop_eco,hold_slack_ns,0.002933
 banksia_rop_eco,latency_excess_cycles,9
 banksia_rop_eco,max_delays_ns,12.943
 banksia_rop_eco,period_ns,0.943
-banksia_rop_eco,power_mw,75.3672
-banksia_rop_eco,setup_slack_ns,0.010632
+banksia_rop_eco,power_mw,75.3909
+banksia_rop_eco,setup_slack_ns,0.010265
 banksia_rop_eco,synth_cells,49740
 banksia_rop_eco,throughput_ratio,1
 banksia_rop_eco,timed_endpoints,25224
-banksia_rop_eco,wire_length_um,288545
+banksia_rop_eco,wire_length_um,287199
