@@ -271,7 +271,7 @@ Records
   ``lanes4_scan_margin``): the upsized tree, the late port registers and the
   scan inputs' hold margin.
 - Four lanes, sign-off from a clean checkout (``lanes4_signoff``): the
-  database of the README's figures.
+  first routed database to pass every sign-off check.
 - Placement by unit (``lanes4_units``): the units' centroids on the database
   of ``lanes4_signoff``.
 - Static drop against the bump alignment: the drop of ``lanes4_signoff`` at
@@ -281,14 +281,14 @@ Records
 - Four lanes, closure with the denser M8 (``lanes4_closure2``): timing, clocks
   and the static drop at the worst alignment, and the routing faults of the
   post-route hook.
-- Four lanes, closure from a clean checkout (``lanes4_closure``): the database
-  of the README's figures, its worst paths, the units' placement and the
+- Four lanes, closure from a clean checkout (``lanes4_closure``): the closed
+  routed database, its worst paths, the units' placement and the
   routed picture (``lanes4_closure/``).
 - Four lanes, release trial (``lanes4_release_dev``): the lane-3 clock leaf
   that a larger driver made worse, and the setup and slew misses that the Vt
   repair of the routed database mends.
 - Four lanes, routed block, leakage recovery and views (``lanes4_handoff``):
-  the database of the README's figures, the Vt repair, the ECO's before and
+  the first hand-off, the Vt repair, the ECO's before and
   after, the routed picture (``lanes4_handoff/``), and the tree repair trial
   ``lanes4_tree_fix``.
 - Four lanes, release (``lanes4_release``): the trials ``lanes4_tree_fix2``

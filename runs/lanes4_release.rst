@@ -225,6 +225,23 @@ checks: the floorplan check, the reset simulation, the scan shift simulation
 (17 chains, 5,791 flops, on both netlists), the Vt report, the leakage
 report with its targets and the clock report passed on both databases.
 
+Release
+-------
+
+Commit ``857a118`` added this run's record and views. The run's checkout was
+then moved to that commit, and both configurations were run with
+``--release`` on the same build::
+
+   SIGNOFF PASS banksia_rop_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  frozen       25 of 25 items passed, 194 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS banksia_rop: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Nothing was pending. ``lock`` had no lock to compare in the clone, and
+``signoff lock`` in the project passed. A second ``make signoff`` from a clean
+clone of ``857a118``, with the release bars as its default, was not run.
+
 Placement by unit
 -----------------
 
