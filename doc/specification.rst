@@ -401,7 +401,9 @@ Clocking
 The two clocks are asynchronous and each has one tree. The macros' clock pins
 are taken off the tree before it is built and hung back on the register tree,
 so that macros and flops share latency. Clock wires are estimated on M5 before
-routing. The tree uses RVT buffers. Clock-pin slew is held to 60 ps at the
+routing. The tree uses RVT buffers. The tree builder's dummy loads, which
+balance light branches, are inverters of any flavour (429 RVT, 79 LVT and 88
+SLVT in ``lanes4_release``). Clock-pin slew is held to 60 ps at the
 typical corner and the tree is built to meet it at SS. The slew is measured at
 every pin of both trees (buffers, gates and clock pins) at each corner and in
 each mode on the final layout. The registers at the ports must see their clock
@@ -913,33 +915,39 @@ Targets
 
 The Vt mix of the requirements (SLVT at most 25% and RVT at least 30% of
 cells) was met before recovery, at 7.1% SLVT and 87.7% RVT in
-``lanes4_closure``, and the project's Vt report holds it after recovery. The
-leakage targets recover at least half of the standard cells' leakage of that
-run, rounded down. In ``lanes4_signoff`` the low-Vt cells whose worst path
-had 50 ps or more of slack at SS carried about 70% of the standard cells'
-leakage at SS, so half leaves room for the cells that must keep their
-flavour. The register files' leakage (0.7734 mW, typical view) does not
-change.
+``lanes4_closure`` and 7.2% SLVT and 87.6% RVT in ``lanes4_release``, and the
+project's Vt report holds it after recovery. The leakage targets recover at
+least half of the standard cells' leakage of the closed database, rounded
+down. They were set from ``lanes4_closure``, and the repaired routed database
+of ``lanes4_release`` gives the same three figures. In ``lanes4_release`` the
+low-Vt cells whose worst path had 50 ps or more of slack at SS carried 77% of
+the standard cells' leakage at SS (315.1 of 406.6 uW), so half leaves room for
+the cells that must keep their flavour. The register files' leakage
+(0.7734 mW, typical view) does not change.
 
 .. list-table:: Leakage targets
    :header-rows: 1
-   :widths: 36 22 20 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Before, ``lanes4_closure``
-     - Of which standard cells
+     - Before, ``lanes4_release``
+     - Of which standard cells, ``lanes4_release``
      - Target after recovery
    * - Vt report at SS (0.63 V, 100 C)
      - 1.1769 mW
-     - 0.4035 mW
+     - 1.1800 mW
+     - 0.4066 mW
      - 0.97 mW
    * - Vt report at TT (0.70 V, 25 C)
      - 0.8301 mW
-     - 0.0567 mW
+     - 0.8307 mW
+     - 0.0573 mW
      - 0.80 mW
    * - Sign-off leakage at TT, workload activity
      - 0.8476 mW
-     - 0.0742 mW
+     - 0.8483 mW
+     - 0.0749 mW
      - 0.810 mW
 
 Sign-off of the ECO

@@ -246,6 +246,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 9,345
      - 58.6%
      - 55,652
+   * - ``lanes4_release_check``
+     - release 1.0, ``make signoff`` with its defaults from a clean clone of ``3b3b7b7``
+     - GDS, ECO and views, SIGNOFF PASS for the routed database and, with ``--release``, for the ECO's
+     - +15.8 (+10.3 after the ECO)
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 9,345
+     - 58.6%
+     - 55,652
 
 Records
 -------
@@ -295,6 +306,10 @@ Records
   and ``lanes4_prerelease``, the database of the README's figures and of
   release 1.0, its worst paths, the ECO's before and after, the units'
   placement and the routed picture (``lanes4_release/``).
+- Four lanes, release from a clean checkout (``lanes4_release_check``): the
+  release commit rebuilt and signed off by ``make signoff`` with the release
+  bars, the leakage analysis of the closed database, the views' checksums and
+  DRC over further window samples.
 - Post-route repair (``post_route_repair``): the incremental-route repair on
   the database of ``lanes4_closure``.
 - Scan shift simulation: the 17 chains of the routed netlist and the broken

@@ -186,9 +186,9 @@ The swaps took 3,001 s on 8 threads, 1,722 s of it in batches of one to 32 cells
    * - Worst data slew at SS (limit 320 ps)
      - 302 ps
      - 316.5 ps (``u_tile_buffer/_1136_/B``)
-   * - Cells changed, added, moved, nets rerouted
+   * - Swaps, cells resized, added, moved, nets rerouted
      -
-     - 9,284, 0, 0, 0
+     - 9,284, 6,271, 0, 0, 0
 
 The read-modify-write group was below its share before recovery and lost no
 slack. Setup at SS ended 0.27 ps above the guard. The worst data slew rose by
@@ -239,8 +239,9 @@ then moved to that commit, and both configurations were run with
    SIGNOFF PASS banksia_rop: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 Nothing was pending. ``lock`` had no lock to compare in the clone, and
-``signoff lock`` in the project passed. A second ``make signoff`` from a clean
-clone of ``857a118``, with the release bars as its default, was not run.
+``signoff lock`` in the project passed. ``make signoff`` with the release bars
+as its default was later run from a clean clone of ``3b3b7b7``, which adds
+documents to ``857a118`` (``lanes4_release_check``).
 
 Placement by unit
 -----------------

@@ -9,15 +9,16 @@ with four blend lanes, and handed off after leakage recovery at 97.6% RVT.
 ![routed layout](runs/lanes4_release/routed.png)
 
 The picture is the released layout, after leakage recovery, from run `lanes4_release` (queue macros west, tile
-banks in the centre, M8 and M9 straps hatched). Release 1.0 is signed off: the sign-off command gives SIGNOFF
-PASS with the release bars for the routed database and for the leakage-recovery ECO's database, in both modes at
-SS, TT and FF, and every own check passes on both. The release bars were run on the build of the record run,
-after its record and views were committed (section Release 1.0).
+banks in the centre, M8 and M9 straps hatched). Release 1.0 is signed off: `make signoff` from a clean checkout
+of the release commit gives SIGNOFF PASS for the routed database and, with the release bars, for the
+leakage-recovery ECO's database, in both modes at SS, TT and FF, and every own check passes on both (run
+`lanes4_release_check`, section Release 1.0).
 
 ## Targets and results
 
-The figures come from run `lanes4_release`: `make signoff ECO_SIGNOFF_FLAGS=--record` in a clean clone of
-commit `38b41a5` (the RTL of commit `e8b9296`), with 8 threads for the flow and the ECO. Timing is with the
+The figures come from run `lanes4_release_check`: `make signoff` in a clean clone of commit `3b3b7b7` (the flow
+of commit `38b41a5` and the RTL of commit `e8b9296`), with 8 threads for the flow and the ECO. They equal those
+of run `lanes4_release`, which wrote the record and views of that commit from the same flow. Timing is with the
 extracted parasitics, 5% OCV and 10% on the macros. Figures that rest on a macro path or on the macros' power
 are estimates, because the macros have a typical view only.
 
@@ -47,24 +48,28 @@ are estimates, because the macros have a typical view only.
 | bench, coverage, mutants, faults | sign-off bars | every run passes on RTL and netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants, the three survivors proved to change no output; seven review faults caught | |
 
 The routed database is the flow's `6_final` after the Vt repair, which swapped one cell to a faster flavour for
-the setup miss that routing left (-4.8 ps at SS before). The ECO swapped 3,740 cells from SLVT to LVT and 5,544
-from LVT to RVT in 50 minutes on 8 threads. No endpoint that started above the 10 ps guard ended below it,
-and none below it lost slack, such as hold at FF at 2.9 ps (runs/lanes4_release.rst).
+the setup miss that routing left (-4.8 ps at SS before). The ECO made 3,740 swaps from SLVT to LVT and 5,544
+from LVT to RVT on 6,271 cells in 57 minutes on 8 threads. No endpoint that started above the 10 ps guard ended
+below it, and none below it lost slack, such as hold at FF at 2.9 ps (runs/lanes4_release.rst,
+runs/lanes4_release_check.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit `857a118`: the flow and RTL of run `lanes4_release` (commit `38b41a5`, RTL of `e8b9296`),
-with that run's record in `runs/signoff.csv` and its LEF, Liberty and SDC views in `views/`. The later commits
-change documents only. With the record and views committed, the release bars were run on that run's build:
+Release 1.0 is commit `3b3b7b7`. It holds the flow and RTL of run `lanes4_release` (commit `38b41a5`, RTL of
+`e8b9296`), that run's record in `runs/signoff.csv` and its LEF, Liberty and SDC views in `views/`. `make
+signoff` with its defaults in a clean clone of `3b3b7b7`, with an empty home folder, rebuilt the block, applied
+the ECO, wrote and checked the views and ran both configurations and the own checks (run `lanes4_release_check`,
+2 hours 42 minutes, exit status 0):
 
-    signoff run signoff/banksia_rop_eco.toml --release    SIGNOFF PASS banksia_rop_eco: 30 passed; not applicable: lock, antenna, levels, faults
-    signoff run signoff/banksia_rop.toml --release        SIGNOFF PASS banksia_rop: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS banksia_rop_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
-Both runs compared every main figure with the record (21 of 21), and the ECO's run compared the committed views
-with the built ones (5 of 5), held the frozen items (25 of 25) and met its goals (7 of 7). `lock` had no lock
-to compare in the run's clone; `signoff lock` in the project passes. Nothing is pending. The hand-off views are
-the database, GDS, netlist and SPEF below, built by `make`, and the committed files in `views/`
-(doc/integration.rst).
+The block's configuration with `--release` on the same build then gave SIGNOFF PASS with 29 checks. The ECO's run
+applied the release bars. It compared every main figure with the record (21 of 21) and the
+committed views with the built ones (5 of 5), held the frozen items (25 of 25) and met its goals (7 of 7).
+`lock` had no lock to compare in the clone; `signoff lock` in the project passes. Nothing is pending. The
+later commits change documents and run records only. The hand-off views are the database, GDS, netlist and SPEF
+below, built by `make`, and the committed files in `views/` (doc/integration.rst).
 
 ## RTL freeze
 
@@ -80,33 +85,34 @@ grid).
 Closed: the specification, the Python reference model, two Murphi protocol models, the RTL of every unit at full
 size (frozen), the testbench, coverage, mutants and the review faults, constraints for both modes with the 60 ps
 clock-path limit, the flow from synthesis to GDS with the frozen outline and a Vt repair of the routed database,
-the leakage-recovery ECO, the hand-off views and their check, and the integration notes. Run `lanes4_release`
-gave SIGNOFF PASS for the routed database, and the ECO's database passed every check but the comparison with
-the views committed before it; with its views committed, the ECO's configuration passed with `--release`.
-The floorplan check, reset simulation, scan shift simulation, Vt report, leakage report and clock report pass
-on both databases, and `signoff/pending` is empty.
+the leakage-recovery ECO, the hand-off views and their check, and the integration notes. `make signoff` from a
+clean checkout of the release commit gave SIGNOFF PASS for the routed database and, with the release bars, for
+the ECO's database (run `lanes4_release_check`). The floorplan check, reset simulation, scan shift simulation,
+Vt report, leakage report and clock report pass on both databases, and `signoff/pending` is empty.
 
 Open or not done:
 
-- `make signoff` with its default `--release` has not been run from a clean checkout of the release commit. The
-  release bars were run on the build of `lanes4_release`, whose commit differs from `857a118` in documents, the
-  record, the views and one comment of the ECO script, none of which the build reads.
 - Hold at FF has 2.9 ps of slack, on a scan path from an input-stage port register straight into a lane-1 flop's
   scan input, captured 40 ps later on the lane's gated tree. It is met, with no margin for a later repair.
 - The worst data slew after recovery is 316.5 ps against the 320 ps limit.
 - The issue register and tile directory are placed east of the banks, against the floorplan table.
-- DRC reads 36 of the die's 176 windows, the command's default sample.
+- Sign-off's DRC reads 36 of the die's 176 windows a draw. Its default draw and 25 more (`--seed` 1 to 25) on the
+  release's ECO database passed and reached about 146 windows; 30 were never drawn, 16 of them mostly over a
+  macro (runs/lanes4_release_check.rst).
+- 167 of the clock tree's 596 dummy loads are LVT and SLVT inverters (6.1 uW of leakage at SS), which the tree
+  builder takes from every flavour and the ECO, which swaps no clock-tree cell, leaves as they are.
 - The ECO's batches halve after a miss and grow again one doubling at a time, so 1,722 of its 2,955 s of
-  batches went to batches of one to 32 cells.
+  batches went to batches of one to 32 cells in `lanes4_release`.
 
-Hand-off views of run `lanes4_release` (`build/views/`, SHA-256):
+Hand-off views of run `lanes4_release_check` (`build/views/`, SHA-256). The netlist is the same in every build
+of the release commit; the GDS and SPEF carry dates and the database its own checksum:
 
 | view | SHA-256 |
 |---|---|
-| `banksia_rop.odb` | `b0539f7588435713791e1201e5edf6f53673c8f7f8853e1488340c33963ba19c` |
-| `banksia_rop.gds` | `d0dd1ccb8048589cc345f04b2529f5b2248412ce3050994e24e9af1321a28333` |
+| `banksia_rop.odb` | `249aae3d67da553f5f760704bd7277f28d1447752a2a4e0cfd82f8d4fcbb7ccb` |
+| `banksia_rop.gds` | `620c303f906a68796cdff7977f4bcfd652b547bdf17c82290120899a366f0d83` |
 | `banksia_rop.v` | `15c4203ac74521e6afd6c96df1a6c7d01bc34f4bca24d6b9d1c8c66a59d21a97` |
-| `banksia_rop.spef` | `0cd24da46c5612d62209a7bdf031fede12ad12d8ea8be046bd5cef8c202b4c6c` |
+| `banksia_rop.spef` | `22df0cccf43c9f5979fa56831ff3e66f26d659173da6b677b181abbd8912ca5a` |
 
 ## Use
 
