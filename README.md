@@ -104,8 +104,9 @@ Open or not done:
 - The ECO's batches halve after a miss and grow again one doubling at a time, so 1,722 of its 2,955 s of
   batches went to batches of one to 32 cells in `lanes4_release`.
 
-Hand-off views of run `lanes4_release_check` (`build/views/`, SHA-256). The netlist is the same in every build
-of the release commit; the GDS and SPEF carry dates and the database its own checksum:
+Hand-off views of run `lanes4_release_check` (`build/views/`, SHA-256). The netlist was the same in the builds of
+`lanes4_release` and `lanes4_release_check`; the GDS and SPEF carry dates, and the database had another checksum
+in each build:
 
 | view | SHA-256 |
 |---|---|
