@@ -18,11 +18,12 @@ model-test:
 flow-check: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
-# whole sign-off from a clean checkout: the frozen routed database with the project's own checks, and beside
-# it the leakage-recovery ECO with the hand-off views from its database and its release sign-off
+# whole sign-off from a clean checkout: the frozen routed database with the project's own checks, the
+# leakage-recovery ECO of release 1.0 with its sign-off, and the stage of release 1.1 on that database with the
+# hand-off views from its database and its release sign-off
 # Every check runs even when an earlier one fails, and each target fails if any of its checks did.
 signoff: repair
-	$(MAKE) -k -j2 --no-print-directory signoff-frozen eco-signoff
+	$(MAKE) -k -j2 --no-print-directory signoff-frozen eco-signoff integration-signoff
 
 signoff-frozen:
 	status=0; \
@@ -39,10 +40,11 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 clean:
-	rm -rf build/flow build/signoff build/views build/scan_shift build/eco
+	rm -rf build/flow build/signoff build/views build/scan_shift build/eco build/eco_integration
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/integration.mk
 -include flow/post_route.mk
 -include flow/views.mk
 -include model/murphi/model.mk

@@ -84,14 +84,13 @@ eco-checks:
 	$(MAKE) eco-clock-report || status=1; \
 	exit $$status
 
-# the ECO's own sign-off with the release bars, and the hand-off views written from its database and checked
+# the ECO's own sign-off with the release bars
 # A release compares its figures with the committed record, which a run with ECO_SIGNOFF_FLAGS=--record writes.
+# The hand-off views come from release 1.1's database (eco/integration.mk).
 ECO_SIGNOFF_FLAGS ?= --release
 
 eco-signoff: eco
 	status=0; \
-	$(MAKE) views-only || status=1; \
-	$(MAKE) view-check || status=1; \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -1,12 +1,3 @@
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # macros, typical view only
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,6 +1,15 @@
 include = ["signoff/banksia_rop.limits.toml", "signoff/banksia_rop.block.toml"]
 design = "design.json"
 
+# modes of the frozen flow
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # the routed database after the flow's Vt repair; a placed one may stand in for a trial with -D layout=...
 [vars]
 layout = "build/flow/repair/6_final"
