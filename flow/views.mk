@@ -1,15 +1,24 @@
+INTEGRATION_DIR ?= $(CURDIR)/build/eco_integration
 VIEWS_DIR ?= $(CURDIR)/build/views
-VIEWS_DEP ?= eco-database
+VIEWS_DEP ?= integration-build
 
-# the database after leakage recovery, which is the one handed off
-VIEWS_ODB ?= $(ECO_DIR)/6_final.odb
+# the integration ECO's database and constraints, which are the ones handed off
+VIEWS_ODB ?= $(INTEGRATION_DIR)/6_final.odb
 VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
 VIEWS_NETLIST ?= $(VIEWS_ODB:.odb=.v)
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
+VIEWS_FUNC_SDC ?= $(INTEGRATION_DIR)/constraints/func.sdc
+VIEWS_SHIFT_SDC ?= $(INTEGRATION_DIR)/constraints/shift.sdc
+VIEWS_SOURCE_SDC_func = $(VIEWS_FUNC_SDC)
+VIEWS_SOURCE_SDC_shift = $(VIEWS_SHIFT_SDC)
 
-VIEWS = $(addprefix $(VIEWS_DIR)/banksia_rop,.odb .gds .lef _SS.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+VIEWS_MODES = func shift
+VIEWS_CASES = $(foreach mode,$(VIEWS_MODES),$(mode)_SS $(mode)_FF)
+VIEWS_LIBS = $(VIEWS_CASES:%=$(VIEWS_DIR)/banksia_rop_%.lib)
+VIEWS_HANDOFF_SDC = $(VIEWS_MODES:%=$(VIEWS_DIR)/banksia_rop_%.sdc)
+VIEWS = $(addprefix $(VIEWS_DIR)/banksia_rop,.odb .gds .lef .v .spef) $(VIEWS_LIBS) $(VIEWS_HANDOFF_SDC)
 
-.PHONY: views views-only view-check view-check-SS view-check-FF views-commit
+.PHONY: views views-only view-check views-commit
 
 # The flow's stages are phony, so this make would compare the views with the results as they were before the
 # stages ran. A second make compares them afterwards.
@@ -35,72 +44,123 @@ $(VIEWS_DIR)/banksia_rop.spef: $(VIEWS_SPEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-# constraints of both modes
-$(addprefix $(VIEWS_DIR)/banksia_rop_,func.sdc shift.sdc): $(VIEWS_DIR)/banksia_rop_%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-# constraints for the timing models and their check
-# write_timing_model counts the driving cell of the clock port into every arc (65 ps of clock-to-output at SS), so
-# the models are written from a copy of the functional constraints without set_driving_cell. The slews that the
-# drivers give are set as input transitions instead.
-VIEWS_SDC = $(VIEWS_DIR)/func_undriven.sdc
-
-$(VIEWS_SDC): $(VIEWS_DIR)/banksia_rop_func.sdc
-	sed '/^set_driving_cell/d' $< > $@.tmp
-	! grep -n set_driving_cell $@.tmp
-	mv $@.tmp $@
-
-# timing models, and the abstract with the slow one
-# Each corner gets sessions of its own. With both corners loaded, the fast model took its clock-to-output from
-# the slow corner. The fast model holds the earliest clock-to-output and the slow one the latest.
+# hand-off constraints of both modes
+# The project's constraints place the port delays through a helper of the sign-off installation. The hand-off
+# copies name the register that the helper chooses on this database, with SS and FF loaded together, so that
+# they read in any timer.
 VIEWS_THREADS ?= 1
 VIEWS_CORNER_SS = WC
 VIEWS_CORNER_FF = BC
 VIEWS_SIDE_SS = max
 VIEWS_SIDE_FF = min
-VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl LOG_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS) \
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF)
+VIEWS_RUN = $(ORFS) run LOG_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF)
 
-$(VIEWS_DIR)/slews_SS.sdc $(VIEWS_DIR)/slews_FF.sdc: $(VIEWS_DIR)/slews_%.sdc: \
-		$(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_DIR)/banksia_rop_func.sdc flow/views.tcl
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=slews_$* VIEWS_CORNER=$(VIEWS_CORNER_$*) \
-	  VIEWS_FUNC_SDC=$(VIEWS_DIR)/banksia_rop_func.sdc VIEWS_SLEWS_OUT=$@
+$(VIEWS_DIR)/banksia_rop_func.sdc: $(VIEWS_FUNC_SDC)
+$(VIEWS_DIR)/banksia_rop_shift.sdc: $(VIEWS_SHIFT_SDC)
+$(VIEWS_HANDOFF_SDC): $(VIEWS_DIR)/banksia_rop_%.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) flow/handoff_sdc.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  HANDOFF_SDC_SOURCE=$(VIEWS_SOURCE_SDC_$*) HANDOFF_SDC=$@
+	if grep -n -e /opt/signoff -e at_mean_arrival $@; then rm $@; exit 1; fi
 
-$(VIEWS_DIR)/banksia_rop_SS.lib $(VIEWS_DIR)/banksia_rop.lef &: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) \
-		$(VIEWS_DIR)/slews_SS.sdc flow/views.tcl
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_SS VIEWS_CORNER=$(VIEWS_CORNER_SS) VIEWS_SIDE=$(VIEWS_SIDE_SS) \
-	  VIEWS_SDC=$(VIEWS_SDC) VIEWS_SLEWS=$(VIEWS_DIR)/slews_SS.sdc VIEWS_LIB=$(VIEWS_DIR)/banksia_rop_SS.lib \
-	  VIEWS_LEF=$(VIEWS_DIR)/banksia_rop.lef
+# constraints for the timing models and their check
+# write_timing_model counts the driving cell of the clock port into every arc (65 ps of clock-to-output at SS), so
+# the models are written from a copy of the constraints without set_driving_cell. The slews that the drivers
+# give are set as input transitions instead.
+$(VIEWS_DIR)/undriven_%.sdc: $(VIEWS_DIR)/banksia_rop_%.sdc
+	sed '/^set_driving_cell/d' $< > $@.tmp
+	! grep -n set_driving_cell $@.tmp
+	mv $@.tmp $@
 
-$(VIEWS_DIR)/banksia_rop_FF.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_DIR)/slews_FF.sdc flow/views.tcl
-	$(VIEWS_RUN) RUN_LOG_NAME_STEM=views_FF VIEWS_CORNER=$(VIEWS_CORNER_FF) VIEWS_SIDE=$(VIEWS_SIDE_FF) \
-	  VIEWS_SDC=$(VIEWS_SDC) VIEWS_SLEWS=$(VIEWS_DIR)/slews_FF.sdc VIEWS_LIB=$@
+# timing models of each mode, and the abstract with the slow functional one
+# Each corner gets sessions of its own. With both corners loaded, the fast model took its clock-to-output from
+# the slow corner. The fast model holds the earliest clock-to-output and the slow one the latest.
+VIEWS_MODEL_RUN = $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 
-# each model against the block's own timing from the netlist and parasitics at its corner
+$(VIEWS_DIR)/slews_%_SS.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_DIR)/banksia_rop_%.sdc flow/views.tcl
+	$(VIEWS_MODEL_RUN) RUN_LOG_NAME_STEM=slews_$*_SS VIEWS_CORNER=$(VIEWS_CORNER_SS) \
+	  VIEWS_SDC=$(VIEWS_DIR)/banksia_rop_$*.sdc VIEWS_SLEWS_OUT=$@
+
+$(VIEWS_DIR)/slews_%_FF.sdc: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_DIR)/banksia_rop_%.sdc flow/views.tcl
+	$(VIEWS_MODEL_RUN) RUN_LOG_NAME_STEM=slews_$*_FF VIEWS_CORNER=$(VIEWS_CORNER_FF) \
+	  VIEWS_SDC=$(VIEWS_DIR)/banksia_rop_$*.sdc VIEWS_SLEWS_OUT=$@
+
+$(VIEWS_DIR)/banksia_rop_%_SS.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_DIR)/undriven_%.sdc $(VIEWS_DIR)/slews_%_SS.sdc \
+		flow/views.tcl
+	rm -f $@
+	$(VIEWS_MODEL_RUN) RUN_LOG_NAME_STEM=views_$*_SS VIEWS_CORNER=$(VIEWS_CORNER_SS) VIEWS_SIDE=$(VIEWS_SIDE_SS) \
+	  VIEWS_SDC=$(VIEWS_DIR)/undriven_$*.sdc VIEWS_SLEWS=$(VIEWS_DIR)/slews_$*_SS.sdc VIEWS_LIB=$@ \
+	  $(if $(filter func,$*),VIEWS_LEF=$(VIEWS_DIR)/banksia_rop.lef)
+	test -s $@
+
+$(VIEWS_DIR)/banksia_rop_%_FF.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_DIR)/undriven_%.sdc $(VIEWS_DIR)/slews_%_FF.sdc \
+		flow/views.tcl
+	rm -f $@
+	$(VIEWS_MODEL_RUN) RUN_LOG_NAME_STEM=views_$*_FF VIEWS_CORNER=$(VIEWS_CORNER_FF) VIEWS_SIDE=$(VIEWS_SIDE_FF) \
+	  VIEWS_SDC=$(VIEWS_DIR)/undriven_$*.sdc VIEWS_SLEWS=$(VIEWS_DIR)/slews_$*_FF.sdc VIEWS_LIB=$@
+	test -s $@
+
+$(VIEWS_DIR)/banksia_rop.lef: $(VIEWS_DIR)/banksia_rop_func_SS.lib
+	test -s $@
+
+# each model against the block's own timing from the netlist and parasitics at its corner and mode
 # Every table passes through the block's figure at the load that the timer reads, so model and block agree to
 # the rounding of the timer and of the five decimals in the Liberty (0.0001 ps on lanes4_signoff). The tolerance
 # leaves room for that and stays far below any figure that matters at the chip.
 VIEW_CHECK_TOLERANCE ?= 0.1
-VIEW_CHECK_ENV = VIEW_CHECK_WORK=$(VIEWS_DIR)/check_$* VIEW_CHECK_NETLIST=$(VIEWS_DIR)/banksia_rop.v \
-	VIEW_CHECK_SPEF=$(VIEWS_DIR)/banksia_rop.spef VIEW_CHECK_SDC=$(VIEWS_SDC) \
-	VIEW_CHECK_SLEWS=$(VIEWS_DIR)/slews_$*.sdc VIEW_CHECK_MODEL=$(VIEWS_DIR)/banksia_rop_$*.lib \
-	VIEW_CHECK_SIDE=$(VIEWS_SIDE_$*) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
-	VIEW_CHECK_REPORT=$(VIEWS_DIR)/view_check_$*.txt
 VIEW_CHECK_STA = sta -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/view_check.tcl
+views_mode = $(firstword $(subst _, ,$(1)))
+views_corner = $(lastword $(subst _, ,$(1)))
+VIEW_CHECK_LIBS = $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p'
+VIEW_CHECK_MODELS = $(VIEWS_CASES:%=view-check-model-%)
 
-view-check: view-check-SS view-check-FF
+.PHONY: $(VIEW_CHECK_MODELS)
 
-view-check-SS view-check-FF: view-check-%: $(VIEWS) $(VIEWS_SDC) $(VIEWS_DIR)/slews_%.sdc scripts/view_check.tcl
+$(VIEW_CHECK_MODELS): view-check-model-%: $(VIEWS) $(VIEWS_MODES:%=$(VIEWS_DIR)/undriven_%.sdc) \
+		$(VIEWS_DIR)/slews_%.sdc scripts/view_check.tcl
 	mkdir -p $(VIEWS_DIR)/check_$*
-	libs="$$($(ORFS) print-$(VIEWS_CORNER_$*)_LIB_FILES | sed -n 's/^$(VIEWS_CORNER_$*)_LIB_FILES: //p')"; \
+	libs="$$($(call VIEW_CHECK_LIBS,$(VIEWS_CORNER_$(call views_corner,$*))))"; \
 	test -n "$$libs" || exit 1; \
-	$(VIEW_CHECK_ENV) VIEW_CHECK_STEP=block VIEW_CHECK_LIBS="$$libs" $(VIEW_CHECK_STA) \
-	  > $(VIEWS_DIR)/check_$*/block.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_$*/block.log; exit 1; }
-	$(VIEW_CHECK_ENV) VIEW_CHECK_STEP=model $(VIEW_CHECK_STA)
+	export VIEW_CHECK_WORK=$(VIEWS_DIR)/check_$* VIEW_CHECK_NETLIST=$(VIEWS_DIR)/banksia_rop.v \
+	  VIEW_CHECK_SPEF=$(VIEWS_DIR)/banksia_rop.spef VIEW_CHECK_SDC=$(VIEWS_DIR)/undriven_$(call views_mode,$*).sdc \
+	  VIEW_CHECK_SLEWS=$(VIEWS_DIR)/slews_$*.sdc VIEW_CHECK_MODEL=$(VIEWS_DIR)/banksia_rop_$*.lib \
+	  VIEW_CHECK_SIDE=$(VIEWS_SIDE_$(call views_corner,$*)) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
+	  VIEW_CHECK_REPORT=$(VIEWS_DIR)/view_check_$*.txt; \
+	VIEW_CHECK_STEP=block VIEW_CHECK_LIBS="$$libs" $(VIEW_CHECK_STA) > $(VIEWS_DIR)/check_$*/block.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/check_$*/block.log; exit 1; }; \
+	VIEW_CHECK_STEP=model $(VIEW_CHECK_STA)
+
+# the routed block under the hand-off constraints against the project's, at each corner and mode
+# The hand-off constraints name one register for SS and FF together, and sign-off chooses its own at each
+# corner. On the release 1.0 database (lanes4_release_check) the hand-off registers lie within 0.9 ps of the
+# mean arrival at either corner, and the two sets of figures differ by 0.63 ps at most. The core reset
+# synchronizer, 4.5 ps from the mean, fails the check as a reference.
+VIEW_CHECK_SDC_TOLERANCE ?= 2
+VIEW_CHECK_CONSTRAINTS = $(VIEWS_CASES:%=view-check-sdc-%)
+
+.PHONY: $(VIEW_CHECK_CONSTRAINTS)
+
+$(VIEW_CHECK_CONSTRAINTS): view-check-sdc-%: $(VIEWS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) scripts/view_check.tcl
+	mkdir -p $(VIEWS_DIR)/sdc_$*
+	rm -f $(VIEWS_DIR)/sdc_$*/project.tsv
+	libs="$$($(call VIEW_CHECK_LIBS,$(VIEWS_CORNER_$(call views_corner,$*))))"; \
+	test -n "$$libs" || exit 1; \
+	export VIEW_CHECK_WORK=$(VIEWS_DIR)/sdc_$* VIEW_CHECK_NETLIST=$(VIEWS_DIR)/banksia_rop.v \
+	  VIEW_CHECK_SPEF=$(VIEWS_DIR)/banksia_rop.spef VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_SDC_TOLERANCE) \
+	  VIEW_CHECK_REPORT=$(VIEWS_DIR)/sdc_check_$*.txt; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/view_check.tcl LOG_DIR=$(VIEWS_DIR)/sdc_$* RUN_LOG_NAME_STEM=project \
+	  NUM_CORES=$(VIEWS_THREADS) VIEW_CHECK_STEP=project VIEW_CHECK_CORNER=$(VIEWS_CORNER_$(call views_corner,$*)) \
+	  VIEW_CHECK_SDC=$(VIEWS_SOURCE_SDC_$(call views_mode,$*)) > /dev/null \
+	  || { tail -20 $(VIEWS_DIR)/sdc_$*/project.log; exit 1; }; \
+	VIEW_CHECK_STEP=handoff VIEW_CHECK_SDC=$(VIEWS_DIR)/banksia_rop_$(call views_mode,$*).sdc VIEW_CHECK_LIBS="$$libs" \
+	  $(VIEW_CHECK_STA) > $(VIEWS_DIR)/sdc_$*/handoff.log 2>&1 || { tail -40 $(VIEWS_DIR)/sdc_$*/handoff.log; exit 1; }; \
+	sed -n '/^worst difference/,$$p' $(VIEWS_DIR)/sdc_check_$*.txt
+
+view-check: $(VIEW_CHECK_MODELS) $(VIEW_CHECK_CONSTRAINTS)
 
 # committed copies for chip integration, taken only from views that pass their check
-VIEWS_COMMITTED = $(addprefix views/banksia_rop,.lef _SS.lib _FF.lib _func.sdc _shift.sdc)
+VIEWS_COMMITTED = views/banksia_rop.lef $(VIEWS_CASES:%=views/banksia_rop_%.lib) $(VIEWS_MODES:%=views/banksia_rop_%.sdc)
 
 views-commit: $(VIEWS_COMMITTED)
 

@@ -11,7 +11,7 @@ read_spef $::env(VIEWS_SPEF)
 # below would otherwise count each driver's delay. This session records the slews that those drivers give, and
 # the model session sets them as input transitions.
 if {[info exists ::env(VIEWS_SLEWS_OUT)]} {
-  read_sdc $::env(VIEWS_FUNC_SDC)
+  read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
   set slews [open $::env(VIEWS_SLEWS_OUT).tmp w]
   foreach port [get_ports -filter "direction == input" *] {
@@ -35,7 +35,9 @@ set_propagated_clock [all_clocks]
 # A setup or hold figure is the block's own requirement at the pin. It is the data delay from the pin against
 # the capture clock's latency from its port, plus the flop's margin, and the worst over the endpoints is kept.
 # Clock-to-output counts from a clock edge at the port, the earliest arrival at the fast corner and the latest
-# at the slow one.
+# at the slow one. A port with a delay on each clock (scan_en in shift) also reaches the other domain's
+# registers, and those crossings are left out because an arc holds only a relation to its own clock. Each
+# endpoint keeps several paths, so that a crossing with less slack cannot hide the path of its own clock.
 set side $::env(VIEWS_SIDE)
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set figures [dict create]
@@ -53,14 +55,17 @@ foreach port [get_ports -filter "direction == input" *] {
     continue
   }
   foreach edge {rise fall} {
-    foreach end [sta::find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 20 -endpoint_path_count 1] {
+    foreach end [sta::find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 80 -endpoint_path_count 4] {
       if {[$end is_output_delay] || [$end target_clk] eq "NULL"} {
         error "$name reaches [get_full_name [$end pin]], which the views do not model"
+      }
+      set capture [get_name [$end target_clk]]
+      if {[get_name [get_property $end startpoint_clock]] ne $capture} {
+        continue
       }
       set data [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}]
       set clock [expr {[$end target_clk_delay] * 1e12}]
       set margin [expr {[$end margin] * 1e12}]
-      set capture [get_name [$end target_clk]]
       if {[$end min_max] eq "max"} {
         keep [list $name $capture setup_rising $edge] [expr {$data - $clock + $margin}] max
       } else {
