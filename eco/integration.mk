@@ -15,7 +15,7 @@ INTEGRATION_RUN = $(ORFS) NUM_CORES=$(INTEGRATION_THREADS) $(INTEGRATION_DIRS) r
 INTEGRATION_MAKE = $(MAKE) FLOW_THREADS=$(INTEGRATION_THREADS) $(INTEGRATION_DIRS)
 INTEGRATION_SDC = $(INTEGRATION_DIR)/constraints
 
-.PHONY: eco-integration integration-database integration-plan integration-repair integration-extract \
+.PHONY: eco-integration integration-database integration-build integration-plan integration-repair integration-extract \
 	integration-check integration-gds integration-vt-report integration-leakage-report integration-clock-report \
 	integration-scan-shift integration-checks integration-signoff
 
@@ -39,6 +39,10 @@ eco-integration: $(INTEGRATION_SDC)/func.sdc $(INTEGRATION_SDC)/shift.sdc
 
 # release 1.0's database first
 integration-database: eco
+	$(MAKE) --no-print-directory eco-integration
+
+# the whole chain from synthesis, for make views
+integration-build: eco-database
 	$(MAKE) --no-print-directory eco-integration
 
 # flavours for the slew ceiling, and the setup of every endpoint, in the functional mode at SS

@@ -383,6 +383,12 @@ puts [format "repair: setup WNS %.2f ps, hold WNS %.2f ps in shift mode" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # only the new cells move
+# A new cell that abutted a scan flop left its SE pin without an access point for the router (DRT-1231), so
+# each new cell keeps one site free on either side.
+set added [lmap inst [$block getInsts] {
+  expr {[dict exists $placed_before [$inst getName]] ? [continue] : [$inst getName]}
+}]
+set_placement_padding -instances [get_cells $added] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before [$inst getName]]} {
@@ -395,6 +401,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set placed [open $out/reports/added.tsv w]
+foreach name $added {
+  set inst [$block findInst $name]
+  puts $placed [join [list $name [[$inst getMaster] getName] {*}[location_of $inst]] \t]
+}
+close $placed
 
 # new wires for every net whose pins changed or moved
 # A flavour keeps its footprint and pin shapes, so a net whose cells only changed flavour keeps its wires.
@@ -413,7 +425,35 @@ dict for {name pins} [net_pins] {
 puts "repair: $changed nets changed"
 global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
 
-detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that kept its wires, when it reroutes around a
+# violation near a new cell. That net's wires are then deleted too and the route runs again.
+set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $route_log]
+  if {![catch {detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -verbose 1} message]} {
+    break
+  }
+  after 2000
+  set log [open $route_log]
+  seek $log $log_start
+  set failed [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt == 4 || ![llength $failed]} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach {line pin} $failed {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "repair: $pin had no access point, reroute [$net getName]"
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+}
 set report [open $out/reports/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report

@@ -27,6 +27,8 @@ gds = "$layout.gds"
 start = "build/eco/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["FILLER_*"]
+reason = "fill cells are removed before the new cells are legalized and placed again after, so those beside a new cell are gone or moved"
 
 # leakage of release 1.0, at TT with the workload's activity
 [[goal]]
