@@ -314,3 +314,107 @@ Runs are named by their record in ``runs/``.
        input, placed at stitching, and every repair against the real
        constraints.
      - record "Four lanes, placement by unit", run ``lanes4_closure``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit ``3b3b7b7``, run ``lanes4_release_check``) was read with
+its constraints, scripts, views and run records. Nothing was run for the
+reading. The fixes are made in release 1.1 (run ``lanes4_integration``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B6
+     - ``scan_en`` was held by case analysis in both modes, so its buffer
+       tree to the SE pins of the 5,791 scan flops and to the clock gates'
+       test enables was never timed, and the timing models had no arc on
+       ``scan_en``. Nothing showed that the enable, falling after the last
+       shift edge, reaches the far lane flops and gates before the capture
+       edge.
+     - high
+     - In ``shift`` the enable is left free, with ``test_mode`` held at 1,
+       and timed against both clocks, so shift, capture at 100 MHz and the
+       enable are timed at SS, TT and FF. Shift-mode SS and FF models are
+       handed off. Timed so on the database of release 1.0, the SE pins of
+       lane 0 fed straight from the ``scan_en`` port net read -50.6 ps of
+       hold at SS and -32.1 ps at FF, because the port's earliest arrival
+       is taken at the mean clock arrival and lane 0's gated branch is
+       clocked about 35 ps after it. Delay stages at the port, ahead of
+       every load, fix them.
+     - sign-off of release 1.1 in ``shift`` at SS, TT and FF, view check of
+       the shift models
+   * - B7
+     - Hold at FF was +2.9 ps on a scan hop from ``QN`` of
+       ``u_input_stage/port_record[79]``, on the ungated register tree, to
+       ``SI`` of ``gen_lane[1].u_lane/multiply_rows[47]``, on a gated lane-1
+       branch clocked 40 ps later. Flat chip timing has read in-block hold
+       4 to 6 ps worse than the block alone, and a hold miss on a chain
+       breaks scan at any speed. The flow repairs hold to 15 ps and the ECO
+       guarded 10 ps, yet this endpoint was accepted.
+     - high
+     - Every hold endpoint has at least 10 ps at SS and FF in both modes.
+       Delay buffers are put ahead of each endpoint below that floor by a
+       scripted ECO on the released database (``eco/integration_repair.tcl``).
+     - sign-off goal ``hold_slack_ns`` of at least 0.010 ns, and the
+       release 1.1's own check at each mode and corner
+   * - B8
+     - The hand-off SDC sourced a file of the sign-off installation to place
+       its port delays, so it could not be read on another machine.
+     - high
+     - The hand-off SDC is generated and self-contained, with the port
+       delays against a named clock pin. The view check times it against
+       the project's SDC.
+     - view check (``make view-check``)
+   * - B9
+     - The leakage swaps stopped at a pin only at the Liberty limit. The
+       worst data slew went from 302 to 316.5 ps of 320 ps at
+       ``u_tile_buffer/_1136_/B`` in ``lanes4_release``.
+     - medium
+     - The two drivers of the nets over 302 ps (``u_tile_buffer/place6367``
+       and ``place6369``, which the recovery swapped from LVT to RVT) go
+       back to LVT. Release 1.1 fails if any data pin stays above 302 ps
+       at SS.
+     - sign-off electrical check, and release 1.1's own check
+   * - B10
+     - The register files have a typical view derated 10% on delay only,
+       and their setup and hold checks were not derated. The specification's
+       own estimate puts a real SS macro 78 ps later than the derated view,
+       while the read-modify-write group has 40.06 ps in release 1.0, and
+       the README
+       reported macro-path setup as met without saying so.
+     - medium
+     - The check arcs are derated like the delays, so setup and hold times
+       are 10% larger. With them, hold at FF on the input queue's write data
+       fell to 5.3 ps on the database of release 1.0 and is repaired by
+       delay buffers. The read-modify-write group keeps its 40.06 ps,
+       because its worst part is the bank read, which the check derate does
+       not touch. The README states the group's slack against the estimate
+       as an open risk. A structural fix waits for a rebuilt database.
+     - sign-off with the derated checks
+   * - B11
+     - The issue unit and tile directory were placed east of the banks, and
+       the east color copy beside the west copy, against the floorplan
+       table of the specification. The risk groups were redefined to fit.
+     - low
+     - The floorplan table and the risk groups describe the signed-off
+       placement (Banksia-ROP specification, sections Floorplan and Guard
+       slack and risk groups). Region bounds wait for the next rebuilt
+       database.
+     - unit picture and centroids of run ``lanes4_release``
+   * - B12
+     - The README gave a setup WNS of +15.8 ps for both modes, which is the
+       functional figure of the routed database. It said that no endpoint
+       below the guard lost slack, while the swaps allow 0.5 ps, it read
+       the guard in the functional mode only, and it listed DRC as clean
+       while 30 of 176 windows were never drawn.
+     - low
+     - Figures by mode, the allowance and the mode stated, and the DRC row
+       qualified by the windows drawn.
+     - README against run ``lanes4_integration``

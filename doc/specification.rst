@@ -484,7 +484,8 @@ Timing
    * - Uncertainty
      - 28 ps setup, 8 ps hold, both clocks
    * - On-chip variation
-     - 5% on cells and nets, 10% on the macros
+     - 5% on cells and nets, 10% on the macros' delays, and from release 1.1
+       10% on their setup and hold times
    * - ``se_*``
      - 470 ps external delay on ``core_clk``, 10 fF load
    * - ``l2_*``
@@ -493,6 +494,10 @@ Timing
      - 900 ps external delay on ``fabric_clk``
    * - ``scan_*``
      - 20% of the period
+   * - ``scan_en`` and ``test_mode``
+     - Held at 0 in ``func``. In ``shift``, ``test_mode`` is held at 1 and
+       ``scan_en`` is an input with 20% of the period on both clocks (from
+       release 1.1, held at 1 before).
    * - Functional ports in ``shift``
      - 2.0 ns
    * - Other inputs and loads
@@ -504,6 +509,18 @@ Timing
 The macros have a typical view only. Their timing at SS and FF is estimated
 from it with the 10% derate, so every figure that rests on a macro path is an
 estimate. The macros need 50 ps of hold at all corners.
+
+Two constraints apply from release 1.1 on. They are a patch of the frozen
+flow's constraints (``eco/integration_constraints.patch``), applied to copies
+of both modes' files, so that the frozen flow still rebuilds its own
+database. In ``shift`` mode ``scan_en`` is no longer held by case analysis.
+It is timed against both clocks, because it reaches the scan flops and clock
+gates of both domains, while ``test_mode`` stays at 1. Shift, capture at
+100 MHz and the enable's tree to every ``SE`` pin and clock-gate test enable
+are then timed at SS, TT and FF. In both modes the macros' setup and hold
+times carry the same 10% as their delays, because they come from the same
+typical view. OpenSTA scales a setup time by the late check derate and a hold
+time by the early one, so both are set to 1.10 on the macros' check arcs.
 
 The known long paths are the queue read into the registered hazard compare
 and tile lookup, the hold, the macro read to lane stage 1 (218 ps
@@ -560,34 +577,98 @@ Floorplan
 ---------
 
 Data flows from west to east. The macros keep R0 or MY orientation, because
-their pins lie on one vertical edge on M4 (the west edge in R0).
+their pins lie on one vertical edge on M4 (the west edge in R0). The
+floorplan script places the macros, the pins and the blockages of the macro
+channels. Apart from the buffers that the clock and scan scripts place, the
+standard cells are placed by timing-driven global placement with no region
+bounds.
+
+The table gives the placement that was signed off. Centroids are in um from
+the die's lower left corner, from the routed database of run
+``lanes4_release``, whose placement release 1.0 keeps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 52 28
 
    * - Region
      - Content
+     - Placed (um)
    * - West strip
      - Port register and queue write, next to the ``se_*`` pins
+     - Input stage at 4.3, 44.1
    * - West, centred
-     - Both queue macros stacked, MY (pins facing east), about 12 um from
-       the core edge
+     - Both queue macros stacked, MY (pins facing east), 12 um from the core
+       edge
+     - x = 13.07 to 21.43
    * - West of centre
-     - Head register, converter stage 1, hazard tracker, tile directory,
-       issue register
+     - Head register, hazard tracker, converter stage 1 and both copies of
+       converter stage 2. Of the issue unit, the issue register's coverage,
+       issue valid and read-port busy flops and the beat control (beat
+       valid, active, count, half, last and coverage).
+     - Hazard tracker at 39.8, 52.7. Color copies at 44.9, 40.2 (west) and
+       46.4, 40.3 (east).
    * - Centre
      - Tile banks in a 2x2 block. Banks 0 and 2 in the west column R0 (pins
        west), banks 1 and 3 in the east column MY (pins east).
-   * - Around the banks
-     - Lanes 0 and 1, which serve banks 0 and 2, on the west side, and lanes
-       2 and 3, which serve banks 1 and 3, on the east side. At eight lanes,
-       lanes 0, 1, 4 and 5 are west and 2, 3, 6 and 7 east.
+     - x = 69.55 to 88.44, y = 17.28 to 87.60
+   * - West of the banks
+     - Lane 0 to the south-west and lane 1 to the north-west. They serve
+       banks 0 and 2 and take the west color copy.
+     - 47.4, 18.1 and 40.7, 81.1
+   * - East of the banks
+     - Lane 2 to the south-east and lane 3 to the north-east. They serve
+       banks 1 and 3 and take the east color copy. Lane 3 also reaches west
+       along the north edge, above banks 0 and 1.
+     - 116.7, 25.0 and 118.5, 82.6
+   * - East of the banks, between lanes 2 and 3
+     - Tile directory, the rest of the issue unit (the issue register's
+       coarse index and slot, the beat's read address and clear color) and
+       the write-back, which spreads across the bank block. The metadata unit
+       lies along the north edge.
+     - Issue unit at 100.1, 66.9, tile directory at 109.0, 65.0, write-back
+       at 89.5, 64.7, metadata at 106.7, 96.5
    * - East strip
      - L2 engine and its registers, next to the ``l2_*`` pins
-   * - South, centred
-     - Register file, crossing, reset synchronizers and scan logic, next to
-       the ``ahb_*``, clock, reset and test pins
+     - 142.8, 43.6
+   * - South, west of centre
+     - Register file, crossing, reset synchronizers and scan logic, over the
+       ``ahb_*``, clock, reset and test pins (x = 39.6 to 51.2). Command
+       control lies between lane 0 and bank 2.
+     - Register file and crossing at 45.6, 15.9, command control at 64.8,
+       30.0
+
+The placement keeps the plan's order of queue macros, bank block and L2
+engine from west to east, and lanes 0 and 1 lie west of the banks and lanes 2
+and 3 east, as planned. At eight lanes, lanes 4 and 5 would join the west
+side and lanes 6 and 7 the east. The placement differs from the plan in two
+places. The tile directory and most of the issue unit, planned west of
+centre, were placed east of the bank block, beside lanes 2 and 3 and the L2
+engine. Of the issue unit, only the issue register's coverage, issue valid
+and read-port busy flops and the beat control stay west, between the hazard
+tracker and the banks (x = 26.4 to 59.6 um).
+
+The east copy of converter stage 2 was placed beside the west copy instead of
+east of the banks. On the database of release 1.0 the west copy's 32
+registers lie at x = 37.8 to 51.2 um and the east copy's at x = 39.8 to
+52.7 um, both at y = 20 to 52 um, with their clock gates 1.5 um apart. Both
+copies load the same 32 rounding nets. Apart from the next flop of its scan
+chain, each copy drives only its own two lanes: the west copy 424 pins in
+each of lanes 0 and 1, and the east copy 424 pins in each of lanes 2 and 3
+(centroid at x = 110.2 um), through 191 buffers that reach from x = 40.3 to
+123.9 um. The color therefore crosses the bank block after the east copy, in
+cycle 5 to 6 on the way to lane stage 1, and not in cycle 4 to 5 as planned.
+The color broadcast group, which holds these paths, had 171.6 ps of setup
+slack at SS on the routed database of ``lanes4_release`` and 123.8 ps after
+recovery in release 1.0 (run ``lanes4_release_check``), far above its 25 ps
+share. The timing-driven placer had no pull to move the copy east, and no
+region bound held it there. Both copies are still registered at edge 5, so
+the pipeline and its latency are unchanged.
+
+Region bounds for the issue unit, the tile directory and the east copy wait
+for the next rebuilt database. Release 1.1 is an ECO on the database of
+release 1.0 that adds delay buffers and restores a few flavours but moves no
+placed cell.
 
 Each macro's pin edge has a channel of about 10 um for its hold buffers, with
 placement blockage over the channel mouths. The ``se_*`` pins are on the west
@@ -906,9 +987,17 @@ defined by the names of their start and end pins.
      - Registers and clock-gate enables of lanes 2 and 3, ``u_l2_engine``,
        ``u_issue``, ``u_directory``, ``u_metadata`` and ``u_write_back``
 
-The issue unit, tile directory, metadata unit and write-back lie east of the
-bank block in ``lanes4_signoff`` (centroids at x = 93 to 109 um, east of the
-banks' edge at 88 um), unlike the floorplan table, so they count as east.
+The groups follow the signed-off placement (see Floorplan). In
+``lanes4_release`` the centroids of the issue unit, tile directory and
+metadata unit lie at x = 100.1, 109.0 and 106.7 um and that of the
+write-back at x = 89.5 um, east of the banks' east edge at 88.44 um, so these
+units count as east. The east color copy lies west of the banks, beside the
+west copy, so its paths to lanes 2 and 3 cross the bank block and belong to
+the west-to-east group as well as to the color broadcast group. The issue
+unit's flops that lie west of the banks (the issue register's coverage,
+issue valid and read-port busy flops and the beat control) stay endpoints of
+the west-to-east group, because the group is defined by unit. This only
+gives the cells on their paths a higher floor.
 
 Targets
 ~~~~~~~
