@@ -11,7 +11,8 @@ INTEGRATION_DIRS = RESULTS_DIR=$(INTEGRATION_DIR) LOG_DIR=$(INTEGRATION_DIR)/log
 	OBJECTS_DIR=$(INTEGRATION_DIR)/objects REPORTS_DIR=$(INTEGRATION_DIR)/reports
 INTEGRATION_RUN = $(ORFS) NUM_CORES=$(INTEGRATION_THREADS) $(INTEGRATION_DIRS) run \
 	RUN_SCRIPT=$(CURDIR)/eco/integration_repair.tcl INTEGRATION_DIR=$(INTEGRATION_DIR) \
-	INTEGRATION_SLEW_CEILING_PS=$(INTEGRATION_SLEW_CEILING_PS) INTEGRATION_PLAN=$(INTEGRATION_DIR)/reports/plan.tsv
+	INTEGRATION_SLEW_CEILING_PS=$(INTEGRATION_SLEW_CEILING_PS) INTEGRATION_PLAN=$(INTEGRATION_DIR)/reports/plan.tsv \
+	INTEGRATION_REROUTE=$(CURDIR)/eco/integration_reroute_nets.txt
 INTEGRATION_MAKE = $(MAKE) FLOW_THREADS=$(INTEGRATION_THREADS) $(INTEGRATION_DIRS)
 INTEGRATION_SDC = $(INTEGRATION_DIR)/constraints
 
@@ -54,11 +55,20 @@ integration-plan: $(INTEGRATION_SDC)/func.sdc $(INTEGRATION_SDC)/shift.sdc
 	  INTEGRATION_SDC=$(INTEGRATION_SDC)/func.sdc INTEGRATION_SWAPS=$(INTEGRATION_START)/vt_swap.tsv
 
 # the plan's flavours and the delay stages, placed, routed incrementally and written
+# A run that stops on DRT-1231 lists the failing pins' nets, and the next run reroutes them as well. A failure
+# that adds no net ends the target.
 integration-repair: $(INTEGRATION_SDC)/func.sdc $(INTEGRATION_SDC)/shift.sdc
-	rm -f $(INTEGRATION_DIR)/6_final.* $(INTEGRATION_DIR)/6_1_merged.gds $(INTEGRATION_DIR)/repair_failed.odb
-	$(INTEGRATION_RUN) RUN_LOG_NAME_STEM=integration_repair INTEGRATION_STEP=repair INTEGRATION_CORNERS='SS FF' \
-	  INTEGRATION_ODB=$(INTEGRATION_START)/6_final.odb INTEGRATION_SPEF=$(INTEGRATION_START)/6_final.spef \
-	  INTEGRATION_SDC=$(INTEGRATION_SDC)/shift.sdc
+	rm -f $(INTEGRATION_DIR)/6_final.* $(INTEGRATION_DIR)/6_1_merged.gds $(INTEGRATION_DIR)/repair_failed.odb \
+	  $(INTEGRATION_DIR)/reroute_nets.txt
+	for attempt in 1 2 3; do \
+	  touch $(INTEGRATION_DIR)/reroute_nets.txt; \
+	  listed=$$(wc -l < $(INTEGRATION_DIR)/reroute_nets.txt); \
+	  $(INTEGRATION_RUN) RUN_LOG_NAME_STEM=integration_repair_$$attempt INTEGRATION_STEP=repair \
+	    INTEGRATION_CORNERS='SS FF' INTEGRATION_ODB=$(INTEGRATION_START)/6_final.odb \
+	    INTEGRATION_SPEF=$(INTEGRATION_START)/6_final.spef INTEGRATION_SDC=$(INTEGRATION_SDC)/shift.sdc && break; \
+	  test $$(wc -l < $(INTEGRATION_DIR)/reroute_nets.txt) -gt $$listed || exit 1; \
+	  test $$attempt -lt 3 || exit 1; \
+	done
 	cp $(INTEGRATION_START)/6_final.sdc $(INTEGRATION_DIR)/6_final.sdc
 	cp $(INTEGRATION_START)/scan_chains.txt $(INTEGRATION_DIR)/scan_chains.txt
 

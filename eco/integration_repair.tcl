@@ -408,11 +408,23 @@ foreach name $added {
 }
 close $placed
 
-# new wires for every net whose pins changed or moved
+# new wires for every net whose pins changed or moved, and for the nets of an earlier run's DRT-1231
 # A flavour keeps its footprint and pin shapes, so a net whose cells only changed flavour keeps its wires.
+set reroute {}
+foreach file [list $::env(INTEGRATION_REROUTE) $out/reroute_nets.txt] {
+  if {[file exists $file]} {
+    set listed [open $file]
+    foreach line [split [read $listed] \n] {
+      if {[regexp {^\s*([^#\s]\S*)} $line -> name]} {
+        lappend reroute $name
+      }
+    }
+    close $listed
+  }
+}
 set changed 0
 dict for {name pins} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins && $name ni $reroute} {
     continue
   }
   incr changed
@@ -425,34 +437,27 @@ dict for {name pins} [net_pins] {
 puts "repair: $changed nets changed"
 global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
 
-# The router can stop with DRT-1231 on a pin of a net that kept its wires, when it reroutes around a
-# violation near a new cell. That net's wires are then deleted too and the route runs again.
+# The router can stop with DRT-1231 on a pin of a net that kept its wires, when it reroutes a region near a new
+# cell. A second route in the same session then went wrong (14,890 violations after its first pass), so the
+# nets of such pins are written out and the make target runs the repair again with their wires deleted too.
 set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for {set attempt 1} {1} {incr attempt} {
-  set log_start [file size $route_log]
-  if {![catch {detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -verbose 1} message]} {
-    break
-  }
+set log_start [file size $route_log]
+if {[catch {detailed_route -output_drc $out/reports/drc.rpt -output_maze $out/maze.log -verbose 1} message]} {
   after 2000
   set log [open $route_log]
   seek $log $log_start
   set failed [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
   close $log
-  if {$attempt == 4 || ![llength $failed]} {
-    error $message
-  }
-  global_route -start_incremental
+  set nets [open $out/reroute_nets.txt a]
   foreach {line pin} $failed {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "repair: $pin had no access point, reroute [$net getName]"
+    puts $nets [$net getName]
+    puts "repair: $pin has no access point, [$net getName] is rerouted in the next run"
   }
-  global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+  close $nets
+  error $message
 }
 set report [open $out/reports/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
