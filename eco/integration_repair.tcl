@@ -327,6 +327,16 @@ dict for {name fields} [dict get $plan flavour] {
 # A miss from a port gets a delay stage at the port, ahead of every load, since its cause is the port's
 # arrival against late branches of the tree. A miss from a register gets a stage ahead of its endpoint alone.
 set stages [dict create]
+# insert_buffer appends a number to the name that it is given
+proc driver_name {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
 proc location_of {inst} {
   set box [$inst getBBox]
   list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]
@@ -359,6 +369,7 @@ for {set round 1} {$round <= 12} {incr round} {
     set name [format "eco_hold_%d_%d" $round [dict size $stages]]
     insert_buffer -buffer_cell $delay_cell -load_pins $endpoint -location [location_of $inst] \
       -buffer_name $name -net_name ${name}_net
+    set name [driver_name [[sta::sta_to_db_pin $endpoint] getNet]]
     puts $edits [join [list added $name {} $delay_cell [format "hold %.2f ps at %s from %s" $slack $pin $start]] \t]
   }
   foreach port $ports {
@@ -371,6 +382,7 @@ for {set round 1} {$round <= 12} {incr round} {
     insert_buffer -buffer_cell $delay_cell -net [get_nets $port] \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 1.0}]] \
       -buffer_name $name -net_name ${name}_net
+    set name [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
     puts $edits [join [list added $name {} $delay_cell "hold at the loads of port $port, stage $count"] \t]
   }
 }
