@@ -17,7 +17,7 @@ INTEGRATION_MAKE = $(MAKE) FLOW_THREADS=$(INTEGRATION_THREADS) $(INTEGRATION_DIR
 INTEGRATION_SDC = $(INTEGRATION_DIR)/constraints
 
 .PHONY: eco-integration integration-database integration-build integration-plan integration-repair integration-extract \
-	integration-check integration-gds integration-vt-report integration-leakage-report integration-clock-report \
+	integration-recover integration-check integration-gds integration-vt-report integration-leakage-report integration-clock-report \
 	integration-scan-shift integration-checks integration-signoff
 
 # constraints of release 1.1, a patched copy of the frozen flow's
@@ -35,6 +35,7 @@ eco-integration: $(INTEGRATION_SDC)/func.sdc $(INTEGRATION_SDC)/shift.sdc
 	$(MAKE) --no-print-directory integration-plan
 	$(MAKE) --no-print-directory integration-repair
 	$(MAKE) --no-print-directory integration-extract
+	$(MAKE) --no-print-directory integration-recover
 	$(MAKE) --no-print-directory -k -j4 integration-check
 	$(MAKE) --no-print-directory integration-gds
 
@@ -75,6 +76,13 @@ integration-repair: $(INTEGRATION_SDC)/func.sdc $(INTEGRATION_SDC)/shift.sdc
 integration-extract:
 	$(INTEGRATION_RUN) RUN_LOG_NAME_STEM=integration_extract INTEGRATION_STEP=extract INTEGRATION_CORNERS=SS \
 	  INTEGRATION_ODB=$(INTEGRATION_DIR)/6_final.odb
+
+# setup given back on the new parasitics, by flavours of the routed database on the paths that lost it
+# The swaps keep every wire, so the extracted parasitics stand for the new database.
+integration-recover: $(INTEGRATION_SDC)/func.sdc
+	$(INTEGRATION_RUN) RUN_LOG_NAME_STEM=integration_recover INTEGRATION_STEP=recover INTEGRATION_CORNERS='SS FF' \
+	  INTEGRATION_ODB=$(INTEGRATION_DIR)/6_final.odb INTEGRATION_SPEF=$(INTEGRATION_DIR)/6_final.spef \
+	  INTEGRATION_SDC=$(INTEGRATION_SDC)/func.sdc INTEGRATION_SWAPS=$(INTEGRATION_START)/vt_swap.tsv
 
 # each mode at each corner in a session of its own
 INTEGRATION_CHECKS = $(foreach mode,func shift,$(foreach corner,SS FF,integration-check-$(mode)-$(corner)))

@@ -282,6 +282,105 @@ if {$step eq "check"} {
   exit
 }
 
+# recover: the new wires can take setup from paths that they pass, through their coupling to clock and data
+# nets. Cells on such a path go back to their flavour in the routed database while the worst setup at SS is
+# below the floor and its margin or a risk group is below its slack before the stage.
+if {$step eq "recover"} {
+  set setup_target [expr {$setup_floor + 0.5}]
+  set routed [dict create]
+  set table [open $::env(INTEGRATION_SWAPS)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    if {![dict exists $routed [lindex $fields 2]]} {
+      dict set routed [lindex $fields 2] [lindex $fields 3]
+    }
+  }
+  close $table
+  set start [dict create]
+  set plan [open $::env(INTEGRATION_PLAN)]
+  while {[gets $plan line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "risk"} {
+      dict set start [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $plan
+  set ss [sta::find_scene SS]
+  set edits [open $out/reports/edits.tsv a]
+
+  # cells of each path below its floor with their reason
+  # A path end does not survive the next search or a netlist edit, so each is read at once.
+  proc collect {ends label floor} {
+    upvar restore restore
+    upvar routed routed
+    set count 0
+    foreach end $ends {
+      if {[get_property $end slack] >= $floor} {
+        continue
+      }
+      incr count
+      set reason [format "%s, setup %.2f ps at %s" $label [get_property $end slack] \
+        [get_full_name [get_property $end endpoint]]]
+      foreach point [get_property $end points] {
+        set name [get_full_name [[get_property $point pin] instance]]
+        if {[dict exists $routed $name] && ![dict exists $restore $name]} {
+          dict set restore $name $reason
+        }
+      }
+    }
+    return $count
+  }
+
+  for {set round 1} {$round <= 10} {incr round} {
+    set restore [dict create]
+    set missed [collect [find_timing_paths -path_delay max -scenes $ss -slack_max $setup_target \
+      -group_path_count 20 -endpoint_path_count 1] setup $setup_target]
+    dict for {group fields} $risk_groups {
+      foreach part [dict get $fields parts] {
+        lassign $part from to
+        set options [list -path_delay max -scenes $ss -to [get_pins -quiet $to] -group_path_count 1 \
+          -endpoint_path_count 1]
+        if {[llength $from]} {
+          lappend options -from [get_pins -quiet $from]
+        }
+        incr missed [collect [find_timing_paths {*}$options] "risk group $group" [dict get $start $group]]
+      }
+    }
+    puts [format "recover round %d: %d paths below their floor, setup WNS SS %.2f ps" $round $missed \
+      [expr {[sta::worst_slack_scene $ss max] * 1e12}]]
+    if {!$missed} {
+      break
+    }
+    set changed 0
+    dict for {name reason} $restore {
+      set master [[[sta::find_instance $name] cell] name]
+      if {$master eq [dict get $routed $name]} {
+        continue
+      }
+      replace_cell $name [dict get $routed $name]
+      puts $edits [join [list flavour $name $master [dict get $routed $name] $reason] \t]
+      incr changed
+    }
+    if {!$changed} {
+      utl::error FLW 967 "$missed paths stay below their floor with no cell left to restore"
+    }
+  }
+  close $edits
+  if {[sta::worst_slack_scene $ss max] * 1e12 < $setup_target} {
+    utl::error FLW 968 "setup stays below $setup_target ps after ten rounds"
+  }
+  dict for {group slack} [risk_slacks] {
+    puts [format "recover: risk group %s %.2f ps, %.2f ps before the stage" $group $slack [dict get $start $group]]
+  }
+  write_db $out/6_final.odb
+  deleteRoutingObstructions
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
+  puts "recover took [expr {[clock seconds] - $started}] s"
+  exit
+}
+
 # repair: the plan's flavours, then delay stages for hold in shift mode at SS and FF
 # Shift mode times every hold check of the functional mode as well, with scan_en free.
 set plan [dict create flavour {} setup {}]
