@@ -3,15 +3,17 @@ INTEGRATION_START ?= $(ECO_DIR)
 INTEGRATION_THREADS ?= 8
 INTEGRATION_CONFIG := signoff/banksia_rop_integration.toml
 
-# worst data slew of the routed database at SS in run lanes4_release_check, which the leakage swaps had raised
-# to 316.5 ps
+# worst data slew of the routed database in run lanes4_release_check, at SS (which the leakage swaps had raised
+# to 316.5 ps) and at FF
 INTEGRATION_SLEW_CEILING_PS ?= 302.0
+INTEGRATION_SLEW_CEILING_FF_PS ?= 308.8
 
 INTEGRATION_DIRS = RESULTS_DIR=$(INTEGRATION_DIR) LOG_DIR=$(INTEGRATION_DIR)/logs \
 	OBJECTS_DIR=$(INTEGRATION_DIR)/objects REPORTS_DIR=$(INTEGRATION_DIR)/reports
 INTEGRATION_RUN = $(ORFS) NUM_CORES=$(INTEGRATION_THREADS) $(INTEGRATION_DIRS) run \
 	RUN_SCRIPT=$(CURDIR)/eco/integration_repair.tcl INTEGRATION_DIR=$(INTEGRATION_DIR) \
-	INTEGRATION_SLEW_CEILING_PS=$(INTEGRATION_SLEW_CEILING_PS) INTEGRATION_PLAN=$(INTEGRATION_DIR)/reports/plan.tsv \
+	INTEGRATION_SLEW_CEILING_PS=$(INTEGRATION_SLEW_CEILING_PS) INTEGRATION_SLEW_CEILING_FF_PS=$(INTEGRATION_SLEW_CEILING_FF_PS) \
+	INTEGRATION_PLAN=$(INTEGRATION_DIR)/reports/plan.tsv \
 	INTEGRATION_REROUTE=$(CURDIR)/eco/integration_reroute_nets.txt
 INTEGRATION_MAKE = $(MAKE) FLOW_THREADS=$(INTEGRATION_THREADS) $(INTEGRATION_DIRS)
 INTEGRATION_SDC = $(INTEGRATION_DIR)/constraints

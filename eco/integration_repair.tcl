@@ -244,7 +244,7 @@ if {$step eq "check"} {
   if {[lindex $corners 0] eq "SS" && $setup < $setup_floor} {
     lappend misses [format "setup %.2f ps below %.1f" $setup $setup_floor]
   }
-  set ceiling $::env(INTEGRATION_SLEW_CEILING_PS)
+  set ceiling $::env(INTEGRATION_SLEW_CEILING[expr {[lindex $corners 0] eq "FF" ? "_FF" : ""}]_PS)
   set over [data_slews_above $ceiling]
   set worst_slew [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
   puts $figures "data_pins_above_ceiling\t[llength $over]"
@@ -335,7 +335,7 @@ if {$step eq "recover"} {
   for {set round 1} {$round <= 10} {incr round} {
     set restore [dict create]
     set missed [collect [find_timing_paths -path_delay max -scenes $ss -slack_max $setup_target \
-      -group_path_count 20 -endpoint_path_count 1] setup $setup_target]
+      -group_path_count 20 -endpoint_path_count 1] "setup floor" $setup_target]
     dict for {group fields} $risk_groups {
       foreach part [dict get $fields parts] {
         lassign $part from to
