@@ -117,15 +117,17 @@ this figure and must be budgeted at the chip level.
 Hand-off views
 --------------
 
-The block is handed off after leakage recovery. ``make views`` builds the
-frozen routed database, applies the leakage-recovery ECO to it and writes the
-hand-off views into ``build/views/`` from the ECO's database, and ``make
-view-check`` times both timing models against the block. ``VIEWS_ODB`` names
-the database, by default ``build/eco/6_final.odb``, and the SPEF, netlist and
-GDS are taken from beside it. The LEF, the Liberty files and the SDC files
-are committed in ``views/`` (``make views-commit`` copies them once the check
-has passed), and the ECO's sign-off compares those copies with the views that
-it rebuilt. The release notes give the checksums of the larger views.
+The block is handed off as release 1.1: the leakage-recovered database of
+release 1.0 with delay buffers for hold margin and two drivers back at their
+routed flavour for slew margin. ``make views`` builds the frozen routed
+database, applies the leakage-recovery ECO and the release 1.1 stage to it and
+writes the hand-off views into ``build/views/`` from the stage's database
+(``build/eco_integration/6_final.odb``), and ``make view-check`` checks them.
+``VIEWS_ODB`` names the database, and the SPEF, netlist and GDS are taken from
+beside it. The LEF, the Liberty files and the SDC files are committed in
+``views/`` (``make views-commit`` copies them once the check has passed), and
+the sign-off of release 1.1 compares those copies with the views that it
+rebuilt. The release notes give the checksums of the larger views.
 
 .. list-table::
    :header-rows: 1
@@ -153,27 +155,33 @@ it rebuilt. The release notes give the checksums of the larger views.
      - Parasitics extracted from the final layout. ASAP7 has one set of
        extraction rules, so it serves every corner.
    * - Liberty
-     - ``banksia_rop_SS.lib``, ``banksia_rop_FF.lib``
-     - Timing models of the ``func`` mode
+     - ``banksia_rop_func_SS.lib``, ``banksia_rop_func_FF.lib``,
+       ``banksia_rop_shift_SS.lib``, ``banksia_rop_shift_FF.lib``
+     - Timing models of the ``func`` and ``shift`` modes
    * - SDC
      - ``banksia_rop_func.sdc``, ``banksia_rop_shift.sdc``
-     - The constraints of both modes, as the block is signed off with them
+     - The constraints of both modes as the block is signed off with them,
+       with the port delays placed against a named register clock pin
 
 Timing models
 ~~~~~~~~~~~~~
 
-The SS model is for setup and the FF model is for hold. Each is written in a
-session with the libraries of its corner alone, from the routed block and its
-parasitics, with the derates that sign-off applies: 5% on cells and nets, and
-10% on the register-file macros.
+The SS model is for setup and the FF model is for hold, in each mode. Each is
+written in a session with the libraries of its corner alone, from the routed
+block and its parasitics, with the hand-off constraints of its mode and the
+derates that sign-off applies: 5% on cells and nets, and 10% on the
+register-file macros' delays and checks. The ``shift`` models carry setup and
+hold arcs for ``scan_en`` against both clocks and for every ``scan_in`` bit,
+and clock-to-output arcs for every ``scan_out`` bit. ``test_mode`` is held at
+1 in ``shift`` and at 0 in ``func``, so it has no arc.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Content
-     - ``banksia_rop_SS.lib``
-     - ``banksia_rop_FF.lib``
+     - ``banksia_rop_func_SS.lib``, ``banksia_rop_shift_SS.lib``
+     - ``banksia_rop_func_FF.lib``, ``banksia_rop_shift_FF.lib``
    * - Corner
      - SS, 0.63 V, 100 C
      - FF, 0.77 V, 0 C
@@ -195,7 +203,7 @@ parasitics, with the derates that sign-off applies: 5% on cells and nets, and
        operating conditions. Every signal pin names both.
      - The same
 
-Every arc is the block's own figure at the conditions of the ``func``
+Every arc is the block's own figure at the conditions of its mode's
 constraints. The pins are characterized at the slews that the constraints'
 driver (``BUFx2``) gives, without the driver's delay, which the chip times
 itself. A clock-to-output table passes through the block's arrival at the
@@ -203,12 +211,34 @@ constraints' load (5 fF, 10 fF on ``se_ready``) plus the pin's own
 capacitance, which is the load inside the block and which the timer adds when
 it reads the table.
 
-``make view-check`` times the netlist with its SPEF at each corner, with the
-derates, and each model as a cell in a wrapper at the same loads. It fails
-where a figure differs by more than 0.1 ps or where an arc exists on one side
-only. The tolerance covers rounding in the Liberty tables, which was at most
-0.0001 ps on run ``lanes4_signoff``, where the earlier FF model missed the
-block's earliest clock-to-output by up to 182 ps.
+``make view-check`` times the netlist with its SPEF at each corner and in each
+mode, with the derates, and each model as a cell in a wrapper at the same
+loads. It fails where a figure differs by more than 0.1 ps or where an arc
+exists on one side only. The tolerance covers rounding in the Liberty tables,
+which was at most 0.0001 ps on run ``lanes4_signoff``, where the earlier FF
+model missed the block's earliest clock-to-output by up to 182 ps.
+
+The hand-off SDC files are written by ``flow/handoff_sdc.tcl`` from the
+constraints that the block is signed off with. Those place the port budgets
+against the register nearest the mean clock arrival through a helper of the
+sign-off installation. The hand-off copies name that register's clock pin
+instead (``-reference_pin``), chosen with SS and FF loaded together, so they
+read in any timer that supports the option. ``make view-check`` times the
+block in each mode at SS and FF once with the project's constraints and once
+with the hand-off copy, and fails where a port's arrival or requirement
+differs by more than 2 ps or exists on one side only. The difference is the
+offset of the named register from the mean, which the sign-off helper chooses
+again at each corner.
+
+Hold margin
+~~~~~~~~~~~
+
+Every hold endpoint of release 1.1 has at least 10 ps of slack at SS and FF
+in both modes. Flat timing of a chip has read hold inside a block 4 to 6 ps
+worse than the block timed alone, so the margin covers that difference with
+room to spare. Paths that the chip times through the models carry the
+block's own hold requirement and earliest clock-to-output, and the chip must
+add its own margin on its side of the boundary.
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -238,49 +268,58 @@ Limits of the views
   that includes the clock latency, and no hold arc. The block bounds them by
   one period, ignoring clock latency, without a hold check. The chip must
   bound its own reset wiring.
-- Only the ``func`` mode is modelled. ``scan_en`` and ``test_mode`` have no
-  arcs. Shift timing is read from the netlist and SPEF with
-  ``banksia_rop_shift.sdc``.
+- The models hold paths between a port and registers of the port's own
+  clock. ``scan_en`` reaches both domains and has arcs against each clock.
+  Paths from a port into the other clock's domain are bounded inside the
+  block as crossings and have no arc.
 - Clock reconvergence pessimism can't be removed across the boundary,
   because the common clock path of the chip's launch and the block's capture
   is not visible to the chip.
 - The register-file macros have a typical view only, so every figure that
   rests on a macro path is an estimate.
-- The SDC files source the sign-off command's helper for the port budgets,
-  which count from a register near the mean clock arrival. They are read
-  with the netlist and SPEF, in a session that has that command installed.
+- The hand-off SDC files name one register clock pin for each clock. After
+  any change to the block's clock tree they must be written again.
 
 Vt mix and leakage
 ------------------
 
-The views are of the block after leakage recovery. The recovery changes only
-the threshold-voltage flavour of cells, in place, so pins, outline, supply
-straps and wiring are those of the routed block. Figures of run
-``lanes4_release``, from the project's Vt and leakage reports (leakage without
-activity) and the sign-off power check at TT with the workload's activity:
+The views are of the block after leakage recovery and the release 1.1 stage.
+The recovery changes only the threshold-voltage flavour of cells, in place, so
+pins, outline, supply straps and wiring are those of the routed block. The
+release 1.1 stage adds 104 ``BUFx2`` cells and changes the flavour of 40,
+with every other cell in place. Figures of runs ``lanes4_release`` and
+``lanes4_integration``, from the project's Vt and leakage reports (leakage
+without activity) and the sign-off power check at TT with the workload's
+activity:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Before recovery
-     - Handed off
-   * - RVT, LVT, SLVT share of 55,652 cells
-     - 87.6%, 5.2%, 7.2%
-     - 97.6%, 1.9%, 0.5%
+     - Release 1.0
+     - Release 1.1
+   * - RVT, LVT, SLVT share of the cells
+     - 87.6%, 5.2%, 7.2% of 55,652
+     - 97.6%, 1.9%, 0.5% of 55,652
+     - 97.5%, 1.9%, 0.6% of 55,756
    * - Leakage at SS (0.63 V, 100 C)
      - 1.1800 mW
      - 0.8973 mW
+     - 0.8997 mW
    * - Leakage at TT (0.70 V, 25 C)
      - 0.8307 mW
      - 0.7848 mW
+     - 0.7852 mW
    * - Leakage at TT, workload activity
      - 0.8483 mW
      - 0.7874 mW
-   * - Setup WNS at SS
+     - 0.7879 mW
+   * - Setup WNS at SS, ``func``
      - +15.8 ps
      - +10.3 ps
+     - +10.6 ps
 
 The register files account for 0.7734 mW of each leakage figure, from their
 typical view, so those parts are estimates. The Vt mix of the specification

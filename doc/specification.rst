@@ -138,7 +138,7 @@ beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
    * - 4
      - Issue register
    * - 5
-     - Converter stage 2 registered west and east of the tile banks
+     - Converter stage 2 registered in a west and an east copy
    * - 5 + k
      - Read address of beat k captured by the banks
    * - 6 + k
@@ -198,10 +198,11 @@ latency is the same whether the queue is empty or not.
 
 Converter stage 1 runs from the head register in the hold cycle and is
 registered with the issue register at edge 4, so that stage 2 can be
-registered at edge 5 in two copies. The east copy is reached by a path that
-crosses the bank block during cycle 4 to 5, and both sides' lanes see the
-converted color at edge 5. The lanes of banks 0 and 2 take the west copy and
-the lanes of banks 1 and 3 the east copy.
+registered at edge 5 in two copies. The lanes of banks 0 and 2 take the west
+copy and the lanes of banks 1 and 3 the east copy. The plan placed the east
+copy east of the bank block, so that the color crossed it during cycle 4 to
+5. As placed, both copies lie west of the banks and the color crosses them in
+cycle 5 to 6 (see Floorplan).
 
 Hazard and scoreboard depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,6 +20,10 @@ VIEWS = $(addprefix $(VIEWS_DIR)/banksia_rop,.odb .gds .lef .v .spef) $(VIEWS_LI
 
 .PHONY: views views-only view-check views-commit
 
+# The undriven constraints and the slews are kept, so that a later make neither writes them again nor, after
+# that, every model built from them.
+.SECONDARY: $(VIEWS_MODES:%=$(VIEWS_DIR)/undriven_%.sdc) $(VIEWS_CASES:%=$(VIEWS_DIR)/slews_%.sdc)
+
 # The flow's stages are phony, so this make would compare the views with the results as they were before the
 # stages ran. A second make compares them afterwards.
 views: $(VIEWS_DEP)

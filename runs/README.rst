@@ -257,6 +257,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 9,345
      - 58.6%
      - 55,652
+   * - ``lanes4_integration``
+     - release 1.1 stage on the database of ``lanes4_release_check``, with the release 1.1 constraints
+     - GDS and views, every floor of the stage met; sign-off recorded, then the release bars
+     - +10.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 9,352
+     - 58.7%
+     - 55,756
 
 Records
 -------
@@ -310,6 +321,11 @@ Records
   release commit rebuilt and signed off by ``make signoff`` with the release
   bars, the leakage analysis of the closed database, the views' checksums and
   DRC over further window samples.
+- Four lanes, release 1.1 stage (``lanes4_integration``): ``scan_en`` timed in
+  shift mode and derated macro checks, hold repaired to 10 ps at SS and FF in
+  both modes, the data slew back under 302 ps, the setup that the new wires
+  took given back, the router's DRT-1231 on an untouched net, and the table of
+  every cell added and flavour changed (``lanes4_integration/edits.tsv``).
 - Post-route repair (``post_route_repair``): the incremental-route repair on
   the database of ``lanes4_closure``.
 - Scan shift simulation: the 17 chains of the routed netlist and the broken

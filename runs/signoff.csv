@@ -37,3 +37,22 @@ banksia_rop_eco,synth_cells,49740
 banksia_rop_eco,throughput_ratio,1
 banksia_rop_eco,timed_endpoints,25224
 banksia_rop_eco,wire_length_um,287199
+banksia_rop_integration,bench_cycles_per_pixel,4
+banksia_rop_integration,bench_lanes,4
+banksia_rop_integration,bench_latency_cycles,13
+banksia_rop_integration,cell_area_um2,7760.55
+banksia_rop_integration,core_area_um2,16068.2
+banksia_rop_integration,die_area_um2,16632.1
+banksia_rop_integration,die_aspect_ratio,1.5
+banksia_rop_integration,excepted_endpoints,12100
+banksia_rop_integration,exceptions,19
+banksia_rop_integration,hold_slack_ns,0.011884
+banksia_rop_integration,latency_excess_cycles,9
+banksia_rop_integration,max_delays_ns,12.943
+banksia_rop_integration,period_ns,0.943
+banksia_rop_integration,power_mw,75.4005
+banksia_rop_integration,setup_slack_ns,0.010568
+banksia_rop_integration,synth_cells,49740
+banksia_rop_integration,throughput_ratio,1
+banksia_rop_integration,timed_endpoints,31049
+banksia_rop_integration,wire_length_um,287827

@@ -19,16 +19,30 @@ synth = "build/flow/results/asap7/banksia_rop/base/1_2_yosys.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
-# Delay buffers are added on data nets and two cells change flavour, each legalized in place with every other
-# cell locked, and only the nets whose pins changed are routed again.
+# Delay buffers are added on data nets and some cells change flavour. The buffers are legalized with every
+# other cell locked, and only the nets whose pins changed are routed again.
 # The netlist is left out because the buffers are new cells and nets, and base_layers because the new cells
 # and the fill around them differ. The fill cells are removed and placed again around the new cells.
 [frozen]
 start = "build/eco/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["FILLER_*"]
-reason = "fill cells are removed before the new cells are legalized and placed again after, so those beside a new cell are gone or moved"
+
+# With scan_en free in shift mode, the paths from each reset pin to its synchronizer are searched in that mode
+# too. test_mode holds the domain resets released behind the synchronizers during shift.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_first_stage", "u_core_reset.u_second_stage"]
+modes = ["shift"]
+reason = "an outside reset, asserted at any time and released through the core-domain synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.u_first_stage", "u_fabric_reset.u_second_stage"]
+modes = ["shift"]
+reason = "an outside reset, asserted at any time and released through the fabric-domain synchronizer"
 
 # leakage of release 1.0, at TT with the workload's activity
 [[goal]]
