@@ -142,8 +142,8 @@ INTEGRATION_SIGNOFF_FLAGS ?= --release
 
 integration-signoff: integration-database
 	status=0; \
-	$(MAKE) views-only || status=1; \
-	$(MAKE) view-check || status=1; \
+	$(MAKE) -j4 views-only || status=1; \
+	$(MAKE) -j4 view-check || status=1; \
 	signoff run $(INTEGRATION_CONFIG) $(INTEGRATION_SIGNOFF_FLAGS) --out build/signoff/integration || status=1; \
 	$(MAKE) integration-checks || status=1; \
 	exit $$status
