@@ -259,7 +259,18 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 55,652
    * - ``lanes4_integration``
      - release 1.1 stage on the database of ``lanes4_release_check``, with the release 1.1 constraints
-     - GDS and views, every floor of the stage met; sign-off recorded, then the release bars
+     - GDS and views, every floor of the stage met; SIGNOFF PASS with ``--release``
+     - +10.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 9,352
+     - 58.7%
+     - 55,756
+   * - ``lanes4_integration_check``
+     - ``make signoff`` in a clean clone of ``7b08226`` brought to ``b56ed96`` while it ran, the end of the stage by hand
+     - SIGNOFF PASS for the routed database, the ECO's and, with ``--release``, release 1.1's
      - +10.6
      - 0
      - +11.9

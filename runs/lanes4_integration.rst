@@ -1,5 +1,5 @@
 Four lanes, release 1.1 stage (``lanes4_integration``)
-=====================================================
+======================================================
 
 Release 1.1 is a stage on the database of release 1.0 (the leakage-recovery
 ECO's database of run ``lanes4_release_check``, commit ``3b3b7b7``). It times
@@ -190,7 +190,16 @@ Every cell added and every flavour changed, with its reason, is listed in
 Sign-off
 --------
 
-The recording run gave::
+With the configuration fixed, the views committed and the record written, the
+release sign-off on the development build gave::
+
+   SIGNOFF PASS banksia_rop_integration: 31 passed; not applicable: antenna, levels, faults
+
+comparing 21 of 21 figures with the record and 7 of 7 views, with 11 of 11
+frozen items and 8 of 8 goals (``hold_slack_ns`` 0.011884 ns, leakage
+0.78789 mW).
+
+The recording run before it gave::
 
    SIGNOFF FAIL banksia_rop_integration (not signed off): 27 passed; failed: crossings, frozen, rebuilt
 
@@ -207,14 +216,53 @@ simulation, scan shift through the 17 chains (5,791 flops), Vt report, leakage
 report with the release 1.0 targets (0.97 and 0.80 mW) and clock report in
 both modes at TT, SS and FF passed.
 
+Reproduction in a clean clone (``lanes4_integration_check``)
+------------------------------------------------------------
+
+``make signoff`` was started in a clean clone of ``7b08226`` with an empty
+home folder and 8 threads, while the stage was still being written. The
+stage's scripts, the views' scripts and the sign-off configurations of later
+commits were checked out into the clone while it ran; the RTL, the frozen flow
+and the leakage-recovery ECO are the same in all of them. The frozen flow,
+the routed database's sign-off and the ECO took 1 hour 52 minutes::
+
+   SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS banksia_rop_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+and every own check of both databases passed again (floorplan check, reset
+simulation, scan shift, Vt and leakage reports, clock report). The release
+1.0 ECO's configuration no longer compares views, so ``rebuilt`` is not
+applicable there.
+
+The stage started before the recovery step existed. Its repair step gave the
+same placement and routing as the development run in one route (equal DEF
+component and net sections; the router went from 517 violations to 0), and
+its check then failed on the two risk groups and on the FF slew ceiling of
+that time. The rest of the stage was run by hand in the clone at commit
+``1989d45`` (``make integration-recover``, ``make -k -j4 integration-check``,
+``make integration-gds``, ``make -j4 views-only``, ``make -j4 view-check``), and
+at ``b56ed96`` the release sign-off and the own checks. The netlist, the DEF
+components and nets, the four Liberty models, the LEF and both hand-off SDC
+files are byte for byte those of the development run, and the SPEF differs
+only in its date.
+
+The release sign-off of the clone's database, with the committed record and
+views, gave::
+
+   SIGNOFF PASS banksia_rop_integration: 30 passed; not applicable: lock, antenna, levels, faults
+
+(``lock`` has nothing to compare in a clone), and its own checks passed: reset
+simulation, scan shift through the 17 chains, Vt report, leakage report with
+0.8997 mW at SS and 0.7852 mW at TT, and the clock report.
+
 Not run or not done
 -------------------
 
-- ``make signoff`` from a clean checkout with the stage in it. A clean clone
-  of ``7b08226`` was started, and its files were brought to later commits of
-  the stage while it ran. Its repair step gave the same placement and routing
-  as the development run (equal DEF component and net sections), but its
-  recipe had no recovery step and its check failed, so it did not reach the
-  stage's sign-off.
+- One ``make signoff`` of a single commit from a clean checkout through the
+  release 1.1 sign-off. The run above covered every part, but its files
+  changed while it ran and the end of the stage ran by hand.
 - TT of the middle column, and the stage's own check at TT (sign-off ran it).
 - DRC beyond sign-off's default draw of 36 of 176 windows on the new GDS.
+- ``make views-commit`` was stopped while it ran ``make view-check`` a second
+  time; the seven files were copied by hand from the build whose view check
+  had passed, as the target copies them.

@@ -4,59 +4,80 @@ Banksia-ROP is the multisample output merger of one render-backend slice of a de
 pixels from the shader export, converts their FP16 color to RGBA8, blends it into four resident 8x8 tiles of
 4x samples held in six register-file macros, keeps per-tile clear state and per-pixel all-samples-equal bits,
 and moves whole tiles to and from the L2 slice. It is implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C)
-with four blend lanes, and handed off after leakage recovery at 97.6% RVT.
+with four blend lanes, and handed off after leakage recovery at 97.5% RVT with hold margin for flat chip timing.
 
 ![routed layout](runs/lanes4_release/routed.png)
 
-The picture is the released layout, after leakage recovery, from run `lanes4_release` (queue macros west, tile
-banks in the centre, M8 and M9 straps hatched). Release 1.0 is signed off: `make signoff` from a clean checkout
-of the release commit gives SIGNOFF PASS for the routed database and, with the release bars, for the
-leakage-recovery ECO's database, in both modes at SS, TT and FF, and every own check passes on both (run
-`lanes4_release_check`, section Release 1.0).
+The picture is the layout of release 1.0 from run `lanes4_release` (queue macros west, tile banks in the
+centre, M8 and M9 straps hatched). Release 1.1 adds 104 buffers to it and moves no cell.
+
+## Release 1.1
+
+Release 1.1 is a stage on release 1.0's database for chip integration. In shift mode `scan_en` is timed, so
+shift, capture at 100 MHz and the enable's tree are checked, and the register files' setup and hold checks carry
+the same 10% derate as their delays. Every hold endpoint then has at least 10 ps at SS and FF in both modes, the
+margin that flat chip timing needs, and the worst data slew is back under the routed database's 302 ps. The
+hand-off views hold SS and FF models of both modes and a hand-off SDC that reads without the sign-off
+installation (doc/integration.rst). The frozen flow and the leakage-recovery ECO are unchanged, and the stage is
+`make eco-integration` (eco/, runs/lanes4_integration.rst).
+
+The figures below are those of run `lanes4_integration`: the stage on the build of run `lanes4_release_check`
+(release 1.0 rebuilt from a clean clone of `3b3b7b7`) with 8 threads. The stage's scripts, constraint patch and
+configuration are those of commit `b56ed96`. The release 1.1 configuration with the release bars gave SIGNOFF
+PASS with 31 checks (record 21 of 21, rebuilt views 7 of 7, frozen items 11 of 11, goals 8 of 8), and every own
+check passed on the new database.
+
+In run `lanes4_integration_check`, `make signoff` in a clean clone rebuilt release 1.0 and signed it off again
+(SIGNOFF PASS with 28 checks for the routed database, and with 29 and the release bars for the ECO's). Its stage
+reproduced the netlist, routing, timing models and hand-off SDC of `lanes4_integration` byte for byte, and its
+release 1.1 sign-off gave SIGNOFF PASS with 30 checks. That clone was started at commit `7b08226` and brought to
+later commits while it ran, and the end of its stage ran by hand after the stage's recipe had changed
+(runs/lanes4_integration.rst). No single `make signoff` of one commit has yet signed off release 1.1, so release
+1.1 is a candidate and release 1.0 is the signed-off release until one does.
 
 ## Targets and results
 
-The figures come from run `lanes4_release_check`: `make signoff` in a clean clone of commit `3b3b7b7` (the flow
-of commit `38b41a5` and the RTL of commit `e8b9296`), with 8 threads for the flow and the ECO. They equal those
-of run `lanes4_release`, which wrote the record and views of that commit from the same flow. Timing is with the
-extracted parasitics, 5% OCV and 10% on the macros. Figures that rest on a macro path or on the macros' power
-are estimates, because the macros have a typical view only.
+Timing is with the extracted parasitics, 5% OCV and 10% on the macros. Figures that rest on a macro path or on
+the macros' power are estimates, because the macros have a typical view only. The release 1.0 column is sign-off
+of its ECO's database with its own constraints (run `lanes4_release_check`); release 1.1 adds the timed `scan_en`
+and the derated macro checks.
 
-| target | limit | routed database | released, after leakage recovery |
+| target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
 | throughput, cycles per coarse pixel at four lanes | 16 / LANES = 4 | 4 (bench `workload`) | 4 |
 | fixed latency, cycles | 14 at four lanes | 13 (bench `workload`) | 13 |
-| lanes | 4 or 8, nearest 50,000 cells | 4 (82,304 cells at 8, 48,944 at 4, first synthesis) | |
-| cells | about 50,000 | 55,652 placed standard cells | 55,652 |
-| setup WNS at SS | met | +15.8 ps (both modes) | +10.3 ps |
-| hold WNS at SS, TT, FF | met | +33.2, +16.7, +2.9 ps | +33.2, +16.7, +2.9 ps |
-| clock-tree slew at every pin, SS, TT, FF, both modes | 60 ps | 49.1, 37.9, 33.8 ps (own report); register clock pins 37.9 ps at TT (sign-off) | the same (tree unchanged) |
-| port registers against the mean clock arrival | 5% of the period (47.2 ps) | 31.2 ps at SS | 31.2 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over (worst data slew 302 ps of 320) | no pin over (316.5 ps of 320) |
+| lanes | 4 or 8, nearest 50,000 cells | 4 (82,304 cells at 8, 48,944 at 4, first synthesis) | 4 |
+| cells | about 50,000 | 55,652 placed standard cells | 55,756 |
+| setup WNS at SS, func / shift | met | +10.3 / +7,393.8 ps (`scan_en` held at 1) | +10.6 / +5,730.5 ps (capture and `scan_en` timed) |
+| hold WNS at SS, TT, FF, func | met, and 10 ps at SS and FF from release 1.1 | +33.2, +16.7, +2.9 ps | +36.2, +23.1, +11.9 ps |
+| hold WNS at SS, TT, FF, shift | met, and 10 ps at SS and FF from release 1.1 | +33.2, +16.7, +2.9 ps (`scan_en` not timed) | +36.2, +23.1, +11.9 ps (`scan_en` +79.9 ps at SS, +27.8 ps at FF) |
+| read-modify-write group at SS | share of 90 ps (the specification, Leakage recovery) | 40.1 ps | 40.1 ps, open risk below |
+| clock-tree slew at every pin, SS, TT, FF, both modes | 60 ps | 49.1, 37.9, 33.8 ps (own report) | the same (tree unchanged) |
+| port registers against the mean clock arrival | 5% of the period (47.2 ps) | 31.2 ps at SS | 31.5 ps |
+| slew, capacitance, fanout | Liberty and SDC limits; from release 1.1 no data pin above the routed database's 302 ps at SS | no pin over (worst data slew 316.5 ps of 320) | no pin over (301.2 ps at SS; 307.9 ps at FF on a lane-1 node that reads 308.8 ps in the routed database, the stage's ceiling there) |
 | die outline | 16,631 to 16,633 um2, aspect 1.49 to 1.51 | die 157.95 x 105.30 um (16,632.1 um2, 1.50), core 155.79 x 103.14 um | unchanged |
-| starting utilization | 52% | 51.9% at floorplan, 58.6% routed | |
-| design area | | 7,753 um2 of cells and 1,592 um2 of macros | unchanged |
-| Vt shares | SLVT at most 25%, RVT at least 30% | RVT 87.6%, LVT 5.2%, SLVT 7.2% | RVT 97.6%, LVT 1.9%, SLVT 0.5% |
-| leakage, Vt report at SS and TT | 0.97 and 0.80 mW after recovery (the specification's targets) | 1.1800 and 0.8307 mW | 0.8973 and 0.7848 mW |
-| leakage, sign-off at TT with workload activity | 0.810 mW after recovery | 0.8483 mW | 0.7874 mW |
-| power, workload | | 75.5 mW (estimate) | 75.4 mW (estimate) |
+| starting utilization | 52% | 51.9% at floorplan, 58.6% routed | 58.7% |
+| Vt shares | SLVT at most 25%, RVT at least 30% | RVT 97.6%, LVT 1.9%, SLVT 0.5% | RVT 97.5%, LVT 1.9%, SLVT 0.6% |
+| leakage, Vt report at SS and TT | 0.97 and 0.80 mW after recovery (the specification's targets) | 0.8973 and 0.7848 mW | 0.8997 and 0.7852 mW |
+| leakage, sign-off at TT with workload activity | 0.810 mW after recovery | 0.7874 mW | 0.7879 mW |
+| power, workload | | 75.4 mW (estimate) | 75.4 mW (estimate) |
 | static IR drop at the worst bump alignment | 3% per rail | 2.75% VDD, 2.36% VSS | 2.75% VDD, 2.36% VSS |
-| router violations, DRC, LVS | none beyond a stock block's | 0 router violations, 0 DRC markers beyond the stock classes (16,873 stock markers), LVS 0 shorts and 0 opens | the same |
-| frozen items of the ECO | unchanged | | ports, logic, clock tree, placement, pins, pin order, outline, M1 to M9 and V1 to V9: 0 changes |
-| timing models against the block | 0.1 ps | | `make view-check` passes at SS and FF |
-| scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops | the same on the ECO netlist |
-| bench, coverage, mutants, faults | sign-off bars | every run passes on RTL and netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants, the three survivors proved to change no output; seven review faults caught | |
+| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC deck clean beyond the stock classes on the windows drawn (36 of 176 by default, about 146 over 26 draws); LVS 0 shorts, 0 opens | 0 router violations; DRC deck clean beyond the stock classes on its default 36 windows; LVS 0 shorts, 0 opens |
+| frozen items of the ECO | unchanged | ports, logic, clock tree, placement, pins, pin order, outline, M1 to M9 and V1 to V9: 0 changes | against release 1.0: ports, logic, clock tree, placement, pins, pin order, outline, M8, M9, V7, V8: 0 changes; 104 cells added, 40 resized |
+| timing models and hand-off SDC against the block | 0.1 ps (models), 2 ps (SDC) | func models at SS and FF | func and shift models at SS and FF, hand-off SDC of both modes: `make view-check` passes |
+| scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops | the same on the new netlist |
+| bench, coverage, mutants, faults | sign-off bars | every run passes on RTL and netlists; 99.7% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants, the three survivors proved to change no output; seven review faults caught | the same checks pass on the new netlist (faults run with the block's configuration) |
 
-The routed database is the flow's `6_final` after the Vt repair, which swapped one cell to a faster flavour for
-the setup miss that routing left (-4.8 ps at SS before). The ECO made 3,740 swaps from SLVT to LVT and 5,544
-from LVT to RVT on 6,271 cells in 57 minutes on 8 threads. No endpoint that started above the 10 ps guard ended
-below it, and none below it lost slack, such as hold at FF at 2.9 ps (runs/lanes4_release.rst,
-runs/lanes4_release_check.rst).
+The leakage-recovery ECO of release 1.0 made 3,740 swaps from SLVT to LVT and 5,544 from LVT to RVT on 6,271
+cells. Its floors were read in the functional mode only, at SS for setup and at SS and FF for hold, and a batch
+could lower an endpoint that was already below the 10 ps guard by up to 0.5 ps, so hold at FF stayed at 2.9 ps on
+one scan hop and the worst data slew rose to 316.5 ps (runs/lanes4_release.rst). Release 1.1 repairs both.
 
 ## Release 1.0
 
 Release 1.0 is commit `3b3b7b7`. It holds the flow and RTL of run `lanes4_release` (commit `38b41a5`, RTL of
-`e8b9296`), that run's record in `runs/signoff.csv` and its LEF, Liberty and SDC views in `views/`. `make
+`e8b9296`), that run's record in `runs/signoff.csv` and, at that commit, its LEF, Liberty and SDC views in
+`views/`. `make
 signoff` with its defaults in a clean clone of `3b3b7b7`, with an empty home folder, rebuilt the block, applied
 the ECO, wrote and checked the views and ran both configurations and the own checks (run `lanes4_release_check`,
 2 hours 42 minutes, exit status 0):
@@ -67,9 +88,11 @@ the ECO, wrote and checked the views and ran both configurations and the own che
 The block's configuration with `--release` on the same build then gave SIGNOFF PASS with 29 checks. The ECO's run
 applied the release bars. It compared every main figure with the record (21 of 21) and the
 committed views with the built ones (5 of 5), held the frozen items (25 of 25) and met its goals (7 of 7).
-`lock` had no lock to compare in the clone; `signoff lock` in the project passes. Nothing is pending. The
-later commits change documents and run records only. The hand-off views are the database, GDS, netlist and SPEF
-below, built by `make`, and the committed files in `views/` (doc/integration.rst).
+`lock` had no lock to compare in the clone; `signoff lock` in the project passes. Nothing was pending. Release
+1.0's database, views and checksums (build of `lanes4_release_check`): `banksia_rop.odb` 249aae3d…, `banksia_rop.gds`
+620c303f…, `banksia_rop.v` 15c4203a…, `banksia_rop.spef` 22df0ccc… (runs/lanes4_release_check.rst). From release
+1.1 on, the hand-off views come from the release 1.1 stage, and release 1.0's configuration no longer compares
+them.
 
 ## RTL freeze
 
@@ -85,35 +108,41 @@ grid).
 Closed: the specification, the Python reference model, two Murphi protocol models, the RTL of every unit at full
 size (frozen), the testbench, coverage, mutants and the review faults, constraints for both modes with the 60 ps
 clock-path limit, the flow from synthesis to GDS with the frozen outline and a Vt repair of the routed database,
-the leakage-recovery ECO, the hand-off views and their check, and the integration notes. `make signoff` from a
-clean checkout of the release commit gave SIGNOFF PASS for the routed database and, with the release bars, for
-the ECO's database (run `lanes4_release_check`). The floorplan check, reset simulation, scan shift simulation,
-Vt report, leakage report and clock report pass on both databases, and `signoff/pending` is empty.
+the leakage-recovery ECO (release 1.0, signed off from a clean checkout), the release 1.1 stage with its
+constraint patch, its sign-off configuration and its own checks, the hand-off views of both modes and their check,
+and the integration notes. `signoff/pending` is empty.
 
 Open or not done:
 
-- Hold at FF has 2.9 ps of slack, on a scan path from an input-stage port register straight into a lane-1 flop's
-  scan input, captured 40 ps later on the lane's gated tree. It is met, with no margin for a later repair.
-- The worst data slew after recovery is 316.5 ps against the 320 ps limit.
-- The issue register and tile directory are placed east of the banks, against the floorplan table.
-- Sign-off's DRC reads 36 of the die's 176 windows a draw. Its default draw and 25 more (`--seed` 1 to 25) on the
-  release's ECO database passed and reached about 146 windows; 30 were never drawn, 16 of them mostly over a
-  macro (runs/lanes4_release_check.rst).
-- 167 of the clock tree's 596 dummy loads are LVT and SLVT inverters (6.1 uW of leakage at SS), which the tree
-  builder takes from every flavour and the ECO, which swaps no clock-tree cell, leaves as they are.
-- The ECO's batches halve after a miss and grow again one doubling at a time, so 1,722 of its 2,955 s of
+- A `make signoff` of one commit from a clean checkout that runs release 1.0's checks, the leakage-recovery ECO
+  and the release 1.1 stage, and signs off the 1.1 configuration with the release bars. Run
+  `lanes4_integration_check` covered each part, in a clone brought to later commits while it ran, with the end
+  of the stage run by hand (runs/lanes4_integration.rst).
+- The read-modify-write group has 40.1 ps of setup at SS with the macros' typical view derated by 10%. The
+  specification's own estimate puts a macro that slows like the kit's flops 78 ps later at SS, so the group would
+  miss by about 38 ps against a real slow-corner macro. A structural fix waits for a rebuilt database.
+- The issue unit and tile directory are placed east of the banks and the east color copy west of them, as the
+  specification's floorplan table now records; region bounds wait for a rebuilt database.
+- Sign-off's DRC reads 36 of the die's 176 windows a draw. On release 1.0's ECO database 26 draws reached about
+  146 windows and passed; 30 were never drawn, 16 of them mostly over a macro. Release 1.1's GDS was read with the
+  default draw only.
+- 167 of the clock tree's 596 dummy loads are LVT and SLVT inverters (6.1 uW of leakage at SS), which neither ECO
+  swaps.
+- The leakage ECO's batches halve after a miss and grow again one doubling at a time, so 1,722 of its 2,955 s of
   batches went to batches of one to 32 cells in `lanes4_release`.
+- The router stopped with DRT-1231 on one untouched scan-enable net in every trial of the stage, so that net is
+  rerouted from the start. The cause of the missing access point was not found.
 
-Hand-off views of run `lanes4_release_check` (`build/views/`, SHA-256). The netlist was the same in the builds of
-`lanes4_release` and `lanes4_release_check`; the GDS and SPEF carry dates, and the database had another checksum
-in each build:
+Hand-off views of run `lanes4_integration` (`build/views/`, SHA-256). The netlist was the same in the build of
+`lanes4_integration_check`, and the SPEF differed only in its date; the GDS carries dates, and the database had
+another checksum:
 
 | view | SHA-256 |
 |---|---|
-| `banksia_rop.odb` | `249aae3d67da553f5f760704bd7277f28d1447752a2a4e0cfd82f8d4fcbb7ccb` |
-| `banksia_rop.gds` | `620c303f906a68796cdff7977f4bcfd652b547bdf17c82290120899a366f0d83` |
-| `banksia_rop.v` | `15c4203ac74521e6afd6c96df1a6c7d01bc34f4bca24d6b9d1c8c66a59d21a97` |
-| `banksia_rop.spef` | `22df0cccf43c9f5979fa56831ff3e66f26d659173da6b677b181abbd8912ca5a` |
+| `banksia_rop.odb` | `c55c47e99411a873a26404ac9259911083b15606e9072c2c035ba783d084d8a9` |
+| `banksia_rop.gds` | `c76a3b88ef7a67b862bef937f3faaa43b62fc2c9412e2e1cc0470f73c4f9f715` |
+| `banksia_rop.v` | `db6608a90effa8a43faf4d834fe19c6f1307fe4b87e5dbd75205312071e0d912` |
+| `banksia_rop.spef` | `8447e617e4b2e8b59b09df7dd6e908a447da9bec242596ae0ea00ce4f00d84e9` |
 
 ## Use
 
@@ -131,8 +160,10 @@ the globally placed database. Other targets:
 
 | target | does |
 |---|---|
-| `make` (`make views`) | synthesis to the routed database, the Vt repair and the leakage-recovery ECO, then the hand-off views from the ECO's database in `build/views/`: database, GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | all of the above from a clean checkout, then side by side the whole `signoff run --record` of the routed database with the own checks below, and the ECO's sign-off with the release bars (`ECO_SIGNOFF_FLAGS=--record` writes its record instead) with `make view-check` and the ECO's own checks |
+| `make` (`make views`) | synthesis to the routed database, the Vt repair, the leakage-recovery ECO and the release 1.1 stage, then the hand-off views from the stage's database in `build/views/`: database, GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF and the hand-off SDC of both modes |
+| `make signoff` | all of the above from a clean checkout, then side by side the whole `signoff run --record` of the routed database with the own checks below, the ECO's sign-off with the release bars and its own checks, and the release 1.1 sign-off with the release bars (`INTEGRATION_SIGNOFF_FLAGS=--record` writes its record instead) with `make view-check` and the stage's own checks |
+| `make eco-integration` | the release 1.1 stage on the ECO's database, into `build/eco_integration/`: constraint patch, flavours for slew, delay buffers for hold, incremental route, extraction, setup recovery, the stage's check at SS and FF in both modes, and the GDS |
+| `make integration-checks` | the own checks below on the release 1.1 database |
 | `make repair` | swaps cells on setup misses and over-limit drivers of the routed database to a faster flavour, into `build/flow/repair/` |
 | `make eco` | Vt swaps by slack on the repaired database, into `build/eco/` |
 | `make post-route` | repair with an incremental route and its own extraction, for misses that a flavour change cannot mend, into `build/post_route/` |
@@ -141,8 +172,8 @@ the globally placed database. Other targets:
 | `make scan-shift` | shifts a pattern through the 17 scan chains of the routed netlist |
 | `make vt-report` | Vt shares, core utilization and leakage at SS and TT (`VT_ODB` selects the database) |
 | `make clock-report` | clock slew at every tree pin, skew and insertion delay at TT, SS and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`); fails on any pin over 60 ps |
-| `make view-check` | times each boundary arc of the SS and FF timing models against the routed netlist and SPEF; fails over 0.1 ps |
-| `make views-commit` | copies the checked LEF, Liberty and SDC views into `views/` |
+| `make view-check` | times each boundary arc of the four timing models against the routed netlist and SPEF (fails over 0.1 ps), and the port paths with the hand-off SDC against the project's constraints (fails over 2 ps) |
+| `make views-commit` | copies the checked LEF, Liberty and hand-off SDC views into `views/` |
 | `make unit-picture` | cells by unit with each unit's centroid, and a picture colored by unit (`UNIT_ODB`) |
 | `make stage-report` | timing and Vt of one stage's database (`REPORT_STAGE`) |
 | `make place-picture`, `make gds-picture` | placed and routed layout pictures |
@@ -159,9 +190,11 @@ the globally placed database. Other targets:
 | `tests/cases/` | blend vectors, benches of the own checks (reset simulation, scan shift) and the mutant proofs |
 | `tests/faults/` | design-review fixes undone, for the sign-off faults check |
 | `model/` | Python reference model and vector generator; `model/murphi/` protocol models |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift` of the frozen flow |
+| `eco/` | the leakage-recovery ECO of release 1.0, and the release 1.1 stage with its constraint patch |
+| `views/` | LEF, Liberty and hand-off SDC of the released database, written by `make views-commit` |
 | `flow/` | ORFS configuration, the floorplan, macro, pin, grid, scan, clock-tree and view scripts |
 | `scripts/` | the floorplan and scan check and the own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations (the routed database, release 1.0's ECO, release 1.1), the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification plan, protocol models |
 | `runs/` | run table, run records and layout pictures |
