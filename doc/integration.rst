@@ -118,8 +118,8 @@ Hand-off views
 --------------
 
 The block is handed off as release 1.1: the leakage-recovered database of
-release 1.0 with delay buffers for hold margin and two drivers back at their
-routed flavour for slew margin. ``make views`` builds the frozen routed
+release 1.0 with delay buffers for hold margin and 40 cells back at their
+routed flavour for slew and setup margin. ``make views`` builds the frozen routed
 database, applies the leakage-recovery ECO and the release 1.1 stage to it and
 writes the hand-off views into ``build/views/`` from the stage's database
 (``build/eco_integration/6_final.odb``), and ``make view-check`` checks them.
@@ -348,9 +348,13 @@ level because each chain stays on one clock.
    * - ``scan_in``, ``scan_out``
      - One pair per chain, to the chip's scan compression or test pins
 
-Shift runs with both clocks at 10 ns (100 MHz). The SRAM macros and the kit
-flops of the two reset synchronizers are not on the chains, so a scan test
-does not cover the macros.
+Shift runs with both clocks at 10 ns (100 MHz). From release 1.1 the
+``shift`` constraints leave ``scan_en`` free, so its change between the last
+shift edge and the capture edge is timed into every scan flop and clock gate
+of both domains, against each clock, with 20% of the period as its input
+budget. The block's hold requirement on ``scan_en`` is in the ``shift``
+models. The SRAM macros and the kit flops of the two reset synchronizers are
+not on the chains, so a scan test does not cover the macros.
 
 What the block needs from its neighbours
 ----------------------------------------
