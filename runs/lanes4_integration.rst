@@ -255,6 +255,22 @@ views, gave::
 simulation, scan shift through the 17 chains, Vt report, leakage report with
 0.8997 mW at SS and 0.7852 mW at TT, and the clock report.
 
+DRC beyond the default sample
+-----------------------------
+
+``signoff run signoff/banksia_rop_integration.toml --only drc --seed N`` ran on
+the development build for N = 1 to 25, three at a time with 4 cores each,
+about 5 minutes a draw. All 25 passed, as did the default draw of the release
+sign-off: no marker outside the rules that stock blocks break (18,396 markers
+in 17 such rules in draw 5)::
+
+   PASS  drc          3 of 3 items passed, 309 s
+   note: the deck ran on 36 of the die's 176 windows; --seed draws others
+
+Located as for release 1.0 (run ``lanes4_release_check``), each seed drew the
+same windows as on release 1.0's GDS, and the 26 draws reached the same 146
+distinct windows. The other 30 were not checked.
+
 Not run or not done
 -------------------
 
@@ -262,7 +278,7 @@ Not run or not done
   release 1.1 sign-off. The run above covered every part, but its files
   changed while it ran and the end of the stage ran by hand.
 - TT of the middle column, and the stage's own check at TT (sign-off ran it).
-- DRC beyond sign-off's default draw of 36 of 176 windows on the new GDS.
+- The 30 DRC windows that no draw reached (see below).
 - ``make views-commit`` was stopped while it ran ``make view-check`` a second
   time; the seven files were copied by hand from the build whose view check
   had passed, as the target copies them.

@@ -62,7 +62,7 @@ and the derated macro checks.
 | leakage, sign-off at TT with workload activity | 0.810 mW after recovery | 0.7874 mW | 0.7879 mW |
 | power, workload | | 75.4 mW (estimate) | 75.4 mW (estimate) |
 | static IR drop at the worst bump alignment | 3% per rail | 2.75% VDD, 2.36% VSS | 2.75% VDD, 2.36% VSS |
-| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC deck clean beyond the stock classes on the windows drawn (36 of 176 by default, about 146 over 26 draws); LVS 0 shorts, 0 opens | 0 router violations; DRC deck clean beyond the stock classes on its default 36 windows; LVS 0 shorts, 0 opens |
+| router violations, DRC, LVS | none beyond a stock block's | 0 router violations; DRC deck clean beyond the stock classes on the windows drawn (36 of 176 by default, about 146 over 26 draws); LVS 0 shorts, 0 opens | 0 router violations; DRC deck clean beyond the stock classes on the windows drawn (36 of 176 by default, the same 146 over 26 draws); LVS 0 shorts, 0 opens |
 | frozen items of the ECO | unchanged | ports, logic, clock tree, placement, pins, pin order, outline, M1 to M9 and V1 to V9: 0 changes | against release 1.0: ports, logic, clock tree, placement, pins, pin order, outline, M8, M9, V7, V8: 0 changes; 104 cells added, 40 resized |
 | timing models and hand-off SDC against the block | 0.1 ps (models), 2 ps (SDC) | func models at SS and FF | func and shift models at SS and FF, hand-off SDC of both modes: `make view-check` passes |
 | scan chains | 16 core and 1 fabric, each flushed | 17 chains, 5,791 flops | the same on the new netlist |
@@ -123,9 +123,9 @@ Open or not done:
   miss by about 38 ps against a real slow-corner macro. A structural fix waits for a rebuilt database.
 - The issue unit and tile directory are placed east of the banks and the east color copy west of them, as the
   specification's floorplan table now records; region bounds wait for a rebuilt database.
-- Sign-off's DRC reads 36 of the die's 176 windows a draw. On release 1.0's ECO database 26 draws reached about
-  146 windows and passed; 30 were never drawn, 16 of them mostly over a macro. Release 1.1's GDS was read with the
-  default draw only.
+- Sign-off's DRC reads 36 of the die's 176 windows a draw. Its default draw and 25 more (`--seed` 1 to 25) passed
+  on release 1.0's and on release 1.1's GDS and reached the same 146 windows; 30 were never drawn, 16 of them
+  mostly over a macro (runs/lanes4_release_check.rst, runs/lanes4_integration.rst).
 - 167 of the clock tree's 596 dummy loads are LVT and SLVT inverters (6.1 uW of leakage at SS), which neither ECO
   swaps.
 - The leakage ECO's batches halve after a miss and grow again one doubling at a time, so 1,722 of its 2,955 s of
