@@ -279,6 +279,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 9,352
      - 58.7%
      - 55,756
+   * - ``lanes4_integration_release``
+     - release 1.1, ``make signoff`` with its defaults from a clean clone of ``ebaa5c6``
+     - GDS, ECO, stage and views, SIGNOFF PASS for the routed database and, with ``--release``, for the ECO's and release 1.1's
+     - +10.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 9,352
+     - 58.7%
+     - 55,756
 
 Records
 -------
@@ -337,6 +348,10 @@ Records
   both modes, the data slew back under 302 ps, the setup that the new wires
   took given back, the router's DRT-1231 on an untouched net, and the table of
   every cell added and flavour changed (``lanes4_integration/edits.tsv``).
+- Four lanes, release 1.1 from a clean checkout
+  (``lanes4_integration_release``): the release commit rebuilt through the
+  stage and signed off by one ``make signoff`` with the release bars, and the
+  views' checksums.
 - Post-route repair (``post_route_repair``): the incremental-route repair on
   the database of ``lanes4_closure``.
 - Scan shift simulation: the 17 chains of the routed netlist and the broken

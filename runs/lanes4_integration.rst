@@ -185,7 +185,9 @@ with 104 cells added, 40 resized, none moved or removed.
 
 Every cell added and every flavour changed, with its reason, is listed in
 ``lanes4_integration/edits.tsv``, which is the stage's own table
-(``reports/edits.tsv``, written by ``eco/integration_repair.tcl``).
+(``reports/edits.tsv``, written by ``eco/integration_repair.tcl``) from run
+``lanes4_integration_release``. It holds the same edits as this run's table,
+whose recovery lines carried older labels for their reasons.
 
 Sign-off
 --------
@@ -276,7 +278,8 @@ Not run or not done
 
 - One ``make signoff`` of a single commit from a clean checkout through the
   release 1.1 sign-off. The run above covered every part, but its files
-  changed while it ran and the end of the stage ran by hand.
+  changed while it ran and the end of the stage ran by hand. Run
+  ``lanes4_integration_release`` (commit ``ebaa5c6``) later did it in one make.
 - TT of the middle column, and the stage's own check at TT (sign-off ran it).
 - The 30 DRC windows that no draw reached (see below).
 - ``make views-commit`` was stopped while it ran ``make view-check`` a second

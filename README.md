@@ -21,19 +21,25 @@ hand-off views hold SS and FF models of both modes and a hand-off SDC that reads
 installation (doc/integration.rst). The frozen flow and the leakage-recovery ECO are unchanged, and the stage is
 `make eco-integration` (eco/, runs/lanes4_integration.rst).
 
-The figures below are those of run `lanes4_integration`: the stage on the build of run `lanes4_release_check`
-(release 1.0 rebuilt from a clean clone of `3b3b7b7`) with 8 threads. The stage's scripts, constraint patch and
-configuration are those of commit `b56ed96`. The release 1.1 configuration with the release bars gave SIGNOFF
-PASS with 31 checks (record 21 of 21, rebuilt views 7 of 7, frozen items 11 of 11, goals 8 of 8), and every own
-check passed on the new database.
+Release 1.1 is commit `ebaa5c6`, and later commits change only documents and run records. `make signoff` with
+its defaults in a clean clone of that commit, with an empty home folder and 8 threads, rebuilt the block, signed off the routed database, applied the leakage-recovery
+ECO and signed it off, ran the release 1.1 stage, wrote and checked the hand-off views, signed off the release 1.1
+configuration with the release bars and ran the own checks of each database (run `lanes4_integration_release`,
+2 hours 26 minutes, exit status 0):
 
-In run `lanes4_integration_check`, `make signoff` in a clean clone rebuilt release 1.0 and signed it off again
-(SIGNOFF PASS with 28 checks for the routed database, and with 29 and the release bars for the ECO's). Its stage
-reproduced the netlist, routing, timing models and hand-off SDC of `lanes4_integration` byte for byte, and its
-release 1.1 sign-off gave SIGNOFF PASS with 30 checks. That clone was started at commit `7b08226` and brought to
-later commits while it ran, and the end of its stage ran by hand after the stage's recipe had changed
-(runs/lanes4_integration.rst). No single `make signoff` of one commit has yet signed off release 1.1, so release
-1.1 is a candidate and release 1.0 is the signed-off release until one does.
+    SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS banksia_rop_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS banksia_rop_integration: 30 passed; not applicable: lock, antenna, levels, faults
+
+The release 1.1 run compared every main figure with the record (21 of 21) and the committed views with the built
+ones (7 of 7), held the frozen items against release 1.0's database (11 of 11) and met its goals (8 of 8). On the
+same build, with the lock compared, the release 1.1 configuration with the release bars gave SIGNOFF PASS with 31
+checks. Nothing is pending (runs/lanes4_integration_release.rst).
+
+The figures below are those of the stage's development run `lanes4_integration` (stage scripts of commit
+`b56ed96`, on the build of run `lanes4_release_check`), which `lanes4_integration_release` repeated: its netlist,
+DEF, timing models, LEF and hand-off SDC are equal byte for byte, and its 105 sign-off figures are the same
+apart from the simulation's run time.
 
 ## Targets and results
 
@@ -109,15 +115,12 @@ Closed: the specification, the Python reference model, two Murphi protocol model
 size (frozen), the testbench, coverage, mutants and the review faults, constraints for both modes with the 60 ps
 clock-path limit, the flow from synthesis to GDS with the frozen outline and a Vt repair of the routed database,
 the leakage-recovery ECO (release 1.0, signed off from a clean checkout), the release 1.1 stage with its
-constraint patch, its sign-off configuration and its own checks, the hand-off views of both modes and their check,
-and the integration notes. `signoff/pending` is empty.
+constraint patch, its sign-off configuration and its own checks (release 1.1, signed off by one `make signoff`
+from a clean checkout), the hand-off views of both modes and their check, and the integration notes.
+`signoff/pending` is empty.
 
 Open or not done:
 
-- A `make signoff` of one commit from a clean checkout that runs release 1.0's checks, the leakage-recovery ECO
-  and the release 1.1 stage, and signs off the 1.1 configuration with the release bars. Run
-  `lanes4_integration_check` covered each part, in a clone brought to later commits while it ran, with the end
-  of the stage run by hand (runs/lanes4_integration.rst).
 - The read-modify-write group has 40.1 ps of setup at SS with the macros' typical view derated by 10%. The
   specification's own estimate puts a macro that slows like the kit's flops 78 ps later at SS, so the group would
   miss by about 38 ps against a real slow-corner macro. A structural fix waits for a rebuilt database.
@@ -133,16 +136,16 @@ Open or not done:
 - The router stopped with DRT-1231 on one untouched scan-enable net in every trial of the stage, so that net is
   rerouted from the start. The cause of the missing access point was not found.
 
-Hand-off views of run `lanes4_integration` (`build/views/`, SHA-256). The netlist was the same in the build of
-`lanes4_integration_check`, and the SPEF differed only in its date; the GDS carries dates, and the database had
-another checksum:
+Hand-off views of release 1.1 from run `lanes4_integration_release` (`build/views/`, SHA-256). The netlist was
+the same in the development run `lanes4_integration` and the SPEF differed only in its date; the GDS carries dates,
+and the database had another checksum:
 
 | view | SHA-256 |
 |---|---|
-| `banksia_rop.odb` | `c55c47e99411a873a26404ac9259911083b15606e9072c2c035ba783d084d8a9` |
-| `banksia_rop.gds` | `c76a3b88ef7a67b862bef937f3faaa43b62fc2c9412e2e1cc0470f73c4f9f715` |
+| `banksia_rop.odb` | `7f90503e9de51c1fde9003b900b3438f9744779d4a96510c1764d519d20d4bd7` |
+| `banksia_rop.gds` | `599b749a132636f5baa643c3bf6a0067ba80f0003119d88e6a3181715f38437f` |
 | `banksia_rop.v` | `db6608a90effa8a43faf4d834fe19c6f1307fe4b87e5dbd75205312071e0d912` |
-| `banksia_rop.spef` | `8447e617e4b2e8b59b09df7dd6e908a447da9bec242596ae0ea00ce4f00d84e9` |
+| `banksia_rop.spef` | `84a1a6637c5ad933d1e1dab842719b7af92517db42b5e6528f402cd776aa457c` |
 
 ## Use
 
