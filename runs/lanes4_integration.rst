@@ -80,7 +80,10 @@ route in the same session after the error went to 14,890 violations, so the
 make target now lists such a net and runs the repair again, and the stage's
 list (``eco/integration_reroute_nets.txt``) reroutes ``net6524`` from the
 start. The router then went from 517 violations after its first pass to 284,
-283 and 0, in 1,352 s for the whole repair step.
+283 and 0, in 1,352 s for the whole repair step. The flop lies at (36.83,
+22.95) um in orientation MX, and the nearest added buffer 3.8 um from it
+(read on the database of ``lanes4_integration_release``), so no new cell's
+shapes sit beside the pin. What took its access point was not found.
 
 Extracted again, the functional mode at SS read 10.00 ps, and two risk groups
 had lost slack (west to east from 28.72 to 26.45 ps, color broadcast 0.01 ps).
