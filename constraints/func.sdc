@@ -82,6 +82,13 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# the register-file macros have only a typical view, so they carry a wider derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+# register-file macros
+# the macros have a typical view only, so every arc is scaled by the kit's RVT scan-flop ratio from TT to its tightest
+# corner, with the 5% OCV multiplied in because a library-cell derate replaces the global one (derived in the
+# specification, section Memory timing model)
+# the SDC cannot choose a derate by corner, so these factors apply at every corner and are pessimistic at TT and FF
+set_timing_derate -late 1.581 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 0.673 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.581 -cell_check [get_lib_cells */fakeregfile_*]
+# the timer scales a hold time by the early check derate, so the hold check takes the larger, late factor
+set_timing_derate -early 1.581 -cell_check [get_lib_cells */fakeregfile_*]

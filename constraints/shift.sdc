@@ -11,8 +11,6 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # clock slew at every pin of both trees
 set_max_transition 60 -clock_path [all_clocks]
 
-# scan_en high selects the scan input at every scan flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
 # test_mode high holds every domain reset released for the whole shift
 set_case_analysis 1 [get_ports test_mode]
 
@@ -62,6 +60,18 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric_outside -max [expr {0.2 * $fabric_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[16]}]
 
+# scan enable
+# scan_en is left free, so shift, capture and its tree to every SE pin and clock-gate test pin are timed, and it has an
+# input delay on each clock, so that each domain's pins are timed against their own clock
+set_input_delay {*}$fabric_outside -max [expr {0.2 * $fabric_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+# the paths that the other clock launches through scan_en come only from the second input delay, so they get a bound of
+# their own, one period of the capturing clock without a hold check, in place of the crossing bounds below
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+
 # resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
@@ -82,6 +92,13 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# the register-file macros have only a typical view, so they carry a wider derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+# register-file macros
+# the macros have a typical view only, so every arc is scaled by the kit's RVT scan-flop ratio from TT to its tightest
+# corner, with the 5% OCV multiplied in because a library-cell derate replaces the global one (derived in the
+# specification, section Memory timing model)
+# the SDC cannot choose a derate by corner, so these factors apply at every corner and are pessimistic at TT and FF
+set_timing_derate -late 1.581 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -early 0.673 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.581 -cell_check [get_lib_cells */fakeregfile_*]
+# the timer scales a hold time by the early check derate, so the hold check takes the larger, late factor
+set_timing_derate -early 1.581 -cell_check [get_lib_cells */fakeregfile_*]

@@ -473,8 +473,10 @@ eight lanes are given for the parameter's other value.
 The latency of a pixel is the number of ``core_clk`` edges from the edge at
 which its record is accepted at ``se`` to the edge at which the tile buffer
 captures the pixel's last word write. For a conflict-free pixel it is at most
-14 with ``LANES`` = 4 and at most 12 with ``LANES`` = 8 (the pipeline gives 13
-and 11). A pixel is conflict-free when its tile is resident, no tile fill,
+14 with ``LANES`` = 4 and at most 12 with ``LANES`` = 8. The pipeline gives 13
+and 11 for a record that arrives while the input queue is empty, because
+such a record bypasses the queue macros. A pixel is conflict-free when its
+tile is resident, no tile fill,
 eviction or command is in progress, all earlier records have issued or issue
 at the full rate ahead of it, and no earlier pixel to the same tile and coarse
 pixel is still being written.
@@ -483,6 +485,14 @@ A sustained stream of conflict-free records is accepted at one record every
 16 / ``LANES`` cycles on average (4 cycles at four lanes). Records offered
 faster are absorbed by the 64-record input queue, after which ``se_ready``
 throttles the stream to that rate.
+
+``se_ready`` is driven from a credit count of the records that have been
+accepted and have not yet left the port register and the queue. A record that
+bypasses the queue returns its credit like one read from the queue.
+``se_ready`` is therefore low only while 64 accepted records wait in the port
+register and the queue together, or while the core domain is in reset or
+drains for a command. A conflict-free stream at or below the block's rate
+never sees it low, however many records it holds.
 
 L2 channels
 -----------
@@ -750,6 +760,10 @@ Requests that meet
        the first, at any spacing. The second may be held at the head, which can
        lower throughput but does not change a result or write a word twice for
        one pixel.
+   * - A record that arrives at an empty queue, and the records after it
+     - Processed in acceptance order. The first record bypasses the queue.
+       A record accepted while an earlier one is still in the queue passes
+       through the queue, so no record overtakes another.
    * - Pixels on different tiles, with misses
      - Processed in acceptance order. A miss at the head holds all later
        records, also those whose tiles are resident.
@@ -866,11 +880,13 @@ resolves late.
      - Bound
    * - Domain reset asserted through the two plain flops
      - 2 T\ :sub:`c`
-   * - Pipeline empty, with each stage counted as if its valid bit came from
-       the stage before (14 stages at four lanes)
-     - 14 T\ :sub:`c`
+   * - Every valid flop (port register, queue read stage, prefetch, head,
+       issue, beat, bank read and write-back stages, skid buffer), the
+       credit and retire counts and the core outputs reset at the first edge
+       of the domain reset
+     - 1 T\ :sub:`c`
    * - Total for the core domain
-     - 16 T\ :sub:`c` = 15.1 ns
+     - 3 T\ :sub:`c` = 2.8 ns
    * - Fabric synchronizer sees core_in_reset, then drops the request and busy
      - 3 T\ :sub:`f` + 1 T\ :sub:`f`
    * - Core request synchronizer sees the request low
@@ -895,7 +911,12 @@ resolves late.
    * - Total
      - 6 T\ :sub:`f` + 4 T\ :sub:`c` = 15.8 ns
 
-Both results are rounded up to one figure for both pins:
+The core domain's own part does not depend on the pipeline's depth,
+because every valid bit resets at the same edge. A tile-buffer write
+presented at the first edge of the domain reset may still be captured, but
+its slot is made invalid at the same edge, so no later read returns it. The
+longest part is the fabric reset's handshake. Both results are rounded up to
+one figure for both pins:
 
 .. list-table::
    :header-rows: 1

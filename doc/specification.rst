@@ -50,7 +50,8 @@ Units
      - ``u_input_queue``
      - Two ``fakeregfile_64x64`` macros (record bits [63:0], and bits
        [99:64] with the reserved bits stored as zero), 64 records, pointers,
-       head register
+       prefetch register with the bypass from the port register, head
+       register
    * - Tile directory
      - ``u_directory``
      - Four slots with tag, valid, dirty, clear color and 32 clear bits,
@@ -58,8 +59,9 @@ Units
        miss, fast clear and flush
    * - Hazard tracker
      - ``u_hazard``
-     - Scoreboard of the last 4 + B/2 issue slots, compare registered with
-       the head, hold in one cycle, retire count
+     - Scoreboard of the last 5 + B/2 issue slots, compare made from the
+       prefetch register and registered with the head, hold in one cycle,
+       retire count
    * - Issue unit
      - ``u_issue``
      - Issue register, ungated issue valid flop, beat sequence, read
@@ -73,8 +75,9 @@ Units
        and an east copy
    * - Tile buffer
      - ``u_tile_buffer``
-     - Four ``fakeregfile_128x64`` macros with per-bit write mask, read and
-       write port multiplexing between pixels and the sequencer
+     - Four ``fakeregfile_128x64`` macros with per-bit write mask, the bank
+       read register at their outputs, read and write port multiplexing
+       between pixels and the sequencer
    * - Blend lanes
      - ``gen_lane[i].u_lane``
      - ``LANES`` copies. Destination sample with clear substitution, factor
@@ -113,7 +116,8 @@ Pipeline
 --------
 
 Edges are counted in core cycles from the edge at which a record is accepted
-into the port register (edge 0). A pixel is processed in B = 16 / ``LANES``
+into the port register (edge 0), for a record that finds the input queue empty
+(see Prefetch register and bypass). A pixel is processed in B = 16 / ``LANES``
 beats (two at eight lanes, four at four lanes). The block is built with
 ``LANES`` = 4 (see Lane count). Lane i of eight handles word sample i of each
 beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
@@ -128,19 +132,20 @@ beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
    * - 0
      - Port register
    * - 1
-     - Queue write
+     - Prefetch register, written from the port register (bypass)
    * - 2
-     - Queue read address
-   * - 3
      - Head register, loaded together with its tile lookup and scoreboard
-       compare, which are made on the queue's read data in the cycle before.
+       compare, which are made on the prefetch register in the cycle before.
        The hold and converter stage 1 take place in the following cycle.
-   * - 4
+   * - 3
      - Issue register
+   * - 4 + k
+     - Read address of beat k captured by the banks
    * - 5
      - Converter stage 2 registered in a west and an east copy
    * - 5 + k
-     - Read address of beat k captured by the banks
+     - Bank read register: beat k's read data at the bank outputs (half a
+       word at four lanes)
    * - 6 + k
      - Lane stage 1 of beat k: clear substitution and factor select
    * - 7 + k
@@ -181,46 +186,91 @@ zero, so stage 3 only clamps the sign.
      - 2
      - 4
    * - Issue to last write (edges)
-     - 7
-     - 9
+     - 8
+     - 10
    * - Issue to the earliest issue on the same coarse pixel (edges)
+     - 7
+     - 8
+   * - Scoreboard entries
      - 6
      - 7
-   * - Scoreboard entries
-     - 5
-     - 6
    * - Pixels in flight, at most
      - 4
      - 3
 
-There is no queue bypass. A record always passes through the queue, so the
-latency is the same whether the queue is empty or not.
+The bank read register sits at the bank outputs and holds each beat's read
+data for lane stage 1, so no macro output reaches lane logic in the cycle of
+its read (see Memory timing model). At four lanes a beat is half a word, and
+the half is selected ahead of the register, which is then 128 bits wide.
+Everything that meets the read data in lane stage 1 moves one edge with it:
+converter stage 2, the beat register (valid, coverage, substitution and clear
+color) and the write-back address pipeline. The last write therefore comes at
+issue + 7 + (B - 1).
 
 Converter stage 1 runs from the head register in the hold cycle and is
-registered with the issue register at edge 4, so that stage 2 can be
-registered at edge 5 in two copies. The lanes of banks 0 and 2 take the west
-copy and the lanes of banks 1 and 3 the east copy. The plan placed the east
-copy east of the bank block, so that the color crossed it during cycle 4 to
-5. As placed, both copies lie west of the banks and the color crosses them in
-cycle 5 to 6 (see Floorplan).
+registered with the issue register at edge 3. Stage 2 is registered at edge 5
+in two copies, two edges after the issue, so that the color meets beat 0 in
+lane stage 1. The lanes of banks 0 and 2 take the west copy and the
+lanes of banks 1 and 3 the east copy. In the release 1.1 placement both
+copies lie west of the banks, and the color crosses the bank block after
+stage 2, on its way to lane stage 1 (see Floorplan).
+
+Prefetch register and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetch register holds the record that enters the head register next,
+with a valid flop of its own. The hazard compare and the tile lookup are both
+made from it in the cycle before the head loads, so the queue macros' read
+data, which arrives 344.7 ps after the clock under the memory timing model,
+only has to reach a register beside the macros.
+
+The prefetch register loads when it is empty or when its record moves to the
+head at the same edge. It then takes:
+
+* the port register's record, when the queue and its read stage are empty.
+  This is the bypass, and the record is not written to the queue.
+* otherwise the queue's read data, when the read stage holds a record.
+
+A record therefore bypasses the queue exactly when every record accepted
+before it has left the queue, so the order of acceptance is kept. A record
+that finds the queue or its read stage occupied is written to the queue at
+edge 1, read at edge 2 at the earliest and loaded into the prefetch register
+at edge 3, two edges later than a bypassed one. That happens only while an
+earlier record waits at the prefetch register or the head, so the latency of
+a conflict-free pixel is the one in the table above.
+
+The credit count for ``se_ready`` falls at each acceptance and rises for
+each record that leaves the port register's path into the queue, at a queue
+read or at a bypass, with the same delay in both cases. Without the credit
+for a bypass the count would lose one for each bypassed record, and after 64
+of them ``se_ready`` would stay low. The prefetch valid flop resets with the
+queue's pointers and valid flops, at the first edge of the core-domain reset.
 
 Hazard and scoreboard depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pixel issued at edge e reads beat k at e + 1 + k and writes it at
-e + 6 + k. A later pixel on the same coarse pixel, issued at e', reads beat k
-at e' + 1 + k. The banks return the old word when a read and a write of one
-address meet at one edge, so the read must come at least one edge after the
-write: e' + 1 + k >= e + 7 + k, which gives e' >= e + 6.
+A pixel issued at edge e reads beat k at e + 1 + k, holds it in the bank
+read register from e + 2 + k and writes it at e + 7 + k. A later pixel on the
+same coarse pixel, issued at e', reads beat k at e' + 1 + k. The banks return
+the old word when a read and a write of one address meet at one edge, so the
+read must come at least one edge after the write: e' + 1 + k >= e + 8 + k,
+which gives e' >= e + 7.
 
-The clear bit of a word is sampled with the read of each beat and drops with
-the write of the word's last beat. At eight lanes a word is one beat and the
-bound stays at e + 6. At four lanes the clear bit of row r drops with the
-write of beat 2r + 1, one edge after the left half is written, and the later
-pixel samples it with its read of beat 2r. This needs
-e' + 1 + 2r >= e + 8 + 2r, which gives e' >= e + 7. The scoreboard therefore
-holds the issue register and the 3 + B/2 issue slots before it, 4 + B/2
-entries in all (five at eight lanes, six at four).
+The clear bit of a word is sampled with the read of each beat and travels with
+the beat to lane stage 1. It drops with the write of the word's last beat. At
+eight lanes a word is one beat and the bound stays at e + 7. At four lanes the
+clear bit of row r drops with the write of beat 2r + 1 at e + 8 + 2r, one edge
+after the left half is written, and the later pixel samples it with its read
+of beat 2r at e' + 1 + 2r. This needs e' + 1 + 2r >= e + 9 + 2r, which gives
+e' >= e + 8. The scoreboard therefore holds the issue register and the 4 + B/2
+issue slots before it, 5 + B/2 entries in all (six at eight lanes, seven at
+four).
+
+For example, at four lanes pixel P issues at edge 3 and writes beat 1, the
+right half of row 0, at 11, where its clear bit drops. Pixel Q on the same
+coarse pixel may issue at 11 and read beat 0 at 12, after both halves and the
+clear bit are written. Issued at 10, Q would read row 0 at 11 and take the
+clear color of a word that P has already half written.
 
 The head's {tile address, coarse index} is compared with every valid entry.
 The tile address is compared rather than the slot, so the compare does not
@@ -228,7 +278,7 @@ wait for the tile lookup. The result is the same, because no tile changes
 slot while a pixel is in flight.
 
 The compare and the tile lookup are made one cycle early, on the record that
-is about to enter the head register (the queue's read data when the head
+is about to enter the head register (the prefetch register when the head
 advances, otherwise the head itself), and are registered with the head at
 the same edge. The scoreboard shifts by one entry at every edge, so the
 entries that the next head meets are known a cycle ahead: entry k + 1 after
@@ -247,10 +297,10 @@ recomputed on the held head. Assertions check that the registered matches
 equal a direct compare whenever the head is valid, and that the registered
 lookup equals a direct lookup whenever a pixel issues.
 
-The hold drives only the clock-gate enables of the head and issue registers,
-the queue read enable, the issue valid flop and the read-port busy flop, and
-selects between prepared next values of the queue read pointer, the
-registered lookup and the registered matches. The issue valid flop is not gated. It is loaded in each
+The hold drives only the clock-gate enables of the prefetch, head and issue
+registers, the queue read enable, the issue valid flop and the read-port busy
+flop, and selects between prepared next values of the queue read pointer, the
+prefetch valid flop, the registered lookup and the registered matches. The issue valid flop is not gated. It is loaded in each
 cycle with head valid and not hold, so a held pixel cannot issue twice.
 
 The scoreboard guards reads only. The retire count (pixels issued less pixels
@@ -379,9 +429,12 @@ reset pin. A flop with a reset is either ungated or behind a clock gate that
 is enabled while the domain is in reset, so that a closed gate cannot keep a
 stale valid bit through the reset.
 
-The behaviour of the ports during and after each reset, and the minimum reset
-length of 16 ns (17 ``core_clk`` or 8 ``fabric_clk`` cycles), are derived in the
-interface specification, section Resets.
+Every valid flop, the prefetch register's and the bank read register's
+included, resets at the first edge of its domain's reset, so the pipeline is
+empty one edge after the domain reset asserts, however deep it is. The
+behaviour of the ports during and after each reset, and the minimum reset
+length of 16 ns (17 ``core_clk`` or 8 ``fabric_clk`` cycles), are derived in
+the interface specification, section Resets.
 
 Test
 ----
@@ -485,8 +538,8 @@ Timing
    * - Uncertainty
      - 28 ps setup, 8 ps hold, both clocks
    * - On-chip variation
-     - 5% on cells and nets, 10% on the macros' delays, and from release 1.1
-       10% on their setup and hold times
+     - 5% on cells and nets. The macros carry the memory timing model in its
+       place.
    * - ``se_*``
      - 470 ps external delay on ``core_clk``, 10 fF load
    * - ``l2_*``
@@ -497,8 +550,8 @@ Timing
      - 20% of the period
    * - ``scan_en`` and ``test_mode``
      - Held at 0 in ``func``. In ``shift``, ``test_mode`` is held at 1 and
-       ``scan_en`` is an input with 20% of the period on both clocks (from
-       release 1.1, held at 1 before).
+       ``scan_en`` is an input with 20% of the period on each clock, timed in
+       each domain against that domain's clock.
    * - Functional ports in ``shift``
      - 2.0 ns
    * - Other inputs and loads
@@ -507,27 +560,253 @@ Timing
      - ``set_max_delay -ignore_clock_latency`` of one destination period,
        ``set_false_path -hold``
 
-The macros have a typical view only. Their timing at SS and FF is estimated
-from it with the 10% derate, so every figure that rests on a macro path is an
-estimate. The macros need 50 ps of hold at all corners.
+In ``shift`` mode ``scan_en`` is not held by case analysis, while
+``test_mode`` stays at 1. Shift, capture at 100 MHz and the enable's tree to
+every ``SE`` pin and clock-gate test enable are therefore timed at SS, TT and
+FF. The enable reaches the scan flops and clock gates of both domains, so it
+has an input delay on each clock, and each domain's pins are timed against
+their own clock. The paths that the other clock launches through ``scan_en``
+exist only because of the second input delay. They get exceptions of their
+own, written through ``scan_en``: a ``set_max_delay -ignore_clock_latency`` of
+one period of the capturing clock and a ``set_false_path -hold``. These take
+precedence over the crossing bounds between the clocks, so no ``SE`` or
+clock-gate test pin is timed by a crossing bound. Release 1.1 had the input
+delays without these exceptions, so its crossing bounds reached every such
+pin. A plain false path is not used, because sign-off requires every path
+between the two clocks to keep a bound. On the release 1.1 database sign-off
+counts 23 exceptions and 23,750 excepted endpoints with these constraints,
+against 19 and 12,100 with those of release 1.1. It counts every endpoint that
+an exception's pattern reaches, so the crossing bounds still count the 5,605
+``core_clk`` and 220 ``fabric_clk`` pins behind ``scan_en`` that the new
+exceptions govern, and the new exceptions count them again.
 
-Two constraints apply from release 1.1 on. They are a patch of the frozen
-flow's constraints (``eco/integration_constraints.patch``), applied to copies
-of both modes' files, so that the frozen flow still rebuilds its own
-database. In ``shift`` mode ``scan_en`` is no longer held by case analysis.
-It is timed against both clocks, because it reaches the scan flops and clock
-gates of both domains, while ``test_mode`` stays at 1. Shift, capture at
-100 MHz and the enable's tree to every ``SE`` pin and clock-gate test enable
-are then timed at SS, TT and FF. In both modes the macros' setup and hold
-times carry the same 10% as their delays, because they come from the same
-typical view. OpenSTA scales a setup time by the late check derate and a hold
-time by the early one, so both are set to 1.10 on the macros' check arcs.
+The known long paths are the queue read into the prefetch register, the
+hazard compare and tile lookup from it, the hold, the bank read into the bank
+read register, the color broadcast across the bank block, and the fill and
+eviction data across the die. Each is registered as the pipeline table
+shows.
 
-The known long paths are the queue read into the registered hazard compare
-and tile lookup, the hold, the macro read to lane stage 1 (218 ps
-clock-to-output plus derate), the color broadcast across the
-bank block, and the fill and eviction data across the die. Each is registered
-as the pipeline table shows.
+Memory timing model
+~~~~~~~~~~~~~~~~~~~
+
+The register-file macros have a typical view only. It gives 218 ps from
+``rclk`` to ``rdata_out`` and 50 ps of setup and of hold on every input,
+whatever the slew and load. Sign-off at SS and FF therefore uses a model of
+the macros in the constraints of both modes. Every macro arc is scaled by the
+ratio between TT and the corner at which it is tightest, taken from the kit's
+RVT scan flop (``SDFHx1_ASAP7_75t_R``, ``CLK`` to ``QN``, Liberty
+``asap7sc7p5t_SEQ_RVT_{TT,SS,FF}_nldm_220123``). Figures that rest on a macro
+path are still estimates.
+
+The ratio is read at 20 ps input slew, which is an index of the tables, and at
+9.95 fF, the median load of the 356 connected macro read-data nets of the
+release 1.1 database at SS. The load lies between the indices 5.76 and
+11.52 fF, so each delay is interpolated linearly with a weight of
+(9.95 - 5.76) / (11.52 - 5.76) = 0.727.
+
+.. list-table:: ``SDFHx1`` clock to ``QN`` at 20 ps (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Rise at 5.76 / 11.52 fF
+     - Rise at 9.95 fF
+     - Fall at 5.76 / 11.52 fF
+     - Fall at 9.95 fF
+   * - TT
+     - 79.35 / 103.03
+     - 96.58
+     - 78.22 / 98.98
+     - 93.32
+   * - SS
+     - 117.70 / 155.76
+     - 145.39
+     - 117.77 / 149.08
+     - 140.55
+   * - FF
+     - 56.76 / 72.75
+     - 68.39
+     - 55.80 / 70.62
+     - 66.58
+
+The SS ratios are 1.505 (rise) and 1.506 (fall), and the FF ratios 0.708
+(rise) and 0.713 (fall). The macro arcs have equal rise and fall delays and a
+library-cell derate acts on both edges, so the late factor takes the larger
+SS ratio and the early factor the smaller FF ratio. OpenSTA applies a
+library-cell derate in place of the global 5% OCV, not on top of it, so the
+OCV is multiplied in: 1.506 x 1.05 = 1.581 late and 0.708 x 0.95 = 0.673 early.
+The SDC cannot choose a derate by corner, so both factors apply at every
+corner and are pessimistic at TT and FF.
+
+.. list-table:: Macro arcs under the model
+   :header-rows: 1
+   :widths: 34 14 16 18 18
+
+   * - Arc and derate
+     - Factor
+     - Typical view
+     - Release 1.1
+     - Revision 2
+   * - Clock to output, late (``-cell_delay -late``)
+     - 1.581
+     - 218 ps
+     - 239.8 ps
+     - 344.7 ps
+   * - Clock to output, early (``-cell_delay -early``)
+     - 0.673
+     - 218 ps
+     - 196.2 ps
+     - 146.7 ps
+   * - Setup (``-cell_check -late``)
+     - 1.581
+     - 50 ps
+     - 55.0 ps
+     - 79.1 ps
+   * - Hold (``-cell_check -early``)
+     - 1.581
+     - 50 ps
+     - 55.0 ps
+     - 79.1 ps
+
+OpenSTA scales a hold time by the early check derate. The hold check derate is
+therefore set to the late factor, because the larger of the two factors is the
+pessimistic one for a hold time.
+
+The ratio grows with the load. At 2.88 fF, an index of the tables, the rise
+ratio is 1.462 and the fall ratio 1.500. At 19.2 fF, the 90th percentile of the
+read-data loads, the rise ratio is 1.536, which would give a late factor of
+1.613 and 7.0 ps more clock-to-output than the model. That spread is covered
+by the guard share of the macro paths (see Guard slack and risk groups).
+
+Macro paths under the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model was timed on the routed database of release 1.1 (run
+``lanes4_integration_release``, ``build/eco_integration/6_final`` with
+sign-off's extraction), with the constraints of both modes and of release 1.1
+for comparison, in one OpenSTA session a mode and corner. The table gives
+every group of paths launched from or captured at a macro that has an
+endpoint under 94 ps of setup slack at SS, or that carries the worst hold.
+Setup is the ``func`` figure, because ``shift`` at 10 ns has no macro path
+under 400 ps. Hold is the same in both modes. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Group
+     - Setup at SS, release 1.1 constraints
+     - Setup at SS, model
+     - Endpoints under 94 ps
+     - Hold at SS, model
+     - Hold at FF, model
+   * - Read-modify-write: bank read to lane stage 1
+     - 40.1
+     - -64.7
+     - 229
+     - 97.2
+     - 117.3
+   * - Hazard: queue read to the compare and the head register
+     - 334.2
+     - 229.3
+     - 0
+     - 58.6
+     - 94.0
+   * - West to east: queue read into the tile directory
+     - 269.8
+     - 164.9
+     - 0
+     - over 150
+     - over 150
+   * - Eviction read into the skid buffer
+     - over 400
+     - 340.1
+     - 0
+     - 111.0
+     - 127.6
+   * - Bank write inputs from the L2 engine (fill): mask, data, address and
+       enable
+     - 62.3
+     - 38.2
+     - 214
+     - 81.5
+     - -10.9
+   * - Bank write inputs from the lanes and the write-back: mask, data,
+       address and enable
+     - 339.7
+     - 315.6
+     - 0
+     - 73.1
+     - -11.1
+   * - Bank read address and enable from the issue unit and the L2 engine
+     - 70.4
+     - 46.3
+     - 2
+     - 78.2
+     - -2.4
+   * - Queue write data, address and enable from the input stage
+     - over 400
+     - over 400
+     - 0
+     - 67.7
+     - -12.2
+   * - Queue read address and enable
+     - 138.8
+     - 114.7
+     - 0
+     - 95.0
+     - 0.8
+
+The worst read-modify-write path runs from ``u_tile_buffer/u_bank2`` through
+the clear substitution into ``gen_lane[0].u_lane/select_source_factor[5]``.
+The macro's clock-to-output grows by 104.9 ps under the model, which turns
+40.1 ps into -64.7 ps. The queue's read paths lose the same 104.9 ps and keep
+more than 160 ps. The macro inputs lose the 24.1 ps of the larger setup and
+hold checks, so the fill's write enable into the bank masks keeps 38.2 ps,
+and 311 hold endpoints at FF fall under 10 ps, 164 of them below zero (worst
+-12.2 ps at ``u_input_queue/u_ram_high`` ``wdata_in[0]``). The hold repair
+of the flow, with both modes loaded, adds delay on these inputs. The FF figures
+were read with an early factor of 0.674, 0.2 ps above the final 0.673 on a
+macro's clock-to-output.
+
+Revision 2 moves the two read paths that the model breaks. The bank read
+register sits at the bank outputs, so the bank read only has to reach a flop
+beside the macro, and lane stage 1 starts from that flop. The prefetch
+register does the same for the queue read, and the compare and the lookup
+start from it. With the flop's clock-to-output at SS of about 85 ps in place
+of 344.7 ps, the estimates for the rebuilt database are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Setup at SS, estimate
+     - Basis
+   * - Bank read into the bank read register
+     - about 500 ps
+     - 943 - 28 - 344.7 ps, less wire and setup
+   * - Bank read register to lane stage 1
+     - about 195 ps
+     - -64.7 + 344.7 - 85 ps
+   * - Queue read into the prefetch register
+     - about 500 ps
+     - as the bank read
+   * - Prefetch register to the compare and the head
+     - about 490 ps
+     - 229.3 + 344.7 - 85 ps
+   * - Prefetch register into the tile directory
+     - about 425 ps
+     - 164.9 + 344.7 - 85 ps
+   * - Fill writes into the bank inputs
+     - about 38 ps
+     - unchanged by the revision
+
+These estimates assume the release 1.1 placement of the units and the same
+wire. They are replaced by the sign-off figures of the rebuilt database.
+
+Repair of the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timing is repaired after the tree on placement estimates and after global
 routing on global-route estimates, with 5 ps of setup and 15 ps of hold margin.
@@ -538,9 +817,6 @@ buffers that share out a lane multiplier's operand, and the remaining
 ``BUFx10`` drove 106 loads at 419 ps as routed.
 What the routed block still misses is repaired on its extracted parasitics, in
 two stages of their own after the flow.
-
-Repair of the routed block
-~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Vt repair (``flow/vt_repair.tcl``, ``make repair``) runs on every build.
 It reads the flow's ``6_final`` database and SPEF for SS and FF and looks for
@@ -719,6 +995,51 @@ would give from the current synthesis is printed beside it for comparison.
 ``make signoff`` runs the floorplan check, which compares the placed die with
 the frozen figures.
 
+Utilization and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 keeps the die, core, pin placement, macro placement and bump array
+of release 1.1, because the chip tiles 32 slices and abuts the L2 slice. The
+floorplan check holds the synthesized-area utilization (every cell of the
+synthesized netlist at its master's area, macros included, over the core of
+16,068 um\ :sup:`2`) to 52 +/- 1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Revision 2
+   * - Synthesized-area utilization
+     - 51.9% (floorplan run ``lanes4_lookup``)
+     - About 52.6% (estimate)
+   * - Spare cells
+     - None
+     - About 1% of cells, about 40 um\ :sup:`2`
+       (estimate), reported apart
+
+The revision adds about 310 flops (the bank read register of 128 bits, the
+prefetch register of 100 bits and its valid, one more beat-register and
+write-back stage and one more scoreboard entry), the bypass multiplexer of
+100 bits and the half-word select of 128 bits ahead of the bank read
+register. At the synthesized flop's 0.29 um\ :sup:`2` and about
+0.09 um\ :sup:`2` a multiplexer bit this is about 110 um\ :sup:`2`, or 0.7
+points of the core. The design review put it at 0.9 points (52.8%),
+which still leaves 0.2 points below the check's ceiling of 53%. The figure
+must be read from the first synthesis of revision 2 before the floorplan is
+run.
+
+Spare cells are inserted after the synthesized-area check, so that they do
+not count against it, and are reported apart in the floorplan and Vt reports
+with their count and area. They are groups of tied-off gates (two-input NAND
+and NOR, AND-OR, inverters and buffers of drive 1 and 2) placed on a regular
+grid over the core, one group about every 15 um in each direction, so that a
+later metal-only change finds gates within reach of every region. They come
+to about 1% of the cells (about 500), and about 0.25 points of placed
+utilization (estimate). Scan flops are added to the groups only if the scan
+and structure checks accept them unconnected to any chain.
+
 Power grid
 ----------
 
@@ -787,17 +1108,19 @@ Sizes and margins
    * - Input queue
      - 64 records
      - Two 64x64 macros. The credit starts at 64, falls at each acceptance
-       and rises at each queue read. ``se_ready`` is registered from the next
-       credit value, so the whole depth is used and no slack entry is needed.
+       and rises at each queue read and at each bypass into the prefetch
+       register. ``se_ready`` is registered from the next credit value, so the
+       whole depth is used and no slack entry is needed.
    * - Scoreboard
-     - 6 issue slots
-     - 4 + B/2. A pixel issued at e may be followed on its address at e + 7
-       at four lanes, and at e + 6 with five slots at eight lanes (see Hazard
+     - 7 entries
+     - 5 + B/2. A pixel issued at e may be followed on its address at e + 8
+       at four lanes, and at e + 7 with six entries at eight lanes (see Hazard
        and scoreboard depth).
    * - Retire count
      - 3 bits
      - At most 3 pixels are in flight at four lanes (issue every 4 cycles,
-       9 edges from issue to last write) and 4 at eight lanes.
+       10 edges from issue to last write) and 4 at eight lanes (every 2
+       cycles, 8 edges).
    * - Eviction skid buffer
      - 4 beats
      - A four-edge credit loop at one beat a cycle (see Skid buffer depth).
@@ -842,8 +1165,9 @@ six macros included:
      - 7,318
 
 ``LANES`` is therefore 4. Throughput halves to one pixel every four cycles,
-and the last write moves to edge 13 of the 14 allowed. The ``+test=workload``
-bench run measures 4 cycles per pixel and 13 cycles of latency at four lanes.
+and the last write of a record that finds the queue empty comes at edge 13 of
+the 14 allowed. The ``+test=workload`` bench run measured 4 cycles per pixel
+and 13 cycles of latency at four lanes in release 1.1.
 
 Vt and leakage recovery
 -----------------------
@@ -939,13 +1263,14 @@ the swap script and the leakage report both read.
        sign-off's extraction, so 10 ps, about 1% of the period, covers a
        difference between the two that the ECO cannot see.
    * - Read-modify-write
-     - 90 ps
-     - The macros have only a typical view, which sign-off derates by 10% at
-       SS (218 ps clock-to-output becomes 240 ps). The kit's RVT scan flop
-       slows by a factor of 1.46 from TT to SS (``SDFHx1`` clock to ``QN`` at
-       20 ps input slew), and a macro that slowed alike would take 318 ps,
-       78 ps more than the derated view. The share is the guard plus that
-       estimate, 88 ps, rounded up.
+     - 20 ps
+     - The constraints carry the memory timing model, so sign-off already
+       times the macros at their SS estimate. The share is the guard plus
+       the model's spread over the read-data loads. At the 90th-percentile
+       load of 19.2 fF the flop ratio gives a late factor of 1.613, which
+       adds 7.0 ps of clock-to-output and 1.6 ps of setup to the model,
+       18.6 ps with the guard, rounded up. Up to release 1.1 the share was
+       90 ps, the guard plus the 78 ps that a derate of 1.10 left out.
    * - Hazard hold, color broadcast, west to east
      - 25 ps
      - These paths cross the bank block. In ``lanes4_signoff`` the worst path
@@ -972,13 +1297,15 @@ defined by the names of their start and end pins.
        enables of ``u_input_queue/u_head_gate``, ``u_issue/u_issue_gate`` and
        ``u_converter/u_align_gate``, the registers ``u_issue/issue_valid``,
        ``u_issue/read_port_busy``, ``u_input_queue/read_pointer``,
-       ``read_valid`` and ``head_valid``, and the queue macros' ``ren_in``
-       and ``raddr_in``
+       ``read_valid`` and ``head_valid``, the prefetch register's valid flop
+       and clock-gate enable, and the queue macros' ``ren_in`` and
+       ``raddr_in``
    * - Read-modify-write
-     - Tile-bank macros (``rclk``) for the read, lane and ``u_write_back``
-       registers for the write
-     - Lane registers for the read, the tile-bank macros' ``wdata_in`` and
-       ``wmask_in`` for the write
+     - Tile-bank macros (``rclk``) and the bank read register for the read,
+       lane, ``u_write_back`` and ``u_l2_engine`` registers for the write
+     - The bank read register and lane registers for the read, the
+       tile-bank macros' ``wdata_in``, ``wmask_in``, ``waddr_in`` and
+       ``wen_in`` for the write
    * - Color broadcast
      - ``u_converter/color_west*`` and ``color_east*``
      - Lane registers
@@ -987,6 +1314,52 @@ defined by the names of their start and end pins.
        ``u_hazard``, lanes 0 and 1, and the queue macros
      - Registers and clock-gate enables of lanes 2 and 3, ``u_l2_engine``,
        ``u_issue``, ``u_directory``, ``u_metadata`` and ``u_write_back``
+
+The shares and groups are derived again whenever the macro model or the
+pipeline changes. Each group's worst setup slack at SS is read with the
+group definitions on the latest routed database, under the constraints that
+sign-off uses, and compared with the share. The table gives the figures on the
+routed database of release 1.1 (run ``lanes4_integration_release``) under
+the constraints of release 1.1 and under the model, and estimates for the
+rebuilt database of revision 2. The estimates keep the release 1.1
+placement and replace each macro output that now ends at a flop by that
+flop's clock-to-output (see Macro paths under the model).
+
+.. list-table:: Risk groups, worst setup slack at SS (ps)
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Group
+     - Share
+     - Release 1.1 constraints
+     - Model
+     - Revision 2, estimate
+   * - Hazard hold
+     - 25
+     - 70.3
+     - 70.3
+     - about 70
+   * - Read-modify-write
+     - 20
+     - 40.1
+     - -64.7
+     - about 38 (fill writes)
+   * - Color broadcast
+     - 25
+     - 126.2
+     - 126.2
+     - about 126
+   * - West to east
+     - 25
+     - 32.7
+     - 32.7
+     - about 33
+
+The read-modify-write group is the only one that the model puts under its
+share, and the bank read register takes it back above. In revision 2 its
+worst path is expected to be the fill write into the bank masks, which the
+revision does not change. The west-to-east and hazard groups are set by
+paths that do not start at a macro, so the model moves them little.
 
 The groups follow the signed-off placement (see Floorplan). In
 ``lanes4_release`` the centroids of the issue unit, tile directory and

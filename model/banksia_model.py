@@ -450,6 +450,9 @@ class Block:
 
 # timing
 
+QUEUE_RECORDS = 64
+
+
 def beats_per_pixel(lanes):
     assert lanes in (4, 8)
     return 16 // lanes
@@ -458,32 +461,90 @@ def beats_per_pixel(lanes):
 def same_address_spacing(lanes):
     """Edges from one issue to the earliest issue of a pixel on the same coarse pixel.
 
-    A word's clear bit drops with its last write, which at four lanes is the
-    second half-beat, so the spacing grows by one there.
+    Beat k is read at e + 1 + k and written at e + 7 + k, and a later read must
+    come one edge after the write. A word's clear bit drops with its last write,
+    which at four lanes is the second half-beat, so the spacing grows by one there.
     """
-    return 5 + beats_per_pixel(lanes) // 2
+    return 6 + beats_per_pixel(lanes) // 2
+
+
+def scoreboard_entries(lanes):
+    """The issue register and the older issue slots that the head is compared with."""
+    return same_address_spacing(lanes) - 1
 
 
 def schedule(records, lanes=8):
-    """Issue and last-write edges of resident pixels, with no command or tile traffic.
+    """Acceptance, issue and last-write edges of resident pixels, with no command or tile traffic.
 
-    Each record is (acceptance edge, tile, coarse). The head register holds a
-    record three edges after acceptance, so issue is no earlier than four edges
-    after it, one pixel issues every 16 / LANES edges, and a pixel waits for
-    the spacing after the last issue on its coarse pixel.
+    Each record is (offer edge, tile, coarse), in order. A record is accepted at
+    the first edge from its offer at which se_ready is high. The front end runs
+    edge by edge: a record that finds the queue and its read stage empty, and the
+    prefetch register free or loading the head, is written into the prefetch
+    register at the next edge, and any other one passes through the queue macro. The head loads from the
+    prefetch register, one pixel issues every 16 / LANES edges, and a pixel
+    waits for the spacing after the last issue on its coarse pixel.
     """
     beats = beats_per_pixel(lanes)
     spacing = same_address_spacing(lanes)
+    accepted = [None] * len(records)
+    issued = [None] * len(records)
     last_issue = {}
     previous = None
-    result = []
-    for accepted, tile, coarse in records:
-        issue = accepted + 4
-        if previous is not None:
-            issue = max(issue, previous + 1, previous + beats)
-        if (tile, coarse) in last_issue:
-            issue = max(issue, last_issue[(tile, coarse)] + spacing)
-        previous = issue
-        last_issue[(tile, coarse)] = issue
-        result.append((issue, issue + 6 + beats - 1))
-    return result
+    port = None
+    queue = []
+    read_stage = None
+    prefetch = None
+    head = None
+    credit = QUEUE_RECORDS
+    credit_late = False
+    se_ready = True
+    offered = 0
+    edge = 0
+    while None in issued:
+        if edge > max(record[0] for record in records) + 16 * len(records) + 64:
+            raise RuntimeError("records still waiting at edge %d" % edge)
+
+        # hold and issue
+        issue_take = False
+        if head is not None:
+            tile, coarse = records[head][1:]
+            issue_take = previous is None or edge >= previous + beats
+            if (tile, coarse) in last_issue:
+                issue_take = issue_take and edge >= last_issue[(tile, coarse)] + spacing
+        if issue_take:
+            issued[head] = edge
+            previous = edge
+            last_issue[records[head][1:]] = edge
+
+        # head, prefetch, read stage and queue
+        head_load = (head is None or issue_take) and prefetch is not None
+        prefetch_open = prefetch is None or head_load
+        record_read = (read_stage is None or prefetch_open) and len(queue) > 0
+        bypass = port is not None and not queue and read_stage is None and prefetch_open
+        if head is None or issue_take:
+            head = prefetch if head_load else None
+        if prefetch_open:
+            prefetch = read_stage
+        if read_stage is None or prefetch_open:
+            read_stage = queue.pop(0) if record_read else None
+        if bypass:
+            prefetch = port
+        elif port is not None:
+            assert len(queue) < QUEUE_RECORDS
+            queue.append(port)
+
+        # port register and credit
+        accept = se_ready and offered < len(records) and records[offered][0] <= edge
+        port = None
+        if accept:
+            accepted[offered] = edge
+            port = offered
+            offered += 1
+        credit_taken = credit - 1 if accept else credit
+        assert credit_taken >= 0
+        credit = credit_taken + 1 if credit_late else credit_taken
+        se_ready = credit_late or credit_taken != 0
+        credit_late = record_read or bypass
+        edge += 1
+
+    return [(accepted[i], issued[i], issued[i] + 7 + beats - 1) for i in range(len(records))]

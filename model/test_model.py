@@ -257,20 +257,47 @@ def test_dropped_count_saturates():
 # timing
 
 def test_conflict_free_latency():
-    assert model.schedule([(0, 1, 0)], lanes=8) == [(4, 11)]
-    assert model.schedule([(0, 1, 0)], lanes=4) == [(4, 13)]
+    assert model.schedule([(0, 1, 0)], lanes=8) == [(0, 3, 11)]
+    assert model.schedule([(0, 1, 0)], lanes=4) == [(0, 3, 13)]
 
 
 def test_issue_rate():
     stream = [(edge, 1, edge % 16) for edge in range(8)]
-    issues = [issue for issue, _ in model.schedule(stream, lanes=8)]
-    assert issues == [4, 6, 8, 10, 12, 14, 16, 18]
+    issues = [issue for _, issue, _ in model.schedule(stream, lanes=8)]
+    assert issues == [3, 5, 7, 9, 11, 13, 15, 17]
+    issues = [issue for _, issue, _ in model.schedule(stream, lanes=4)]
+    assert issues == [3, 7, 11, 15, 19, 23, 27, 31]
 
 
 def test_same_address_spacing():
-    assert model.schedule([(0, 1, 3), (1, 1, 3)], lanes=8) == [(4, 11), (10, 17)]
-    assert model.schedule([(0, 1, 3), (1, 1, 3)], lanes=4) == [(4, 13), (11, 20)]
-    assert model.schedule([(0, 1, 3), (1, 2, 3)], lanes=8) == [(4, 11), (6, 13)]
+    assert model.same_address_spacing(8) == 7
+    assert model.same_address_spacing(4) == 8
+    assert model.scoreboard_entries(8) == 6
+    assert model.scoreboard_entries(4) == 7
+    assert model.schedule([(0, 1, 3), (1, 1, 3)], lanes=8) == [(0, 3, 11), (1, 10, 18)]
+    assert model.schedule([(0, 1, 3), (1, 1, 3)], lanes=4) == [(0, 3, 13), (1, 11, 21)]
+    assert model.schedule([(0, 1, 3), (1, 2, 3)], lanes=8) == [(0, 3, 11), (1, 5, 13)]
+
+
+def test_records_one_cycle_apart():
+    assert model.schedule([(0, 1, 0), (1, 1, 1)], lanes=4) == [(0, 3, 13), (1, 7, 17)]
+
+
+def test_bypass_returns_credit():
+    # every record at the issue rate takes the bypass, so no credit may be lost
+    for lanes in (4, 8):
+        spacing = 16 // lanes
+        stream = [(spacing * index, 1, index % 16) for index in range(70)]
+        for accepted, issue, last_write in model.schedule(stream, lanes=lanes):
+            assert accepted % spacing == 0
+            assert last_write - accepted == (13 if lanes == 4 else 11)
+
+
+def test_full_queue_stops_port():
+    stream = [(0, 1, index % 16) for index in range(100)]
+    accepted = [edge for edge, _, _ in model.schedule(stream, lanes=4)]
+    assert accepted[:88] == list(range(88))
+    assert accepted[88:92] == [89, 93, 97, 101]
 
 
 # vector file

@@ -8,8 +8,8 @@ module banksia_hazard_tracker #(
   input  logic        head_load,
   input  logic [15:0] head_tile,
   input  logic [3:0]  head_coarse,
-  input  logic [15:0] read_tile,
-  input  logic [3:0]  read_coarse,
+  input  logic [15:0] prefetch_tile,
+  input  logic [3:0]  prefetch_coarse,
   input  logic        lookup_hit,
   input  logic        lookup_valid,
   input  logic        sequencer_busy,
@@ -21,16 +21,16 @@ module banksia_hazard_tracker #(
   output logic        retired
 );
 
-  // a pixel issued at edge e reads beat k at e + 1 + k and writes it at e + 6 + k, and the word's clear bit drops
-  // with its last beat, so a same-address pixel may issue at e + 5 + Beats / 2 at the earliest
+  // a pixel issued at edge e reads beat k at e + 1 + k and writes it at e + 7 + k, and the word's clear bit drops
+  // with its last beat, so a same-address pixel may issue at e + 6 + Beats / 2 at the earliest
   localparam int Beats = 16 / LANES;
-  localparam int Depth = 4 + Beats / 2;
+  localparam int Depth = 5 + Beats / 2;
 
   logic [Depth-1:0]       entry_valid;
   logic [Depth-1:0][19:0] entry_address;
   logic [19:0]            head_address;
-  logic [19:0]            read_address;
-  logic [Depth-1:0]       read_match;
+  logic [19:0]            prefetch_address;
+  logic [Depth-1:0]       prefetch_match;
   logic [Depth-1:0]       head_match;
   logic [Depth-1:0]       entry_match;
   logic [Depth-1:0]       entry_check;
@@ -42,7 +42,7 @@ module banksia_hazard_tracker #(
   // entry 0 is the issue register, with its address loaded from the head at every edge to match the pixel
   // that the issue valid flop marks
   assign head_address = {head_tile, head_coarse};
-  assign read_address = {read_tile, read_coarse};
+  assign prefetch_address = {prefetch_tile, prefetch_coarse};
   assign entry_valid[0] = issue_valid;
 
   always_ff @(posedge core_clk) begin
@@ -59,13 +59,14 @@ module banksia_hazard_tracker #(
 
   // compare one cycle ahead
   // The scoreboard shifts by one entry at every edge, so the match of the next head with each entry
-  // is known a cycle early. Both possible next heads are compared and the late head load selects,
-  // through an and-or so that synthesis does not share one compare behind a multiplexer.
-  assign read_match[0] = issue_take && read_address == head_address;
+  // is known a cycle early. Both possible next heads, the prefetch register and the head itself, are
+  // compared and the late head load selects, through an and-or so that synthesis does not share one
+  // compare behind a multiplexer.
+  assign prefetch_match[0] = issue_take && prefetch_address == head_address;
   assign head_match[0] = 1'b0;
 
   for (genvar entry = 1; entry < Depth; entry++) begin : gen_compare
-    assign read_match[entry] = entry_valid[entry-1] && entry_address[entry-1] == read_address;
+    assign prefetch_match[entry] = entry_valid[entry-1] && entry_address[entry-1] == prefetch_address;
     assign head_match[entry] = entry_valid[entry-1] && entry_address[entry-1] == head_address;
   end
 
@@ -73,7 +74,7 @@ module banksia_hazard_tracker #(
     if (!rst_n) begin
       entry_match <= '0;
     end else begin
-      entry_match <= ({Depth{head_load}} & read_match) | ({Depth{!head_load}} & head_match);
+      entry_match <= ({Depth{head_load}} & prefetch_match) | ({Depth{!head_load}} & head_match);
     end
   end
 
@@ -101,5 +102,6 @@ module banksia_hazard_tracker #(
   assert property (@(posedge core_clk) disable iff (!rst_n) !head_valid || entry_match == entry_check);
   assert property (@(posedge core_clk) disable iff (!rst_n) !issue_take || !conflict);
   assert property (@(posedge core_clk) disable iff (!rst_n) !pixel_retire || retire_count != 3'd0);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !issue_valid || retire_count != 3'd7);
 
 endmodule

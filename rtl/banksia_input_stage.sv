@@ -8,6 +8,7 @@ module banksia_input_stage (
 
   input  logic        accept_stop,
   input  logic        record_read,
+  input  logic        record_bypass,
 
   output logic        port_valid,
   output logic [99:0] port_record,
@@ -15,7 +16,7 @@ module banksia_input_stage (
 );
 
   logic       accept;
-  logic       record_read_late;
+  logic       credit_return;
   logic [6:0] credit;
   logic [6:0] credit_taken;
   logic [6:0] credit_returned;
@@ -36,12 +37,13 @@ module banksia_input_stage (
   end
 
   // credit count
-  // the queue read comes late in the cycle from the hold, so its credit returns one cycle later
+  // A queue read or a bypass comes late in the cycle from the hold, so its credit returns one cycle later. A
+  // bypassed record returns its credit like a read, or 64 of them would stop the port for good.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      record_read_late <= 1'b0;
+      credit_return <= 1'b0;
     end else begin
-      record_read_late <= record_read;
+      credit_return <= record_read || record_bypass;
     end
   end
 
@@ -53,8 +55,8 @@ module banksia_input_stage (
       credit <= 7'd64;
       se_ready <= 1'b0;
     end else begin
-      credit <= record_read_late ? credit_returned : credit_taken;
-      se_ready <= !accept_stop && (record_read_late || credit_taken != 7'd0);
+      credit <= credit_return ? credit_returned : credit_taken;
+      se_ready <= !accept_stop && (credit_return || credit_taken != 7'd0);
     end
   end
 
@@ -62,5 +64,8 @@ module banksia_input_stage (
 
   assert property (@(posedge core_clk) disable iff (!rst_n) credit <= 7'd64);
   assert property (@(posedge core_clk) disable iff (!rst_n) !accept || credit != 7'd0);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !credit_return || credit != 7'd64);
+  assert property (@(posedge core_clk) disable iff (!rst_n) !(record_read && record_bypass));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !record_bypass || port_valid);
 
 endmodule

@@ -11,6 +11,7 @@ module banksia_issue_unit #(
   input  logic [1:0]       lookup_slot,
   output logic             issue_valid,
   output logic             read_port_busy,
+  output logic             color_load,
 
   input  logic [127:0]     clear_bits,
   input  logic [127:0]     clear_colors,
@@ -23,9 +24,11 @@ module banksia_issue_unit #(
   output logic             beat_last,
   output logic             beat_write,
   output logic             beat_half,
-  output logic [LANES-1:0] beat_cover,
-  output logic             beat_substitute,
-  output logic [31:0]      beat_clear_color
+
+  output logic             lane_beat_valid,
+  output logic [LANES-1:0] lane_beat_cover,
+  output logic             lane_beat_substitute,
+  output logic [31:0]      lane_beat_clear_color
 );
 
   localparam int Beats = 16 / LANES;
@@ -44,6 +47,10 @@ module banksia_issue_unit #(
   logic                read_half;
   logic [7:0]          word_cover;
   logic                beat_clk;
+  logic [LANES-1:0]    beat_cover;
+  logic                beat_substitute;
+  logic [31:0]         beat_clear_color;
+  logic                lane_beat_clk;
 
   // issue register
   banksia_clock_gate u_issue_gate (
@@ -129,7 +136,34 @@ module banksia_issue_unit #(
     end
   end
 
+  // lane beat register
+  // The beat moves on with the bank read register, so the clear bit and color sampled with the read meet
+  // the read data in lane stage 1.
+  banksia_clock_gate u_lane_beat_gate (
+    .clk         (core_clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_beat_clk)
+  );
+
+  always_ff @(posedge lane_beat_clk) begin
+    lane_beat_cover <= beat_cover;
+    lane_beat_substitute <= beat_substitute;
+    lane_beat_clear_color <= beat_clear_color;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_beat_valid <= 1'b0;
+      color_load <= 1'b0;
+    end else begin
+      lane_beat_valid <= beat_valid;
+      color_load <= issue_valid;
+    end
+  end
+
   assert property (@(posedge core_clk) disable iff (!rst_n) !issue_take || !read_port_busy);
   assert property (@(posedge core_clk) disable iff (!rst_n) read_port_busy == (issue_valid || (beat_active && beat_count != LastBeat)));
+  assert property (@(posedge core_clk) disable iff (!rst_n) !color_load || beat_valid);
 
 endmodule

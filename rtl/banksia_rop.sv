@@ -65,6 +65,7 @@ module banksia_rop #(
   // input stage and queue
   logic                accept_stop;
   logic                record_read;
+  logic                record_bypass;
   logic                port_valid;
   logic [99:0]         port_record;
   logic                input_idle;
@@ -76,14 +77,15 @@ module banksia_rop #(
   logic [15:0]         head_cover;
   logic [3:0]          head_coarse;
   logic [15:0]         head_tile;
-  logic [3:0]          read_coarse;
-  logic [15:0]         read_tile;
+  logic [3:0]          prefetch_coarse;
+  logic [15:0]         prefetch_tile;
   logic                queue_idle;
 
   // hazard and issue
   logic                issue_take;
   logic                issue_valid;
   logic                read_port_busy;
+  logic                color_load;
   logic                retired;
   logic                pipe_read_enable;
   logic [6:0]          pipe_read_address;
@@ -92,9 +94,10 @@ module banksia_rop #(
   logic                beat_last;
   logic                beat_write;
   logic                beat_half;
-  logic [LANES-1:0]    beat_cover;
-  logic                beat_substitute;
-  logic [31:0]         beat_clear_color;
+  logic                lane_beat_valid;
+  logic [LANES-1:0]    lane_beat_cover;
+  logic                lane_beat_substitute;
+  logic [31:0]         lane_beat_clear_color;
 
   // converter and lanes
   logic [31:0]         color_west;
@@ -191,33 +194,35 @@ module banksia_rop #(
 
   // input stage
   banksia_input_stage u_input_stage (
-    .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .se_valid    (se_valid),
-    .se_ready    (se_ready),
-    .se_record   (se_data[99:0]),
-    .accept_stop (accept_stop),
-    .record_read (record_read),
-    .port_valid  (port_valid),
-    .port_record (port_record),
-    .input_idle  (input_idle)
+    .core_clk      (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .se_valid      (se_valid),
+    .se_ready      (se_ready),
+    .se_record     (se_data[99:0]),
+    .accept_stop   (accept_stop),
+    .record_read   (record_read),
+    .record_bypass (record_bypass),
+    .port_valid    (port_valid),
+    .port_record   (port_record),
+    .input_idle    (input_idle)
   );
 
-  // input queue and head register
+  // input queue, prefetch and head register
   banksia_input_queue u_input_queue (
-    .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
-    .scan_en      (scan_en),
-    .write_enable (port_valid),
-    .write_record (port_record),
-    .head_take    (issue_take),
-    .record_read  (record_read),
-    .read_tile    (read_tile),
-    .read_coarse  (read_coarse),
-    .head_load    (head_load),
-    .head_valid   (head_valid),
-    .head_record  (head_record),
-    .queue_idle   (queue_idle)
+    .core_clk        (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .port_valid      (port_valid),
+    .port_record     (port_record),
+    .head_take       (issue_take),
+    .record_read     (record_read),
+    .record_bypass   (record_bypass),
+    .prefetch_tile   (prefetch_tile),
+    .prefetch_coarse (prefetch_coarse),
+    .head_load       (head_load),
+    .head_valid      (head_valid),
+    .head_record     (head_record),
+    .queue_idle      (queue_idle)
   );
 
   assign head_color = head_record[63:0];
@@ -229,49 +234,51 @@ module banksia_rop #(
   banksia_hazard_tracker #(
     .LANES (LANES)
   ) u_hazard (
-    .core_clk       (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .head_valid     (head_valid),
-    .head_load      (head_load),
-    .head_tile      (head_tile),
-    .head_coarse    (head_coarse),
-    .read_tile      (read_tile),
-    .read_coarse    (read_coarse),
-    .lookup_hit     (lookup_hit),
-    .lookup_valid   (lookup_valid),
-    .sequencer_busy (sequencer_busy),
-    .read_port_busy (read_port_busy),
-    .issue_take     (issue_take),
-    .issue_valid    (issue_valid),
-    .pixel_retire   (pixel_retire),
-    .retired        (retired)
+    .core_clk        (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .head_valid      (head_valid),
+    .head_load       (head_load),
+    .head_tile       (head_tile),
+    .head_coarse     (head_coarse),
+    .prefetch_tile   (prefetch_tile),
+    .prefetch_coarse (prefetch_coarse),
+    .lookup_hit      (lookup_hit),
+    .lookup_valid    (lookup_valid),
+    .sequencer_busy  (sequencer_busy),
+    .read_port_busy  (read_port_busy),
+    .issue_take      (issue_take),
+    .issue_valid     (issue_valid),
+    .pixel_retire    (pixel_retire),
+    .retired         (retired)
   );
 
   // issue register and beats
   banksia_issue_unit #(
     .LANES (LANES)
   ) u_issue (
-    .core_clk         (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .scan_en          (scan_en),
-    .issue_take       (issue_take),
-    .head_cover       (head_cover),
-    .head_coarse      (head_coarse),
-    .lookup_slot      (lookup_slot),
-    .issue_valid      (issue_valid),
-    .read_port_busy   (read_port_busy),
-    .clear_bits       (clear_bits),
-    .clear_colors     (clear_colors),
-    .read_enable      (pipe_read_enable),
-    .read_address     (pipe_read_address),
-    .beat_valid       (beat_valid),
-    .beat_address     (beat_address),
-    .beat_last        (beat_last),
-    .beat_write       (beat_write),
-    .beat_half        (beat_half),
-    .beat_cover       (beat_cover),
-    .beat_substitute  (beat_substitute),
-    .beat_clear_color (beat_clear_color)
+    .core_clk              (core_clk),
+    .rst_n                 (core_rst_sync_n),
+    .scan_en               (scan_en),
+    .issue_take            (issue_take),
+    .head_cover            (head_cover),
+    .head_coarse           (head_coarse),
+    .lookup_slot           (lookup_slot),
+    .issue_valid           (issue_valid),
+    .read_port_busy        (read_port_busy),
+    .color_load            (color_load),
+    .clear_bits            (clear_bits),
+    .clear_colors          (clear_colors),
+    .read_enable           (pipe_read_enable),
+    .read_address          (pipe_read_address),
+    .beat_valid            (beat_valid),
+    .beat_address          (beat_address),
+    .beat_last             (beat_last),
+    .beat_write            (beat_write),
+    .beat_half             (beat_half),
+    .lane_beat_valid       (lane_beat_valid),
+    .lane_beat_cover       (lane_beat_cover),
+    .lane_beat_substitute  (lane_beat_substitute),
+    .lane_beat_clear_color (lane_beat_clear_color)
   );
 
   // converter
@@ -280,18 +287,12 @@ module banksia_rop #(
     .scan_en     (scan_en),
     .head_color  (head_color),
     .issue_load  (issue_take),
-    .stage2_load (issue_valid),
+    .stage2_load (color_load),
     .color_west  (color_west),
     .color_east  (color_east)
   );
 
   // blend lanes
-  if (LANES == 8) begin : gen_full_word
-    assign lane_destination = tile_read_data;
-  end else begin : gen_half_word
-    assign lane_destination = beat_half ? tile_read_data[255:128] : tile_read_data[127:0];
-  end
-
   genvar lane;
 
   // lanes of banks 0 and 2 sit west of the bank block, those of banks 1 and 3 east
@@ -300,10 +301,10 @@ module banksia_rop #(
       .core_clk       (core_clk),
       .rst_n          (core_rst_sync_n),
       .scan_en        (scan_en),
-      .valid_in       (beat_valid),
-      .cover_in       (beat_cover[lane]),
-      .substitute_in  (beat_substitute),
-      .clear_color    (beat_clear_color),
+      .valid_in       (lane_beat_valid),
+      .cover_in       (lane_beat_cover[lane]),
+      .substitute_in  (lane_beat_substitute),
+      .clear_color    (lane_beat_clear_color),
       .dst_in         (lane_destination[32*lane +: 32]),
       .src_in         ((lane / 2) % 2 == 0 ? color_west : color_east),
       .blend          (applied_blend),
@@ -338,12 +339,18 @@ module banksia_rop #(
     .pixel_retire        (pixel_retire)
   );
 
-  // tile buffer
-  banksia_tile_buffer u_tile_buffer (
+  // tile buffer and bank read register
+  banksia_tile_buffer #(
+    .LANES (LANES)
+  ) u_tile_buffer (
     .core_clk           (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .pipe_read_enable   (pipe_read_enable),
     .pipe_read_address  (pipe_read_address),
+    .pipe_read_valid    (beat_valid),
+    .pipe_read_half     (beat_half),
+    .pipe_read_data     (lane_destination),
     .pipe_write_enable  (pipe_write_enable),
     .pipe_write_address (pipe_write_address),
     .pipe_write_data    (pipe_write_data),
@@ -389,7 +396,7 @@ module banksia_rop #(
   banksia_tile_directory u_directory (
     .core_clk            (core_clk),
     .rst_n               (core_rst_sync_n),
-    .read_tile           (read_tile),
+    .prefetch_tile       (prefetch_tile),
     .head_tile           (head_tile),
     .head_load           (head_load),
     .pixel_issue         (issue_take),

@@ -1,29 +1,37 @@
-module banksia_tile_buffer (
-  input  logic         core_clk,
-  input  logic         rst_n,
+module banksia_tile_buffer #(
+  parameter int LANES = 8
+) (
+  input  logic                core_clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
 
-  input  logic         pipe_read_enable,
-  input  logic [6:0]   pipe_read_address,
-  input  logic [3:0]   pipe_write_enable,
-  input  logic [6:0]   pipe_write_address,
-  input  logic [255:0] pipe_write_data,
-  input  logic [255:0] pipe_write_mask,
+  input  logic                pipe_read_enable,
+  input  logic [6:0]          pipe_read_address,
+  input  logic                pipe_read_valid,
+  input  logic                pipe_read_half,
+  output logic [LANES*32-1:0] pipe_read_data,
+  input  logic [3:0]          pipe_write_enable,
+  input  logic [6:0]          pipe_write_address,
+  input  logic [255:0]        pipe_write_data,
+  input  logic [255:0]        pipe_write_mask,
 
-  input  logic         seq_read_enable,
-  input  logic [6:0]   seq_read_address,
-  input  logic         seq_write_enable,
-  input  logic [6:0]   seq_write_address,
-  input  logic [255:0] seq_write_data,
+  input  logic                seq_read_enable,
+  input  logic [6:0]          seq_read_address,
+  input  logic                seq_write_enable,
+  input  logic [6:0]          seq_write_address,
+  input  logic [255:0]        seq_write_data,
 
-  output logic [255:0] read_data
+  output logic [255:0]        read_data
 );
 
-  logic         read_enable;
-  logic [6:0]   read_address;
-  logic [3:0]   write_enable;
-  logic [6:0]   write_address;
-  logic [255:0] write_data;
-  logic [255:0] write_mask;
+  logic                read_enable;
+  logic [6:0]          read_address;
+  logic [3:0]          write_enable;
+  logic [6:0]          write_address;
+  logic [255:0]        write_data;
+  logic [255:0]        write_mask;
+  logic [LANES*32-1:0] lane_read_data;
+  logic                read_register_clk;
 
   // port mux
   // the sequencer only runs with no pixel in flight, so the two sides never meet on a port
@@ -79,6 +87,27 @@ module banksia_tile_buffer (
     .write_data    (write_data[255:192]),
     .write_mask    (write_mask[255:192])
   );
+
+  // bank read register
+  // The lanes take the read data from a register beside the bank pins, because the macros' clock-to-output
+  // leaves too little of the cycle for lane stage 1. With four lanes a beat is half a word, and the half is
+  // selected ahead of the register to halve its width.
+  if (LANES == 8) begin : gen_full_word
+    assign lane_read_data = read_data;
+  end else begin : gen_half_word
+    assign lane_read_data = pipe_read_half ? read_data[255:128] : read_data[127:0];
+  end
+
+  banksia_clock_gate u_read_register_gate (
+    .clk         (core_clk),
+    .enable      (pipe_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_register_clk)
+  );
+
+  always_ff @(posedge read_register_clk) begin
+    pipe_read_data <= lane_read_data;
+  end
 
   assert property (@(posedge core_clk) disable iff (!rst_n) !(pipe_read_enable && seq_read_enable));
   assert property (@(posedge core_clk) disable iff (!rst_n) !(pipe_write_enable != 4'd0 && seq_write_enable));

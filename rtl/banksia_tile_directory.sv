@@ -8,7 +8,7 @@ module banksia_tile_directory
   input  logic         rst_n,
 
   // lookup
-  input  logic [15:0]  read_tile,
+  input  logic [15:0]  prefetch_tile,
   input  logic [15:0]  head_tile,
   input  logic         head_load,
   input  logic         pixel_issue,
@@ -68,49 +68,52 @@ module banksia_tile_directory
   logic [15:0]            target_tile;
 
   // lookup
-  logic [3:0] read_hit;
+  logic [3:0] prefetch_hit;
   logic [3:0] head_hit;
-  logic       read_any;
+  logic       prefetch_any;
   logic       head_any;
-  logic [1:0] read_slot;
+  logic [1:0] prefetch_slot;
   logic [1:0] head_slot;
   logic [3:0] miss_resident;
 
   for (genvar slot = 0; slot < Slots; slot++) begin : gen_lookup
-    assign read_hit[slot] = slot_valid[slot] && slot_tag[slot] == read_tile;
+    assign prefetch_hit[slot] = slot_valid[slot] && slot_tag[slot] == prefetch_tile;
     assign head_hit[slot] = slot_valid[slot] && slot_tag[slot] == head_tile;
     assign miss_resident[slot] = slot_valid[slot] && slot_tag[slot] == miss_tile;
   end
 
-  assign read_any = read_hit != 4'd0;
+  assign prefetch_any = prefetch_hit != 4'd0;
   assign head_any = head_hit != 4'd0;
-  assign read_slot = {read_hit[3] || read_hit[2], read_hit[3] || read_hit[1]};
+  assign prefetch_slot = {prefetch_hit[3] || prefetch_hit[2], prefetch_hit[3] || prefetch_hit[1]};
   assign head_slot = {head_hit[3] || head_hit[2], head_hit[3] || head_hit[1]};
 
-  // The lookup is made for the record that enters the head register at the same edge, so the hold cycle
-  // starts from flops. An edge that changes a slot's valid bit or tag leaves it stale for one cycle, in
-  // which it is recomputed on the held head and lookup_valid is low.
+  // The lookup is made from the prefetch register for the record that enters the head register at the same
+  // edge, so the hold cycle starts from flops. A fill request or the end of a flush leaves it stale for one
+  // cycle, in which it is recomputed on the held head and lookup_valid is low. A completed fill loads the hit
+  // on its own slot instead, because the head is still the pixel that missed on that tile, and the pixel then
+  // issues one cycle earlier.
   // The late head load selects through an and-or rather than a multiplexer, because synthesis moves a
   // multiplexer on two compares ahead of a single compare, which puts the compare after the hold.
-  logic       directory_change;
+  logic       lookup_stale;
+  logic       fill_complete;
   logic       next_hit;
   logic [1:0] next_slot;
 
-  assign next_hit = (head_load && read_any) || (!head_load && head_any);
-  assign next_slot = ({2{head_load}} & read_slot) | ({2{!head_load}} & head_slot);
+  assign next_hit = (head_load && prefetch_any) || (!head_load && head_any);
+  assign next_slot = ({2{head_load}} & prefetch_slot) | ({2{!head_load}} & head_slot);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       lookup_hit <= 1'b0;
       lookup_valid <= 1'b0;
     end else begin
-      lookup_hit <= next_hit;
-      lookup_valid <= !directory_change;
+      lookup_hit <= next_hit || fill_complete;
+      lookup_valid <= !lookup_stale;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    lookup_slot <= next_slot;
+    lookup_slot <= fill_complete ? target_slot : next_slot;
   end
 
   // sequencer events
@@ -211,10 +214,8 @@ module banksia_tile_directory
   // valid, dirty and tag
   // The victim stays valid through its eviction and is invalidated when its fill is requested, because the
   // fill overwrites its words from then on.
-  logic fill_complete;
-
   assign fill_complete = state == StateMissFill && fill_done;
-  assign directory_change = fill_start || fill_complete || flush_end;
+  assign lookup_stale = fill_start || flush_end;
 
   for (genvar slot = 0; slot < Slots; slot++) begin : gen_slot
     logic replaced;
@@ -285,6 +286,7 @@ module banksia_tile_directory
     if (rst_n) begin
       assert ((head_hit & (head_hit - 4'd1)) == 4'd0);
       assert (!pixel_issue || (lookup_valid && lookup_hit == head_any && lookup_slot == head_slot));
+      assert (!fill_complete || (head_tile == target_tile && !head_load));
       assert ((slot_dirty & ~slot_valid) == 4'd0);
       assert (!(miss_start && (sequencer_busy || command_start)));
       assert (!(miss_start && miss_resident != 4'd0));

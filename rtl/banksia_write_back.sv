@@ -25,8 +25,8 @@ module banksia_write_back #(
   output logic                pixel_retire
 );
 
-  // four stages match the lane from the read edge to its output register
-  localparam int Stages = 4;
+  // five stages match the bank read register and the lane, from the read edge to the lane output register
+  localparam int Stages = 5;
 
   logic [Stages-1:0]      stage_valid;
   logic [Stages-1:0][6:0] stage_address;

@@ -1,11 +1,20 @@
--- issue to write-back pipeline of banksia_rop at eight lanes, one rule firing per core clock edge
+-- issue to write-back pipeline of banksia_rop, one rule firing per core clock edge
 
 const
+  LANES: 4;
   PIXELS: 3;
   COMMANDS: 1;
+  CREDITS: 2;
   -- 0 as planned, 3 sequencer and commands wait for an empty scoreboard (R3),
-  -- 4 the hold gates the issue valid flop (R4)
+  -- 4 the hold gates the issue valid flop (R4), 14 the beat register and write-back
+  -- pipeline left one stage ahead of the bank read register (R14), 15 a bypassed
+  -- record returns no credit (R15)
   FAULT: 0;
+
+  BEATS: 16 / LANES;
+  HALVES: BEATS / 2;
+  SPACING: 6 + BEATS / 2;
+  OLDER_SLOTS: SPACING - 2;
 
 type
   pixel_t: 0..PIXELS-1;
@@ -13,11 +22,15 @@ type
   tile_t: 0..1;
   coarse_t: 0..1;
   row_t: 0..1;
+  half_t: 0..HALVES-1;
+  beat_index_t: 0..BEATS-1;
+  beat_count_t: 0..BEATS;
   version_t: 0..1;
   coverage_t: 0..3;
-  stage_t: 0..4;
-  entry_t: 1..4;
-  in_flight_t: 0..4;
+  stage_t: 0..5;
+  entry_t: 1..OLDER_SLOTS;
+  credit_t: 0..CREDITS;
+  queue_index_t: 0..CREDITS-1;
   word_t: 0..3;
 
   progress_t: enum { Waiting, Queued, Issued, Written };
@@ -34,7 +47,7 @@ type
   beat_t: record
     valid: boolean;
     pixel: pixel_t;
-    row: row_t;
+    beat: beat_index_t;
     value: version_t;
   end;
 
@@ -43,19 +56,21 @@ type
     pixel: pixel_t;
   end;
 
+  word_data_t: array [coarse_t] of array [row_t] of array [half_t] of version_t;
+
   slot_state_t: record
     valid: boolean;
     tag: tile_t;
     dirty: boolean;
     color: version_t;
     cleared: array [coarse_t] of array [row_t] of boolean;
-    data: array [coarse_t] of array [row_t] of version_t;
+    data: word_data_t;
   end;
 
   l2_tile_t: record
     cleared: boolean;
     color: version_t;
-    data: array [coarse_t] of array [row_t] of version_t;
+    data: word_data_t;
   end;
 
   sequencer_t: enum { SeqIdle, SeqEvict, SeqRequest, SeqFill, SeqFlushEvict };
@@ -67,21 +82,30 @@ var
   ghost: array [pixel_t] of ghost_t;
   accepted: pixel_count_t;
 
-  -- input stage and queue
+  -- input stage, queue and prefetch register
   se_ready: boolean;
+  credit: credit_t;
+  credit_late: boolean;
   port: tag_t;
-  queue: array [pixel_t] of pixel_t;
-  queue_count: pixel_count_t;
+  queue: array [queue_index_t] of pixel_t;
+  queue_count: credit_t;
   read_stage: tag_t;
+  prefetch: tag_t;
+
+  -- head register with the compare and lookup registered beside it
   head: tag_t;
+  head_conflict: boolean;
+  head_hit: boolean;
+  head_lookup_valid: boolean;
 
   -- issue, scoreboard, beats and lanes
   issue_valid: boolean;
   issue_pixel: pixel_t;
   entry: array [entry_t] of tag_t;
-  beat_active: boolean;
+  read_beat: beat_count_t;
+  read_pixel: pixel_t;
   lane: array [stage_t] of beat_t;
-  retire_count: in_flight_t;
+  retire_count: pixel_count_t;
 
   -- tile slot and L2
   slot: slot_state_t;
@@ -115,19 +139,24 @@ begin
   return ((c >> r) & 1) = 1;
 end;
 
--- value of a word as a read returns it, wherever the tile lives
-function view(t: tile_t; c: coarse_t; r: row_t): version_t;
+function same_address(p: pixel_t; q: pixel_t): boolean;
+begin
+  return ghost[p].tile = ghost[q].tile & ghost[p].coarse = ghost[q].coarse;
+end;
+
+-- value of a half word as a read returns it, wherever the tile lives
+function view(t: tile_t; c: coarse_t; r: row_t; h: half_t): version_t;
 begin
   if slot.valid & slot.tag = t then
     if slot.cleared[c][r] then
       return slot.color;
     end;
-    return slot.data[c][r];
+    return slot.data[c][r][h];
   end;
   if l2[t].cleared then
     return l2[t].color;
   end;
-  return l2[t].data[c][r];
+  return l2[t].data[c][r][h];
 end;
 
 function pending_write(t: tile_t): boolean;
@@ -139,9 +168,9 @@ begin
   end;
 end;
 
-function issued_count(): in_flight_t;
+function issued_count(): pixel_count_t;
 var
-  n: in_flight_t;
+  n: pixel_count_t;
 begin
   n := 0;
   for p: pixel_t do
@@ -160,6 +189,20 @@ end;
 function idle(): boolean;
 begin
   return accepted = PIXELS & all_written() & seq_state = SeqIdle & control = CtlIdle & !cmd_pending;
+end;
+
+-- head compare against the issue register and the older issue slots
+function direct_conflict(h: pixel_t): boolean;
+begin
+  if issue_valid & same_address(issue_pixel, h) then
+    return true;
+  end;
+  return exists i: entry_t do entry[i].valid & same_address(entry[i].pixel, h) end;
+end;
+
+function direct_hit(h: pixel_t): boolean;
+begin
+  return slot.valid & slot.tag = ghost[h].tile;
 end;
 
 procedure clear_tag(var x: tag_t);
@@ -182,17 +225,24 @@ begin
   end;
   accepted := 0;
   se_ready := false;
+  credit := CREDITS;
+  credit_late := false;
   clear_tag(port);
   undefine queue;
   queue_count := 0;
   clear_tag(read_stage);
+  clear_tag(prefetch);
   clear_tag(head);
+  undefine head_conflict;
+  undefine head_hit;
+  undefine head_lookup_valid;
   issue_valid := false;
   undefine issue_pixel;
   for i: entry_t do
     clear_tag(entry[i]);
   end;
-  beat_active := false;
+  read_beat := BEATS;
+  undefine read_pixel;
   for i: stage_t do
     clear_lane(lane[i]);
   end;
@@ -204,7 +254,9 @@ begin
     undefine l2[t].color;
     for c: coarse_t do
       for r: row_t do
-        l2[t].data[c][r] := 0;
+        for h: half_t do
+          l2[t].data[c][r][h] := 0;
+        end;
       end;
     end;
   end;
@@ -242,9 +294,6 @@ ruleset offer: 0..16; command: 0..4 do
     & (command = 0 | (commands > 0 & !cmd_pending & control = CtlIdle))
   ==>
   var
-    head_tile: tile_t;
-    hit: boolean;
-    conflict: boolean;
     read_port_busy: boolean;
     hold: boolean;
     issue_take: boolean;
@@ -257,38 +306,39 @@ ruleset offer: 0..16; command: 0..4 do
     apply_now: boolean;
     cmd_done: boolean;
     head_open: boolean;
+    head_load: boolean;
+    prefetch_open: boolean;
     read_advance: boolean;
     record_read: boolean;
+    bypass: boolean;
+    accept: boolean;
+    credit_taken: credit_t;
     accept_stop: boolean;
     pixel_write: boolean;
     pixel_retire: boolean;
-    fill_write: boolean;
+    slot_changes: boolean;
+    next_head: tag_t;
+    next_conflict: boolean;
+    next_hit: boolean;
     b: beat_t;
+    d: beat_t;
+    a: beat_t;
     p: pixel_t;
     n: pixel_count_t;
     c: coarse_t;
     r: row_t;
+    h: half_t;
     done_before: boolean;
   begin
-    -- hazard compare, lookup and hold, from the registers before the edge
-    hit := false;
-    conflict := false;
+    -- hold, from registers only
     if head.valid then
-      head_tile := ghost[head.pixel].tile;
-      hit := slot.valid & slot.tag = head_tile;
-      if issue_valid then
-        conflict := ghost[issue_pixel].tile = head_tile & ghost[issue_pixel].coarse = ghost[head.pixel].coarse;
-      end;
-      for i: entry_t do
-        if entry[i].valid then
-          if ghost[entry[i].pixel].tile = head_tile & ghost[entry[i].pixel].coarse = ghost[head.pixel].coarse then
-            conflict := true;
-          end;
-        end;
+      assert head_conflict = direct_conflict(head.pixel) "registered compare differs from a direct compare";
+      if head_lookup_valid then
+        assert head_hit = direct_hit(head.pixel) "registered lookup differs from a direct lookup";
       end;
     end;
-    read_port_busy := issue_valid;
-    hold := conflict | read_port_busy | !hit | seq_state != SeqIdle;
+    read_port_busy := issue_valid | read_beat < BEATS - 1;
+    hold := read_port_busy | seq_state != SeqIdle | (head.valid & (head_conflict | !head_hit | !head_lookup_valid));
     issue_take := head.valid & !hold;
 
     -- drain conditions
@@ -298,66 +348,122 @@ ruleset offer: 0..16; command: 0..4 do
       retired := retire_count = 0 & !issue_valid;
     end;
     input_idle := !port.valid & !se_ready;
-    queue_idle := queue_count = 0 & !read_stage.valid & !head.valid;
+    queue_idle := queue_count = 0 & !read_stage.valid & !prefetch.valid & !head.valid;
     drained := input_idle & queue_idle & retired & seq_state = SeqIdle;
-    miss_start := head.valid & !hit & retired & seq_state = SeqIdle & (control = CtlIdle | control = CtlDrain);
+    miss_start := head.valid & head_lookup_valid & !head_hit & retired & seq_state = SeqIdle
+                  & (control = CtlIdle | control = CtlDrain);
     command_start := control = CtlDrain & drained & cmd_code != CmdApply;
     apply_now := control = CtlDrain & drained & cmd_code = CmdApply;
     done_before := sequencer_done;
     cmd_done := apply_now | (control = CtlTiles & done_before);
     accept_stop := cmd_pending | control != CtlIdle;
 
-    -- queue read and head advance
+    -- head advance, prefetch, queue read and bypass
     head_open := !head.valid | issue_take;
-    read_advance := !read_stage.valid | head_open;
+    head_load := head_open & prefetch.valid;
+    prefetch_open := !prefetch.valid | head_load;
+    read_advance := !read_stage.valid | prefetch_open;
     record_read := read_advance & queue_count > 0;
+    bypass := port.valid & queue_count = 0 & !read_stage.valid & prefetch_open;
+
+    -- compare for the head after this edge, against the issue slots as they will be after it
+    clear_tag(next_head);
+    if head_load then
+      next_head := prefetch;
+    elsif head.valid & !issue_take then
+      next_head := head;
+    end;
+    next_conflict := false;
+    next_hit := false;
+    if next_head.valid then
+      if issue_take & same_address(head.pixel, next_head.pixel) then
+        next_conflict := true;
+      end;
+      if issue_valid & same_address(issue_pixel, next_head.pixel) then
+        next_conflict := true;
+      end;
+      for i: entry_t do
+        if i < OLDER_SLOTS & entry[i].valid then
+          if same_address(entry[i].pixel, next_head.pixel) then
+            next_conflict := true;
+          end;
+        end;
+      end;
+      next_hit := direct_hit(next_head.pixel);
+    end;
 
     -- read of the next beat, which sees the banks before this edge's write
     clear_lane(b);
-    if issue_valid | beat_active then
+    if issue_valid then
+      assert ghost[issue_pixel].progress != Issued "pixel issued twice";
+      assert ghost[issue_pixel].progress = Queued "issue of a pixel that is not queued";
+      assert read_beat = BEATS "read port taken by two pixels";
+    end;
+    if issue_valid | read_beat < BEATS then
       if issue_valid then
         p := issue_pixel;
-        r := 0;
-        assert ghost[p].progress != Issued "pixel issued twice";
-        assert ghost[p].progress = Queued "issue of a pixel that is not queued";
+        b.beat := 0;
         ghost[p].progress := Issued;
+        read_pixel := p;
+        read_beat := 1;
       else
-        p := lane[0].pixel;
-        r := 1;
+        p := read_pixel;
+        b.beat := read_beat;
+        if read_beat = BEATS - 1 then
+          read_beat := BEATS;
+          undefine read_pixel;
+        else
+          read_beat := read_beat + 1;
+        end;
       end;
       c := ghost[p].coarse;
+      r := b.beat / HALVES;
+      h := b.beat % HALVES;
       assert slot.valid & slot.tag = ghost[p].tile "pixel reads a slot that holds another tile";
       b.valid := true;
       b.pixel := p;
-      b.row := r;
-      b.value := view(ghost[p].tile, c, r);
+      b.value := view(ghost[p].tile, c, r, h);
       assert b.value = ghost[p].expect[r] "pixel reads a stale word";
     end;
 
-    -- masked write and retire of the beat leaving lane stage 4
+    -- masked write of the beat leaving lane stage 4, at the address and coverage of its beat register
+    d := lane[5];
+    if FAULT = 14 then
+      a := lane[4];
+    else
+      a := lane[5];
+    end;
     pixel_write := false;
     pixel_retire := false;
-    if lane[4].valid then
-      p := lane[4].pixel;
-      r := lane[4].row;
+    if a.valid then
+      p := a.pixel;
+      r := a.beat / HALVES;
+      h := a.beat % HALVES;
       c := ghost[p].coarse;
       if covers(ghost[p].coverage, r) then
         pixel_write := true;
         assert slot.valid & slot.tag = ghost[p].tile "pixel write lands in a slot that holds another tile";
         assert !ghost[p].written[r] "word written twice for one pixel";
-        for q: pixel_t do
-          if q < p then
-            if ghost[q].tile = ghost[p].tile & ghost[q].coarse = c & covers(ghost[q].coverage, r) then
-              assert ghost[q].written[r] "same-address writes out of acceptance order";
+        -- a data register without a beat still holds an older beat, modelled as version 0
+        if d.valid then
+          slot.data[c][r][h] := (d.value + 1) % 2;
+        else
+          slot.data[c][r][h] := 0;
+        end;
+        slot.dirty := true;
+        if h = HALVES - 1 then
+          for q: pixel_t do
+            if q < p then
+              if same_address(q, p) & covers(ghost[q].coverage, r) then
+                assert ghost[q].written[r] "same-address writes out of acceptance order";
+              end;
             end;
           end;
+          ghost[p].written[r] := true;
+          slot.cleared[c][r] := false;
         end;
-        ghost[p].written[r] := true;
-        slot.cleared[c][r] := false;
-        slot.data[c][r] := (lane[4].value + 1) % 2;
-        slot.dirty := true;
       end;
-      if r = 1 then
+      if a.beat = BEATS - 1 then
         pixel_retire := true;
         assert retire_count > 0 "retire without an issued pixel";
         ghost[p].progress := Written;
@@ -365,7 +471,7 @@ ruleset offer: 0..16; command: 0..4 do
     end;
 
     -- sequencer, which owns both tile-buffer ports while it runs
-    fill_write := false;
+    slot_changes := false;
     sequencer_done := false;
     switch seq_state
     case SeqIdle:
@@ -396,6 +502,7 @@ ruleset offer: 0..16; command: 0..4 do
         else
           undefine slot;
           slot.valid := false;
+          slot_changes := true;
           sequencer_done := true;
         end;
       end;
@@ -406,7 +513,9 @@ ruleset offer: 0..16; command: 0..4 do
       c := coarse_of(seq_word);
       r := row_of(seq_word);
       evict_buffer.cleared := false;
-      evict_buffer.data[c][r] := view(slot.tag, c, r);
+      for k: half_t do
+        evict_buffer.data[c][r][k] := view(slot.tag, c, r, k);
+      end;
       if seq_word = 3 then
         if forall i: coarse_t do forall j: row_t do slot.cleared[i][j] end end then
           evict_buffer.cleared := true;
@@ -423,6 +532,7 @@ ruleset offer: 0..16; command: 0..4 do
         else
           undefine slot;
           slot.valid := false;
+          slot_changes := true;
           seq_state := SeqIdle;
           sequencer_done := true;
         end;
@@ -434,12 +544,12 @@ ruleset offer: 0..16; command: 0..4 do
       assert !slot.valid | !pending_write(slot.tag) "slot replaced while a pixel write to it is still coming";
       undefine slot;
       slot.valid := false;
+      slot_changes := true;
       seq_word := 0;
       seq_state := SeqFill;
 
     case SeqFill:
       assert !pixel_write & !b.valid "fill meets a pixel on the tile-buffer ports";
-      fill_write := true;
       c := coarse_of(seq_word);
       r := row_of(seq_word);
       if l2[seq_tile].cleared then
@@ -457,6 +567,7 @@ ruleset offer: 0..16; command: 0..4 do
         slot.valid := true;
         slot.tag := seq_tile;
         slot.dirty := false;
+        slot_changes := true;
         undefine seq_word;
         undefine seq_tile;
         seq_state := SeqIdle;
@@ -466,10 +577,10 @@ ruleset offer: 0..16; command: 0..4 do
       end;
     end;
 
-    -- lane stages
+    -- bank read register and lane stages
     for i: stage_t do
-      if i < 4 then
-        lane[4-i] := lane[3-i];
+      if i < 5 then
+        lane[5-i] := lane[4-i];
       end;
     end;
     lane[0] := b;
@@ -482,10 +593,10 @@ ruleset offer: 0..16; command: 0..4 do
       retire_count := retire_count - 1;
     end;
 
-    -- scoreboard and beat sequence
+    -- scoreboard
     for i: entry_t do
-      if i < 4 then
-        entry[5-i] := entry[4-i];
+      if i < OLDER_SLOTS then
+        entry[OLDER_SLOTS+1-i] := entry[OLDER_SLOTS-i];
       end;
     end;
     entry[1].valid := issue_valid;
@@ -494,7 +605,6 @@ ruleset offer: 0..16; command: 0..4 do
     else
       undefine entry[1].pixel;
     end;
-    beat_active := issue_valid;
 
     -- issue register, whose valid flop is loaded at every edge unless the fault gates it
     if !(FAULT = 4 & hold) then
@@ -506,15 +616,29 @@ ruleset offer: 0..16; command: 0..4 do
       end;
     end;
 
-    -- head register, queue read stage, queue
+    -- head register with its registered compare and lookup
     if head_open then
-      head := read_stage;
+      head := prefetch;
+    end;
+    if head.valid then
+      head_conflict := next_conflict;
+      head_hit := next_hit;
+      head_lookup_valid := !slot_changes;
+    else
+      undefine head_conflict;
+      undefine head_hit;
+      undefine head_lookup_valid;
+    end;
+
+    -- prefetch register, queue read stage and queue
+    if prefetch_open then
+      prefetch := read_stage;
     end;
     if read_advance then
       if record_read then
         read_stage.valid := true;
         read_stage.pixel := queue[0];
-        for i: pixel_t do
+        for i: queue_index_t do
           if i + 1 < queue_count then
             queue[i] := queue[i+1];
           end;
@@ -525,14 +649,18 @@ ruleset offer: 0..16; command: 0..4 do
         clear_tag(read_stage);
       end;
     end;
-    if port.valid then
+    if bypass then
+      prefetch := port;
+    elsif port.valid then
+      assert queue_count < CREDITS "queue write without a free entry";
       queue[queue_count] := port.pixel;
       queue_count := queue_count + 1;
     end;
 
     -- port register and the record offered at this edge
+    accept := offer > 0;
     clear_tag(port);
-    if offer > 0 then
+    if accept then
       p := accepted;
       ghost[p].progress := Queued;
       ghost[p].tile := (offer - 1) / 8;
@@ -543,17 +671,29 @@ ruleset offer: 0..16; command: 0..4 do
         n := 0;
         for q: pixel_t do
           if q < accepted then
-            if !ghost[q].written[j] & ghost[q].tile = ghost[p].tile
-               & ghost[q].coarse = ghost[p].coarse & covers(ghost[q].coverage, j) then
+            if !ghost[q].written[j] & same_address(q, p) & covers(ghost[q].coverage, j) then
               n := n + 1;
             end;
           end;
         end;
-        ghost[p].expect[j] := (view(ghost[p].tile, ghost[p].coarse, j) + n) % 2;
+        ghost[p].expect[j] := (view(ghost[p].tile, ghost[p].coarse, j, HALVES - 1) + n) % 2;
       end;
       port.valid := true;
       port.pixel := p;
       accepted := accepted + 1;
+    end;
+
+    -- credit count, returned one edge after a queue read or a bypass
+    assert !accept | credit > 0 "record accepted without a credit";
+    if accept then
+      credit_taken := credit - 1;
+    else
+      credit_taken := credit;
+    end;
+    if credit_late then
+      credit := credit_taken + 1;
+    else
+      credit := credit_taken;
     end;
 
     -- command control
@@ -606,9 +746,13 @@ ruleset offer: 0..16; command: 0..4 do
       end;
     end;
 
-    se_ready := !accept_stop & accepted < PIXELS;
+    se_ready := !accept_stop & (credit_late | credit_taken != 0) & accepted < PIXELS;
+    credit_late := record_read | (bypass & FAULT != 15);
   end;
 end;
 
 invariant "retire count equals the pixels issued and not yet written"
   retire_count = issued_count();
+
+invariant "every credit is free, held by a record before the queue read, or on its way back"
+  credit + queue_count + (port.valid ? 1 : 0) + (credit_late ? 1 : 0) = CREDITS;

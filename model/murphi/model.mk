@@ -5,8 +5,8 @@ murphi_threads := 4
 murphi_seconds := 300
 
 # each configuration must finish without an error, and each fault must be found
-murphi_clean := tile_slot tile_slot_strays issue_pipeline
-murphi_faults := tile_slot_r1 tile_slot_r7 issue_pipeline_r3 issue_pipeline_r4
+murphi_clean := tile_slot tile_slot_strays issue_pipeline issue_pipeline_lanes8
+murphi_faults := tile_slot_r1 tile_slot_r7 issue_pipeline_r3 issue_pipeline_r4 issue_pipeline_r14 issue_pipeline_r15
 
 .PHONY: model
 model: $(patsubst %,$(murphi_build)/%.pass,$(murphi_clean)) $(patsubst %,$(murphi_build)/%.found,$(murphi_faults))
@@ -30,6 +30,11 @@ $(murphi_build)/tile_slot_strays.m: model/murphi/tile_slot.m
 $(murphi_build)/issue_pipeline.m: model/murphi/issue_pipeline.m
 	mkdir -p $(@D)
 	cp $< $@
+
+$(murphi_build)/issue_pipeline_lanes8.m: model/murphi/issue_pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  LANES: 4;/  LANES: 8;/' $< > $@
+	grep -q '^  LANES: 8;' $@
 
 $(murphi_build)/tile_slot_r%.m: model/murphi/tile_slot.m
 	mkdir -p $(@D)
