@@ -1,6 +1,7 @@
 module banksia_input_stage (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        rst_next_n,
 
   input  logic        se_valid,
   output logic        se_ready,
@@ -56,7 +57,7 @@ module banksia_input_stage (
       se_ready <= 1'b0;
     end else begin
       credit <= credit_return ? credit_returned : credit_taken;
-      se_ready <= !accept_stop && (credit_return || credit_taken != 7'd0);
+      se_ready <= rst_next_n && !accept_stop && (credit_return || credit_taken != 7'd0);
     end
   end
 

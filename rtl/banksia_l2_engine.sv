@@ -4,6 +4,7 @@ module banksia_l2_engine
 (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         rst_next_n,
   input  logic         scan_en,
 
   // directory
@@ -132,7 +133,7 @@ module banksia_l2_engine
       l2_fill_ready <= 1'b0;
       port_valid <= 1'b0;
     end else begin
-      l2_fill_ready <= 1'b1;
+      l2_fill_ready <= rst_next_n;
       port_valid <= l2_fill_valid && l2_fill_ready;
     end
   end

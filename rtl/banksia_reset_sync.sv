@@ -2,7 +2,8 @@ module banksia_reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_next_n
 );
 
   logic first_stage_qn;
@@ -36,5 +37,8 @@ module banksia_reset_sync (
   end
 
   assign rst_n = fourth_stage | test_mode;
+
+  // the domain reset one edge ahead, so that ready outputs fall before the logic behind them is in reset
+  assign rst_next_n = third_stage | test_mode;
 
 endmodule

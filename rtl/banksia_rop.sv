@@ -60,6 +60,7 @@ module banksia_rop #(
 
   // resets
   logic                core_rst_sync_n;
+  logic                core_rst_next_n;
   logic                fabric_rst_sync_n;
 
   // input stage and queue
@@ -176,17 +177,19 @@ module banksia_rop #(
 
   // resets
   banksia_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .raw_rst_n (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_sync_n)
+    .clk        (core_clk),
+    .raw_rst_n  (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_rst_sync_n),
+    .rst_next_n (core_rst_next_n)
   );
 
   banksia_reset_sync u_fabric_reset (
-    .clk       (fabric_clk),
-    .raw_rst_n (fabric_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (fabric_rst_sync_n)
+    .clk        (fabric_clk),
+    .raw_rst_n  (fabric_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (fabric_rst_sync_n),
+    .rst_next_n ()
   );
 
   // reserved record bits are ignored
@@ -196,6 +199,7 @@ module banksia_rop #(
   banksia_input_stage u_input_stage (
     .core_clk      (core_clk),
     .rst_n         (core_rst_sync_n),
+    .rst_next_n    (core_rst_next_n),
     .se_valid      (se_valid),
     .se_ready      (se_ready),
     .se_record     (se_data[99:0]),
@@ -445,6 +449,7 @@ module banksia_rop #(
   banksia_l2_engine u_l2_engine (
     .core_clk          (core_clk),
     .rst_n             (core_rst_sync_n),
+    .rst_next_n        (core_rst_next_n),
     .scan_en           (scan_en),
     .evict_start       (evict_start),
     .evict_slot        (evict_slot),
