@@ -418,3 +418,136 @@ reading. The fixes are made in release 1.1 (run ``lanes4_integration``).
      - Figures by mode, the allowance and the mode stated, and the DRC row
        qualified by the windows drawn.
      - README against run ``lanes4_integration``
+
+Review of revision 2
+--------------------
+
+The revision 2 plan was read against the requirements and the released
+specification, RTL and constraints before its RTL was written (R14 to R18).
+The revised specification was then read against the requirements and the
+plan, without the RTL (R19 to R22), and each of those failing cases was
+worked through the RTL. Smaller errors of figures and wording from the same
+reading are corrected in the specification and have no row. Runs of the
+directed queue bench are named by their test, and "not yet covered" marks a
+check that has not been run on revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A register on the bank read data alone put lane stage 1 out of step.
+       In the workload pixel P issues at 4 and Q at 8, and P's beat 3
+       reached lane stage 1 at 10 while the color copies already held Q's
+       color. The beat register and the write-back address pipeline slipped
+       the same way.
+     - high
+     - Converter stage 2, the beat register and the write-back address
+       pipeline each move one stage with the read data, and the retire
+       count follows the write. The scoreboard has 7 entries at four lanes.
+       The head loads at edge 2, so the last write stays at edge 13, not 14
+       as planned.
+     - ``workload``, ``hazard`` and ``random`` on RTL, model fault
+       ``issue_pipeline_r14``. Netlist runs not yet covered.
+   * - R15
+     - No single queue-read fix worked. A prefetch alone made the
+       empty-queue latency 15. A bypass alone left the macro-to-compare path
+       live for a record one cycle behind another. A compare at the queue
+       pins left the tile lookup 88 um away. A bypass without a credit
+       stopped the port for good after 64 bypassed records.
+     - high
+     - A prefetch register feeds both the compare and the tile lookup, and
+       the port register writes it at edge 1 when the queue and its read
+       stage are empty and the prefetch register is open. Every bypass
+       returns its ``se_ready`` credit, and the prefetch valid flop resets
+       with the queue.
+     - Locked bench, model fault ``issue_pipeline_r15``. Directed queue
+       bench ``back_to_back`` and ``one_apart`` not yet covered.
+   * - R16
+     - OpenSTA takes a library-cell derate in place of the global OCV, so
+       the two do not stack (release 1.1 shows 218 ps becoming 240, not
+       252). With the kit's flop ratios and OCV multiplied in, the misses
+       were put at about 54 ps (read-modify-write), 24 ps (hazard) and
+       60 ps (queue read into the directory), not 38 and 8 ps, and hold at
+       the queue write data at FF at about -6 ps.
+     - medium
+     - Factors of 1.581 late and 0.673 early, written as products with OCV
+       in both modes' constraints. Every macro path group under 94 ps of
+       setup slack is listed from a report of the release 1.1 database.
+       The read-modify-write group misses by 64.7 ps and queue write data
+       holds -12.2 ps at FF. The queue reads keep 229.3 and 164.9 ps, so the
+       expected misses there came from groups whose worst paths do not
+       start at a macro.
+     - Table of macro paths on the database of run
+       ``lanes4_integration_release``. Sign-off of the rebuilt database at
+       SS, TT and FF in both modes not yet covered.
+   * - R17
+     - The minimum core reset was two cycles plus one a pipeline stage. A
+       15- or 16-stage pipeline needed 17 or 18 cycles by that rule.
+     - medium
+     - Every valid flop resets at the first edge of the domain reset, so
+       the core's part is 3 cycles at any depth. The minimum stays 16 ns
+       (17 ``core_clk`` or 8 ``fabric_clk`` cycles).
+     - ``core_reset``, ``reset_sweep``, and the derivation in the
+       interface specification, section Resets
+   * - R18
+     - The planned 52.5% utilization counted the bank read register only.
+       With the prefetch register, bypass, re-timed stages and the deeper
+       scoreboard it is about 52.8% of the 53.0% ceiling, and 1% of spare
+       cells in the checked netlist would break it.
+     - low
+     - Spare cells are inserted after the synthesized-area check and
+       reported apart. Synthesized and placed utilization are both stated.
+     - Floorplan check and utilization report of revision 2 not yet
+       covered.
+   * - R19
+     - The drain and the miss start waited for a zero retire count only.
+       Pixel P issues at e while a miss loads the head at e. The count is
+       zero until e + 1, so the sequencer starts while P's writes at e + 7
+       to e + 10 are still to come. A record accepted at the edge after the
+       core sees a fast clear issues at c + 4, and the clear acts at c + 5
+       in the middle of its beats.
+     - high
+     - Every issued pixel has retired when the count is zero and the issue
+       valid flop is low. A command acts when the port register is empty,
+       ``se_ready`` is low, the queue, read stage, prefetch register and
+       head are empty, every pixel has retired and the sequencer is idle. A
+       miss starts only when every pixel has retired.
+     - ``tiles``, ``commands``, model fault ``issue_pipeline_r3``
+   * - R20
+     - Records R1 to R4 accepted at edges 0 to 3 with the head held. At
+       edge 4 the queue and read stage are empty but R3 is in the prefetch
+       register, and the specification gave R4 no place. The hold's loads
+       and the hazard-hold group left out the queue write.
+     - medium
+     - A record that does not bypass is written to the queue. The hold's
+       loads include the queue macros' write enable, the write pointer and
+       the credit-return flop, and the hazard-hold group ends at these and
+       at the macros' write address.
+     - Directed queue bench ``back_to_back`` (70 records back to back into
+       an empty queue with the head held) and the hazard-hold group figure
+       of the rebuilt database, not yet covered.
+   * - R21
+     - The credit returns at the queue read while the record waits in the
+       read stage. With the head held, the 64th record after it is written
+       to the same entry.
+     - medium
+     - No change. The specification requires the queue macros' read data
+       to hold while ``ren_in`` is low, whatever is written. The project's
+       macro model does so.
+     - ``tiles`` on RTL. Gate-level runs with the macro model not yet
+       covered.
+   * - R22
+     - ``se_ready`` and ``l2_fill_ready`` were cleared by the domain reset
+       only, so they were still high at its first edge, and a transfer
+       taken there was dropped.
+     - low
+     - Both readies are loaded from the reset synchronizer's third stage,
+       so they fall at the edge before the domain reset acts.
+     - ``core_reset``, ``reset_sweep``. Directed queue bench
+       ``queue_reset`` not yet covered.

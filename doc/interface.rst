@@ -65,7 +65,8 @@ domain is in reset (see Resets).
      - 1
      - out
      - ``core_clk``
-     - The block accepts the record at this edge if ``se_valid`` is high
+     - The block accepts the record at this edge if ``se_valid`` is high.
+       Falls at the edge before the core-domain reset acts (see Resets).
      - 0
    * - ``se_data``
      - 128
@@ -101,7 +102,9 @@ domain is in reset (see Resets).
      - 1
      - out
      - ``core_clk``
-     - High whenever the core domain runs. Fill beats are not stalled.
+     - High whenever the core domain runs, except that it falls at the edge
+       before the core-domain reset acts (see Resets). Fill beats are not
+       stalled.
      - 0
    * - ``l2_fill_data``
      - 256
@@ -490,9 +493,10 @@ throttles the stream to that rate.
 accepted and have not yet left the port register and the queue. A record that
 bypasses the queue returns its credit like one read from the queue.
 ``se_ready`` is therefore low only while 64 accepted records wait in the port
-register and the queue together, or while the core domain is in reset or
-drains for a command. A conflict-free stream at or below the block's rate
-never sees it low, however many records it holds.
+register and the queue together, while a command drains and acts, and from the
+edge before the core-domain reset acts until the core domain runs again. A
+conflict-free stream at or below the block's rate never sees it low, however
+many records it holds.
 
 L2 channels
 -----------
@@ -734,10 +738,12 @@ Order of records and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Apply, fast clear and flush act between two records. When the core sees a
-command, it stops accepting records, lets all records that it has accepted
-issue and be written, waits for any tile fill or eviction to finish, and then
-acts. Records accepted after that point wait in the queue until the command
-has acted.
+command, ``se_ready`` falls at the next edge, so one more record can be
+accepted at that edge. The core then lets every record that it has accepted,
+that one included, leave the port register, the queue, the prefetch register
+and the head, issue and be written, waits for any tile fill or eviction to
+finish, and then acts. Records offered after ``se_ready`` falls wait at the
+port until the command has acted.
 
 At the ports this gives one cut point in the sequence of accepted records.
 Records before it are processed entirely before the command, and records
@@ -807,8 +813,10 @@ Counting edges of the domain clock from the change of the pin (the first edge
 after the change is edge 1):
 
 * After the pin falls, the domain still runs at edges 1 and 2 and is in reset
-  from edge 3. After ``core_rst_n`` falls, a record or fill beat taken up to
-  edge 3 is dropped with the rest of the core state.
+  from edge 3. After ``core_rst_n`` falls, ``se_ready`` and
+  ``l2_fill_ready`` fall at edge 2, so no record or fill beat is taken at
+  edge 3 or later. A record or fill beat taken at edge 1 or 2 is dropped with
+  the rest of the core state.
 * After ``core_rst_n`` rises, the core domain is in reset up to edge 4 and
   runs from edge 5, or from edge 6 when the first synchronizer flop resolves
   late.
@@ -881,9 +889,10 @@ resolves late.
    * - Domain reset asserted through the two plain flops
      - 2 T\ :sub:`c`
    * - Every valid flop (port register, queue read stage, prefetch, head,
-       issue, beat, bank read and write-back stages, skid buffer), the
+       issue, both beat registers, write-back stages, skid buffer), the
        credit and retire counts and the core outputs reset at the first edge
-       of the domain reset
+       of the domain reset. The bank read register holds data only, marked
+       by the second beat register's valid flop.
      - 1 T\ :sub:`c`
    * - Total for the core domain
      - 3 T\ :sub:`c` = 2.8 ns

@@ -76,8 +76,8 @@ Units
    * - Tile buffer
      - ``u_tile_buffer``
      - Four ``fakeregfile_128x64`` macros with per-bit write mask, the bank
-       read register at their outputs, read and write port multiplexing
-       between pixels and the sequencer
+       read register in the pin channels of the bank columns, read and write
+       port multiplexing between pixels and the sequencer
    * - Blend lanes
      - ``gen_lane[i].u_lane``
      - ``LANES`` copies. Destination sample with clear substitution, factor
@@ -144,8 +144,8 @@ beat. With four lanes, beat k handles row k/2 and word samples 4(k mod 2) to
    * - 5
      - Converter stage 2 registered in a west and an east copy
    * - 5 + k
-     - Bank read register: beat k's read data at the bank outputs (half a
-       word at four lanes)
+     - Bank read register: beat k's read data from the banks (half a word
+       at four lanes)
    * - 6 + k
      - Lane stage 1 of beat k: clear substitution and factor select
    * - 7 + k
@@ -198,14 +198,30 @@ zero, so stage 3 only clamps the sign.
      - 4
      - 3
 
-The bank read register sits at the bank outputs and holds each beat's read
-data for lane stage 1, so no macro output reaches lane logic in the cycle of
-its read (see Memory timing model). At four lanes a beat is half a word, and
-the half is selected ahead of the register, which is then 128 bits wide.
-Everything that meets the read data in lane stage 1 moves one edge with it:
-converter stage 2, the beat register (valid, coverage, substitution and clear
-color) and the write-back address pipeline. The last write therefore comes at
-issue + 7 + (B - 1).
+The bank read register holds each beat's read data for lane stage 1, so no
+macro output reaches lane logic in the cycle of its read (see Memory timing
+model). Everything that meets the read data in lane stage 1 moves one edge
+with it: converter stage 2, the beat register (valid, coverage, substitution
+and clear color) and the write-back address pipeline. The last write
+therefore comes at issue + 7 + (B - 1).
+
+The architecture plan keeps the head register at edge 3 and moves the last
+write to edge 14 at four lanes. The design departs from it by one edge. The
+port register is loaded at every edge, so it holds a record only from edge 0
+to edge 1, and a bypass must write the prefetch register at edge 1. The head
+then loads at edge 2, one edge earlier than in release 1.1, which takes back
+the edge that the bank read register adds. The last write stays at edge 13 at
+four lanes (11 at eight), and the spare edge of the fixed latency is kept.
+
+At four lanes a beat is half a word, and the half is selected ahead of the
+register, which is then 128 bits wide. Each of its bits selects between
+bank 0 and bank 2 (lanes 0 and 1) or between bank 1 and bank 3 (lanes 2
+and 3). The two banks of a pair lie in the same column of the bank block,
+36.7 um apart centre to centre, so the register cannot sit at the pins of
+both. The bits of lanes 0 and 1 are placed in the pin channel of the west
+column, between banks 0 and 2, and the bits of lanes 2 and 3 in the pin
+channel of the east column, between banks 1 and 3. Their positions are to be
+read from the placed database of revision 2.
 
 Converter stage 1 runs from the head register in the hold cycle and is
 registered with the issue register at edge 3. Stage 2 is registered at edge 5
@@ -224,27 +240,50 @@ made from it in the cycle before the head loads, so the queue macros' read
 data, which arrives 344.7 ps after the clock under the memory timing model,
 only has to reach a register beside the macros.
 
-The prefetch register loads when it is empty or when its record moves to the
-head at the same edge. It then takes:
+The prefetch register is open when it is empty or when its record moves to
+the head at the same edge. An open prefetch register takes:
 
 * the port register's record, when the queue and its read stage are empty.
   This is the bypass, and the record is not written to the queue.
 * otherwise the queue's read data, when the read stage holds a record.
 
-A record therefore bypasses the queue exactly when every record accepted
-before it has left the queue, so the order of acceptance is kept. A record
-that finds the queue or its read stage occupied is written to the queue at
-edge 1, read at edge 2 at the earliest and loaded into the prefetch register
-at edge 3, two edges later than a bypassed one. That happens only while an
-earlier record waits at the prefetch register or the head, so the latency of
-a conflict-free pixel is the one in the table above.
+Every record in the port register goes to exactly one place at the next
+edge. It is written to the queue whenever it does not bypass::
+
+   record_bypass = port_valid && empty && !read_valid && prefetch_open
+   queue_write   = port_valid && !record_bypass
+
+A record that finds the queue and its read stage empty is therefore still
+written to the queue when the prefetch register is full and the head is
+held. For example, records R1 to R4 are accepted at edges 0 to 3, and R2 is
+held at the head behind R1. At edge 4 the queue and its read stage are
+empty, but R3 waits in the prefetch register, so R4 is written to the queue.
+
+A record bypasses only when every record accepted before it has left the
+queue and its read stage, so the order of acceptance is kept. A record
+written to the queue at edge 1 is read at edge 2 at the earliest and loaded
+into the prefetch register at edge 3, two edges later than a bypassed one.
+That happens only while an earlier record waits ahead of it, so the latency
+of a conflict-free pixel is the one in the table above.
 
 The credit count for ``se_ready`` falls at each acceptance and rises for
 each record that leaves the port register's path into the queue, at a queue
-read or at a bypass, with the same delay in both cases. Without the credit
-for a bypass the count would lose one for each bypassed record, and after 64
-of them ``se_ready`` would stay low. The prefetch valid flop resets with the
-queue's pointers and valid flops, at the first edge of the core-domain reset.
+read or at a bypass. Both are decided late in the cycle by the hold, so they
+load a credit-return flop, and the credit comes back one edge after the read
+or the bypass. Without the credit for a bypass the count would lose one for
+each bypassed record, and after 64 of them ``se_ready`` would stay low. The
+prefetch valid flop resets with the queue's pointers and valid flops, at the
+first edge of the core-domain reset.
+
+The credit of a record read from the queue returns while the record still
+waits in the read stage, which is the macros' read data output. With the
+head held, 64 more records can then be accepted, and the last of them is
+written to the entry that the waiting record was read from. The design
+therefore requires the queue macros' read data to hold while ``ren_in`` is
+low, whatever is written meanwhile and at any address. The project's macro
+model (``fakeregfile_64x64``) meets this, because its read data is a
+register loaded only when ``ren_in`` is high. Releases 1.0 and 1.1 relied on
+the same property.
 
 Hazard and scoreboard depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,16 +337,67 @@ equal a direct compare whenever the head is valid, and that the registered
 lookup equals a direct lookup whenever a pixel issues.
 
 The hold drives only the clock-gate enables of the prefetch, head and issue
-registers, the queue read enable, the issue valid flop and the read-port busy
-flop, and selects between prepared next values of the queue read pointer, the
-prefetch valid flop, the registered lookup and the registered matches. The issue valid flop is not gated. It is loaded in each
-cycle with head valid and not hold, so a held pixel cannot issue twice.
+registers, the queue macros' read enable (``ren_in``), the issue valid flop
+and the read-port busy flop, and selects between prepared next values of the
+queue read pointer, the prefetch valid flop, the registered lookup and the
+registered matches. Whether a record bypasses depends on whether the head
+takes its record, so the hold also reaches the queue macros' write enable
+(``wen_in``), the next value of the write pointer, whose flops drive the
+write address, and the credit-return flop of the input stage. The issue
+valid flop is not gated. It is loaded in each cycle with head valid and not
+hold, so a held pixel cannot issue twice.
 
-The scoreboard guards reads only. The retire count (pixels issued less pixels
-whose last beat has been written) says whether any pixel is still in flight.
-The sequencer and the commands wait for it to reach zero, because the
-scoreboard empties before the last write of its oldest entry (two edges
-before at eight lanes, three at four).
+Retire count, drain and miss start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard guards reads only, and it empties before the last write of
+its oldest entry (two edges before at eight lanes, three at four). Whether a
+pixel is still in flight is given by the retire count (pixels issued less
+pixels whose last beat has been written) together with the issue valid flop.
+The count adds the issue valid flop, so it rises one edge after an issue,
+and it falls at the edge of a pixel's last write. Every issued pixel has
+retired when::
+
+   retired = retire_count == 0 && !issue_valid
+
+The count alone is not enough. Pixel P issues at edge e, and a record M
+whose tile misses loads the head at the same edge. The count is still zero
+from e to e + 1, so a sequencer started on it would run from e + 1, and P's
+writes at e + 7 to e + 10 would land in a slot that is being evicted or
+filled.
+
+A miss starts when the head is valid, its registered lookup is valid and
+misses, every issued pixel has retired, the sequencer is idle, and no command
+has finished its drain. A miss at the head is therefore served while a
+command drains, since its record was accepted before the command.
+
+A command acts when the core is drained:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - Condition
+   * - Input stage
+     - The port register holds no record and ``se_ready`` is low
+       (``input_idle``)
+   * - Input queue
+     - The queue, its read stage, the prefetch register and the head
+       register hold no record (``queue_idle``)
+   * - Pipeline
+     - ``retired``
+   * - Sequencer
+     - Idle
+
+``se_ready`` is registered, so a record can still be accepted at the edge
+after the core sees a command. For example, a fast clear is seen at edge c,
+and record R is accepted at c + 1, bypasses at c + 2 and issues at c + 4. A
+drain that looked only at the queue and the retire count could act at c + 5,
+and R would blend half of its beats against the old samples and half
+against the clear color. A flush would start eviction reads that collide
+with R's. The input stage's condition keeps R ahead of the command, which
+acts after R's last write at c + 14 (four lanes).
 
 Tiles and clear state
 ---------------------
@@ -326,19 +416,19 @@ clear bit, so stale equal bits never reach a port. A clear color per slot
 means that a later change of the clear color register does not change a tile
 already cleared.
 
-On a miss the sequencer waits for the retire count to reach zero and takes the
-slot at the victim pointer, which then advances by one (plain round robin).
-Slots become invalid only all together (flush, core reset) or as the victim,
-so the invalid slots always start at the pointer. A valid and dirty victim is
-evicted first, and the fill request is sent after the eviction's last beat has
-been accepted. The victim stays valid through its eviction, is made invalid
-when its fill is requested, and becomes valid with the new tag at the last
-fill beat or at the clear beat. The fill beats are written through the write
-port. Fill, eviction, fast clear and flush own both tile-buffer ports while
-they run, so they do not meet a pixel's read or write. A flush evicts the
-dirty slots in slot order, each after the previous one's last beat has been
-accepted, and then makes all slots invalid. A fully cleared dirty slot is
-evicted as one clear beat.
+On a miss the sequencer waits until every issued pixel has retired (see Retire
+count, drain and miss start) and takes the slot at the victim pointer, which
+then advances by one (plain round robin). Slots become invalid only all
+together (flush, core reset) or as the victim, so the invalid slots always
+start at the pointer. A valid and dirty victim is evicted first, and the fill
+request is sent after the eviction's last beat has been accepted. The victim
+stays valid through its eviction, is made invalid when its fill is requested,
+and becomes valid with the new tag at the last fill beat or at the clear beat.
+The fill beats are written through the write port. Fill, eviction, fast clear
+and flush own both tile-buffer ports while they run, so they do not meet a
+pixel's read or write. A flush evicts the dirty slots in slot order, each
+after the previous one's last beat has been accepted, and then makes all slots
+invalid. A fully cleared dirty slot is evicted as one clear beat.
 
 L2 engine
 ---------
@@ -347,7 +437,8 @@ Each channel has two register stages between the tile banks and the east pins,
 and each L2 output is driven from a flop. The fill path has the port register
 and the write register, and the eviction path the skid-buffer entries and the
 output register. Fill beats are not stalled, so ``l2_fill_ready`` is high
-whenever the core domain runs. Beats that do not match the outstanding fill,
+whenever the core domain runs, except that it falls at the edge before a
+domain reset acts (see Resets). Beats that do not match the outstanding fill,
 and beats whose last flag disagrees with their index, are dropped and counted
 (DROPPED register).
 
@@ -374,8 +465,8 @@ command is in flight. A command write copies the shadow state and the command
 code into a transfer register, which has no reset and holds until the
 acknowledge falls. The command reaches the core through a four-phase request
 and acknowledge. When the core sees the request it copies the transfer
-register into a staging register, stops accepting records, and acts once all
-records accepted before that point have retired and the sequencer is idle. A
+register into a staging register, lowers ``se_ready`` at the next edge, and
+acts once the core is drained (see Retire count, drain and miss start). A
 tile miss at the head is still served during this drain. Busy is a fabric
 flop, set by the command write and cleared by the synchronized completion, by
 the synchronized core-in-reset level, or once the handshake is seen idle (the
@@ -422,19 +513,27 @@ Resets
 
 Each domain has one ``banksia_reset_sync``: two non-scan
 ``DFFASRHQNx1_ASAP7_75t_R`` flops, the first cleared and the second set
-asynchronously by the pin, followed by two flops without asynchronous reset. The domain reset is the last flop's output, so it asserts and releases
-on a clock edge of the domain. Control flops reset synchronously from it.
+asynchronously by the pin, followed by two flops without asynchronous reset.
+The domain reset is the last flop's output, so it asserts and releases on a
+clock edge of the domain. Control flops reset synchronously from it.
 Datapath flops have no reset. No flop other than the two kit flops sees a raw
 reset pin. A flop with a reset is either ungated or behind a clock gate that
 is enabled while the domain is in reset, so that a closed gate cannot keep a
 stale valid bit through the reset.
 
-Every valid flop, the prefetch register's and the bank read register's
-included, resets at the first edge of its domain's reset, so the pipeline is
-empty one edge after the domain reset asserts, however deep it is. The
-behaviour of the ports during and after each reset, and the minimum reset
-length of 16 ns (17 ``core_clk`` or 8 ``fabric_clk`` cycles), are derived in
-the interface specification, section Resets.
+The third flop's output is the same reset one edge ahead (``rst_next_n``).
+``se_ready`` and ``l2_fill_ready`` are loaded from it, so both fall at the
+edge before the core-domain reset acts, and no port takes a transfer at an
+edge at which the logic behind it is reset.
+
+Every valid flop, the prefetch register's included, resets at the first edge
+of its domain's reset, so the pipeline is empty one edge after the domain
+reset asserts, however deep it is. The bank read register carries data only
+and has no reset. Its data is marked valid by the valid flop of the beat
+register that moves with it (``lane_beat_valid``), which resets with the
+others. The behaviour of the ports during and after each reset, and the
+minimum reset length of 16 ns (17 ``core_clk`` or 8 ``fabric_clk`` cycles),
+are derived in the interface specification, section Resets.
 
 Test
 ----
@@ -678,6 +777,18 @@ read-data loads, the rise ratio is 1.536, which would give a late factor of
 1.613 and 7.0 ps more clock-to-output than the model. That spread is covered
 by the guard share of the macro paths (see Guard slack and risk groups).
 
+The early factor falls with the load in the same way. At 19.2 fF the FF
+ratio gives an early factor of 0.662, so a macro output on such a net can
+switch 2.4 ps earlier than the model (144.3 ps against 146.7 ps). Only paths
+launched at a macro see this, and they end at the prefetch register, the
+bank read register and the skid-buffer entries. Their hold slack is set
+mostly by the macro's own clock-to-output. Under the model no read path of
+the release 1.1 database had less than 58.6 ps of hold (at SS, see Macro
+paths under the model). The hold floors are not raised for the spread. A
+path repaired to the 15 ps margin of the flow would keep 12.6 ps, and a path
+at the 10 ps sign-off floor would keep 7.6 ps, so the spread can take a
+macro-launched path below the floor but not below zero.
+
 Macro paths under the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -769,12 +880,22 @@ of the flow, with both modes loaded, adds delay on these inputs. The FF figures
 were read with an early factor of 0.674, 0.2 ps above the final 0.673 on a
 macro's clock-to-output.
 
-Revision 2 moves the two read paths that the model breaks. The bank read
-register sits at the bank outputs, so the bank read only has to reach a flop
-beside the macro, and lane stage 1 starts from that flop. The prefetch
-register does the same for the queue read, and the compare and the lookup
-start from it. With the flop's clock-to-output at SS of about 85 ps in place
-of 344.7 ps, the estimates for the rebuilt database are:
+The architecture plan and its review expected the queue read to miss by
+about 24 ps into the hazard compare and by about 60 ps into the tile
+directory. Those figures take the 94 ps shift off the worst slack of the
+hazard-hold and west-to-east groups (70.3 and 32.7 ps, see Guard slack and
+risk groups), whose worst paths do not start at a macro. The paths that do
+start at a queue macro keep 229.3 and 164.9 ps under the model on the same
+database, and the table above stands.
+
+Revision 2 puts a register behind both macro reads. The bank read register
+lies in the pin channel of its bank column, so the bank read only has to
+reach a flop near the macros, and lane stage 1 starts from that flop. The
+prefetch register does the same for the queue read, and the compare and the
+lookup start from it. A flop's clock-to-output then takes the place of the
+macro's 344.7 ps. The kit's ``SDFHx1`` gives 145.4 ps at SS at 9.95 fF (see
+Memory timing model), or 152.7 ps with the 5% late derate, and the
+estimates for the rebuilt database are:
 
 .. list-table::
    :header-rows: 1
@@ -787,17 +908,17 @@ of 344.7 ps, the estimates for the rebuilt database are:
      - about 500 ps
      - 943 - 28 - 344.7 ps, less wire and setup
    * - Bank read register to lane stage 1
-     - about 195 ps
-     - -64.7 + 344.7 - 85 ps
+     - about 127 ps
+     - -64.7 + 344.7 - 152.7 ps
    * - Queue read into the prefetch register
      - about 500 ps
      - as the bank read
    * - Prefetch register to the compare and the head
-     - about 490 ps
-     - 229.3 + 344.7 - 85 ps
+     - about 421 ps
+     - 229.3 + 344.7 - 152.7 ps
    * - Prefetch register into the tile directory
-     - about 425 ps
-     - 164.9 + 344.7 - 85 ps
+     - about 357 ps
+     - 164.9 + 344.7 - 152.7 ps
    * - Fill writes into the bank inputs
      - about 38 ps
      - unchanged by the revision
@@ -1058,7 +1179,7 @@ are 0.08 um for V6 and 0.114 um for V7 and V8, since the default arrays break
 the deck's cut spacing.
 
 The four tile banks dissipate 20 mW in about 1,120 um\ :sup:`2` (about
-1.7 W/mm\ :sup:`2`), which is why the macro grid needs at least four straps
+17.9 W/mm\ :sup:`2`), which is why the macro grid needs at least four straps
 of each net across each bank, at 2.16 um pitch or less. Static drop is
 analysed with the macros at 5 mW (tile buffer) and 3 mW (queue) plus the
 logic's power from the workload run, and must stay within 3% of the supply on
@@ -1269,7 +1390,12 @@ the swap script and the leakage report both read.
        the model's spread over the read-data loads. At the 90th-percentile
        load of 19.2 fF the flop ratio gives a late factor of 1.613, which
        adds 7.0 ps of clock-to-output and 1.6 ps of setup to the model,
-       18.6 ps with the guard, rounded up. Up to release 1.1 the share was
+       18.6 ps with the guard, rounded up. These loads are those of
+       release 1.1, where the bank outputs drove lane logic. In revision 2
+       they drive the half-word select of the bank read register beside
+       the macros and the skid-buffer entries, which should load them less.
+       The ratio is smaller at a smaller load, so the share is
+       conservative. Up to release 1.1 the share was
        90 ps, the guard plus the 78 ps that a derate of 1.10 left out.
    * - Hazard hold, color broadcast, west to east
      - 25 ps
@@ -1298,8 +1424,12 @@ defined by the names of their start and end pins.
        ``u_converter/u_align_gate``, the registers ``u_issue/issue_valid``,
        ``u_issue/read_port_busy``, ``u_input_queue/read_pointer``,
        ``read_valid`` and ``head_valid``, the prefetch register's valid flop
-       and clock-gate enable, and the queue macros' ``ren_in`` and
-       ``raddr_in``
+       (``u_input_queue/prefetch_valid``) and clock-gate enable
+       (``u_input_queue/u_prefetch_gate``), the write pointer
+       (``u_input_queue/write_pointer*``), the credit-return flop
+       (``u_input_stage/credit_return``), and the queue macros'
+       (``u_input_queue/u_ram_*/u_macro``) ``ren_in``, ``raddr_in*``,
+       ``wen_in`` and ``waddr_in*``
    * - Read-modify-write
      - Tile-bank macros (``rclk``) and the bank read register for the read,
        lane, ``u_write_back`` and ``u_l2_engine`` registers for the write
