@@ -7,8 +7,8 @@ module retire_count_check (
   input  logic [15:0]  head_tile,
   input  logic [3:0]   head_coarse,
   input  logic [15:0]  head_cover,
-  input  logic [15:0]  read_tile,
-  input  logic [3:0]   read_coarse,
+  input  logic [15:0]  prefetch_tile,
+  input  logic [3:0]   prefetch_coarse,
   input  logic         lookup_hit,
   input  logic         lookup_valid,
   input  logic [1:0]   lookup_slot,
@@ -32,52 +32,51 @@ module retire_count_check (
   logic        beat_last;
   logic        beat_write;
   logic        beat_half;
-  logic [3:0]  beat_cover;
-  logic        beat_substitute;
-  logic [31:0] beat_clear_color;
   logic        pixel_retire;
 
   banksia_hazard_tracker #(.LANES(4)) u_hazard (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .head_valid     (head_valid),
-    .head_load      (head_load),
-    .head_tile      (head_tile),
-    .head_coarse    (head_coarse),
-    .read_tile      (read_tile),
-    .read_coarse    (read_coarse),
-    .lookup_hit     (lookup_hit),
-    .lookup_valid   (lookup_valid),
-    .sequencer_busy (sequencer_busy),
-    .read_port_busy (read_port_busy),
-    .issue_take     (issue_take),
-    .issue_valid    (issue_valid),
-    .pixel_retire   (pixel_retire),
-    .retired        (retired)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .head_valid      (head_valid),
+    .head_load       (head_load),
+    .head_tile       (head_tile),
+    .head_coarse     (head_coarse),
+    .prefetch_tile   (prefetch_tile),
+    .prefetch_coarse (prefetch_coarse),
+    .lookup_hit      (lookup_hit),
+    .lookup_valid    (lookup_valid),
+    .sequencer_busy  (sequencer_busy),
+    .read_port_busy  (read_port_busy),
+    .issue_take      (issue_take),
+    .issue_valid     (issue_valid),
+    .pixel_retire    (pixel_retire),
+    .retired         (retired)
   );
 
   banksia_issue_unit #(.LANES(4)) u_issue (
-    .core_clk         (core_clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .issue_take       (issue_take),
-    .head_cover       (head_cover),
-    .head_coarse      (head_coarse),
-    .lookup_slot      (lookup_slot),
-    .issue_valid      (issue_valid),
-    .read_port_busy   (read_port_busy),
-    .clear_bits       (clear_bits),
-    .clear_colors     (clear_colors),
-    .read_enable      (read_enable),
-    .read_address     (read_address),
-    .beat_valid       (beat_valid),
-    .beat_address     (beat_address),
-    .beat_last        (beat_last),
-    .beat_write       (beat_write),
-    .beat_half        (beat_half),
-    .beat_cover       (beat_cover),
-    .beat_substitute  (beat_substitute),
-    .beat_clear_color (beat_clear_color)
+    .core_clk              (core_clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .issue_take            (issue_take),
+    .head_cover            (head_cover),
+    .head_coarse           (head_coarse),
+    .lookup_slot           (lookup_slot),
+    .issue_valid           (issue_valid),
+    .read_port_busy        (read_port_busy),
+    .color_load            (),
+    .clear_bits            (clear_bits),
+    .clear_colors          (clear_colors),
+    .read_enable           (read_enable),
+    .read_address          (read_address),
+    .beat_valid            (beat_valid),
+    .beat_address          (beat_address),
+    .beat_last             (beat_last),
+    .beat_write            (beat_write),
+    .beat_half             (beat_half),
+    .lane_beat_valid       (),
+    .lane_beat_cover       (),
+    .lane_beat_substitute  (),
+    .lane_beat_clear_color ()
   );
 
   banksia_write_back #(.LANES(4)) u_write_back (

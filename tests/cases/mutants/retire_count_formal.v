@@ -9,8 +9,8 @@ module retire_count_formal;
   (* anyseq *) reg [15:0] head_tile;
   (* anyseq *) reg [3:0] head_coarse;
   (* anyseq *) reg [15:0] head_cover;
-  (* anyseq *) reg [15:0] read_tile;
-  (* anyseq *) reg [3:0] read_coarse;
+  (* anyseq *) reg [15:0] prefetch_tile;
+  (* anyseq *) reg [3:0] prefetch_coarse;
   (* anyseq *) reg lookup_hit;
   (* anyseq *) reg lookup_valid;
   (* anyseq *) reg [1:0] lookup_slot;
@@ -30,8 +30,8 @@ module retire_count_formal;
 
   retire_count_check u_check (
     .core_clk(clk), .rst_n(rst_n), .scan_en(scan_en), .head_valid(head_valid), .head_load(head_load),
-    .head_tile(head_tile), .head_coarse(head_coarse), .head_cover(head_cover), .read_tile(read_tile),
-    .read_coarse(read_coarse), .lookup_hit(lookup_hit), .lookup_valid(lookup_valid), .lookup_slot(lookup_slot),
+    .head_tile(head_tile), .head_coarse(head_coarse), .head_cover(head_cover), .prefetch_tile(prefetch_tile),
+    .prefetch_coarse(prefetch_coarse), .lookup_hit(lookup_hit), .lookup_valid(lookup_valid), .lookup_slot(lookup_slot),
     .sequencer_busy(sequencer_busy), .clear_bits(clear_bits), .clear_colors(clear_colors),
     .lane_valid(lane_valid), .lane_write(lane_write), .lane_data(lane_data),
     .next_count(next_count)

@@ -4,8 +4,8 @@ module sequencer_busy_check
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         write_enable,
-  input  logic [99:0]  write_record,
+  input  logic         port_valid,
+  input  logic [99:0]  port_record,
   input  logic         read_port_busy,
   input  logic         issue_valid,
   input  logic         pixel_retire,
@@ -29,8 +29,8 @@ module sequencer_busy_check
 );
 
   logic         record_read;
-  logic [15:0]  read_tile;
-  logic [3:0]   read_coarse;
+  logic [15:0]  prefetch_tile;
+  logic [3:0]   prefetch_coarse;
   logic         head_load;
   logic         head_valid;
   logic [99:0]  head_record;
@@ -83,38 +83,39 @@ module sequencer_busy_check
   logic [31:0]  mutant_applied_clear_color;
 
   banksia_input_queue u_input_queue (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .write_enable (write_enable),
-    .write_record (write_record),
-    .head_take    (issue_take),
-    .record_read  (record_read),
-    .read_tile    (read_tile),
-    .read_coarse  (read_coarse),
-    .head_load    (head_load),
-    .head_valid   (head_valid),
-    .head_record  (head_record),
-    .queue_idle   (queue_idle)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .port_valid      (port_valid),
+    .port_record     (port_record),
+    .head_take       (issue_take),
+    .record_read     (record_read),
+    .record_bypass   (),
+    .prefetch_tile   (prefetch_tile),
+    .prefetch_coarse (prefetch_coarse),
+    .head_load       (head_load),
+    .head_valid      (head_valid),
+    .head_record     (head_record),
+    .queue_idle      (queue_idle)
   );
 
   banksia_hazard_tracker #(.LANES(4)) u_hazard (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .head_valid     (head_valid),
-    .head_load      (head_load),
-    .head_tile      (head_record[99:84]),
-    .head_coarse    (head_record[83:80]),
-    .read_tile      (read_tile),
-    .read_coarse    (read_coarse),
-    .lookup_hit     (lookup_hit),
-    .lookup_valid   (lookup_valid),
-    .sequencer_busy (sequencer_busy),
-    .read_port_busy (read_port_busy),
-    .issue_take     (issue_take),
-    .issue_valid    (issue_valid),
-    .pixel_retire   (pixel_retire),
-    .retired        (retired)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .head_valid      (head_valid),
+    .head_load       (head_load),
+    .head_tile       (head_record[99:84]),
+    .head_coarse     (head_record[83:80]),
+    .prefetch_tile   (prefetch_tile),
+    .prefetch_coarse (prefetch_coarse),
+    .lookup_hit      (lookup_hit),
+    .lookup_valid    (lookup_valid),
+    .sequencer_busy  (sequencer_busy),
+    .read_port_busy  (read_port_busy),
+    .issue_take      (issue_take),
+    .issue_valid     (issue_valid),
+    .pixel_retire    (pixel_retire),
+    .retired         (retired)
   );
 
   banksia_command_control u_command (
@@ -146,7 +147,7 @@ module sequencer_busy_check
   banksia_tile_directory u_directory (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
-    .read_tile           (read_tile),
+    .prefetch_tile       (prefetch_tile),
     .head_tile           (head_record[99:84]),
     .head_load           (head_load),
     .pixel_issue         (issue_take),
@@ -210,7 +211,7 @@ module sequencer_busy_check
   banksia_tile_directory u_directory_mutant (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
-    .read_tile           (read_tile),
+    .prefetch_tile       (prefetch_tile),
     .head_tile           (head_record[99:84]),
     .head_load           (head_load),
     .pixel_issue         (issue_take),

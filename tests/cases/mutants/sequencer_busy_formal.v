@@ -7,8 +7,8 @@ module sequencer_busy_formal;
   wire start_differs;
   (* anyseq *) reg rst_n;
   (* anyseq *) reg scan_en;
-  (* anyseq *) reg write_enable;
-  (* anyseq *) reg [99:0] write_record;
+  (* anyseq *) reg port_valid;
+  (* anyseq *) reg [99:0] port_record;
   (* anyseq *) reg read_port_busy;
   (* anyseq *) reg issue_valid;
   (* anyseq *) reg pixel_retire;
@@ -38,8 +38,8 @@ module sequencer_busy_formal;
     .core_clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_enable(write_enable),
-    .write_record(write_record),
+    .port_valid(port_valid),
+    .port_record(port_record),
     .read_port_busy(read_port_busy),
     .issue_valid(issue_valid),
     .pixel_retire(pixel_retire),
