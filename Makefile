@@ -1,15 +1,42 @@
 SIGNOFF_CONFIG := signoff/banksia_rop.toml
 PYTHON ?= python3
 
-.PHONY: all check function-check model-test flow-check signoff signoff-frozen vectors clean
+.PHONY: all check function-check queue-bench model-test flow-check signoff signoff-frozen vectors clean
 
 all: views
 
 # continuous integration
-check: function-check model-test flow-check
+check: function-check queue-bench model-test flow-check
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The bench check of sign-off runs the design's own bench alone, so the directed queue bench is built and run
+# here the way that check runs a bench. Its runs count for coverage and mutants through [[extra_bench]].
+QUEUE_BENCH_WORK ?= build/queue_bench
+QUEUE_BENCH_RUNS ?= empty_stream back_to_back one_apart queue_reset varied_spacing
+
+queue-bench:
+	mkdir -p $(QUEUE_BENCH_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	  --Mdir $(QUEUE_BENCH_WORK)/obj --top-module banksia_queue_tb -o queue_bench -Irtl -Itb \
+	  macros/banksia_macro_trace.sv \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v tests/bench/banksia_kit_cells.sv \
+	  tb/banksia_tb_pkg.sv tb/banksia_ahb_master.sv tb/banksia_l2_slice.sv tests/bench/banksia_queue_tb.sv \
+	  > $(QUEUE_BENCH_WORK)/build.log 2>&1 || { tail -n 20 $(QUEUE_BENCH_WORK)/build.log; exit 1; }
+	status=0; \
+	for run in $(QUEUE_BENCH_RUNS); do \
+	  log=$(QUEUE_BENCH_WORK)/$$run.log; \
+	  timeout 60 $(QUEUE_BENCH_WORK)/obj/queue_bench +test=$$run +period_ns=0.943 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    echo "PASS queue bench $$run"; \
+	  else \
+	    echo "FAIL queue bench $$run: $$last"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -40,7 +67,7 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 clean:
-	rm -rf build/flow build/signoff build/views build/scan_shift build/eco build/eco_integration
+	rm -rf build/flow build/signoff build/views build/scan_shift build/eco build/eco_integration build/queue_bench
 
 -include flow/flow.mk
 -include eco/eco.mk

@@ -35,6 +35,13 @@ sources.VSS = [
   ["M9", 123.88, 68.0], ["M9", 123.88, 71.0], ["M9", 123.88, 74.0], ["M9", 123.88, 77.0], ["M9", 123.88, 80.0],
 ]
 
+# directed runs of the input queue and its bypass, also run by make queue-bench
+[[extra_bench]]
+top = "banksia_queue_tb"
+files = ["tb/banksia_tb_pkg.sv", "tb/banksia_ahb_master.sv", "tb/banksia_l2_slice.sv", "tests/bench/banksia_queue_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=empty_stream", "+test=back_to_back", "+test=one_apart", "+test=queue_reset", "+test=varied_spacing"]
+
 # scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
