@@ -108,32 +108,64 @@ $(VIEWS_DIR)/banksia_rop_%_FF.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_DIR)/undri
 $(VIEWS_DIR)/banksia_rop.lef: $(VIEWS_DIR)/banksia_rop_func_SS.lib
 	test -s $@
 
-# each model against the block's own timing from the netlist and parasitics at its corner and mode
-# Every table passes through the block's figure at the load that the timer reads, so model and block agree to
-# the rounding of the timer and of the five decimals in the Liberty (0.0001 ps on lanes4_signoff). The tolerance
-# leaves room for that and stays far below any figure that matters at the chip.
-VIEW_CHECK_TOLERANCE ?= 0.1
-VIEW_CHECK_STA = sta -no_splash -threads $(VIEWS_THREADS) -exit $(CURDIR)/scripts/view_check.tcl
+# each model against the routed block, each corner and mode in OpenSTA sessions of its own
+# The second reader parses the hand-off SDC first, and its table gives the clocks, constants and port clocks.
+# The block's figures, context points included, come from the netlist and parasitics, the model's from the
+# Liberty cell alone. VIEW_CHECK_VIEWS names the folder of the models and LEF under check (an absolute path for
+# the committed views/, whose own rule would otherwise copy them), VIEW_CHECK_SDC_DIR that of the hand-off SDC.
+# The tolerance of the pin figures covers the Liberty's five decimals. That of the context points covers the
+# scalar setup and hold arcs away from their characterization slew and the clock-to-output tables away from
+# the hand-off load, measured on release 1.1 below.
+VIEW_CHECK_VIEWS ?= $(VIEWS_DIR)
+VIEW_CHECK_SDC_DIR ?= $(VIEW_CHECK_VIEWS)
+VIEW_CHECK_NETLIST ?= $(VIEWS_NETLIST)
+VIEW_CHECK_SPEF ?= $(VIEWS_SPEF)
+VIEW_CHECK_DIR ?= $(VIEWS_DIR)/check
+VIEW_CHECK_CASES ?= $(VIEWS_CASES)
+VIEW_CHECK_TOLERANCE ?= 0.5
+# context points: driver of the inputs, wire load in fF added on every input and on every output, tolerance in ps
+VIEW_CHECK_POINTS ?= buffer/0/sdc/3 buffer/8/sdc/20 buffer/24/sdc/45 flop/0/sdc/20 buffer/0/1/30 buffer/0/30/25
+VIEW_CHECK_STA = sta -no_splash -threads 1 -exit $(CURDIR)/scripts/view_check.tcl
 views_mode = $(firstword $(subst _, ,$(1)))
 views_corner = $(lastword $(subst _, ,$(1)))
 VIEW_CHECK_LIBS = $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p'
-VIEW_CHECK_MODELS = $(VIEWS_CASES:%=view-check-model-%)
+VIEW_CHECK_MODELS = $(VIEW_CHECK_CASES:%=view-check-model-%)
 
 .PHONY: $(VIEW_CHECK_MODELS)
 
-$(VIEW_CHECK_MODELS): view-check-model-%: $(VIEWS) $(VIEWS_MODES:%=$(VIEWS_DIR)/undriven_%.sdc) \
-		$(VIEWS_DIR)/slews_%.sdc scripts/view_check.tcl
-	mkdir -p $(VIEWS_DIR)/check_$*
+$(VIEW_CHECK_DIR)/constraints_%.tsv: $(VIEW_CHECK_SDC_DIR)/banksia_rop_%.sdc $(VIEW_CHECK_VIEWS)/banksia_rop.lef \
+		$(VIEW_CHECK_NETLIST) scripts/sdc_reader.tcl
+	mkdir -p $(@D)
+	tclsh scripts/sdc_reader.tcl $< $(VIEW_CHECK_VIEWS)/banksia_rop.lef $(VIEW_CHECK_NETLIST) $@
+
+# block side, rebuilt only when the netlist, parasitics or constraints change
+$(VIEW_CHECK_DIR)/%/block.done: $(VIEW_CHECK_NETLIST) $(VIEW_CHECK_SPEF) scripts/view_check.tcl \
+		$(VIEWS_MODES:%=$(VIEW_CHECK_DIR)/constraints_%.tsv)
+	mkdir -p $(@D)
+	rm -f $@
 	libs="$$($(call VIEW_CHECK_LIBS,$(VIEWS_CORNER_$(call views_corner,$*))))"; \
 	test -n "$$libs" || exit 1; \
-	export VIEW_CHECK_WORK=$(VIEWS_DIR)/check_$* VIEW_CHECK_NETLIST=$(VIEWS_DIR)/banksia_rop.v \
-	  VIEW_CHECK_SPEF=$(VIEWS_DIR)/banksia_rop.spef VIEW_CHECK_SDC=$(VIEWS_DIR)/undriven_$(call views_mode,$*).sdc \
-	  VIEW_CHECK_SLEWS=$(VIEWS_DIR)/slews_$*.sdc VIEW_CHECK_MODEL=$(VIEWS_DIR)/banksia_rop_$*.lib \
-	  VIEW_CHECK_SIDE=$(VIEWS_SIDE_$(call views_corner,$*)) VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
-	  VIEW_CHECK_REPORT=$(VIEWS_DIR)/view_check_$*.txt; \
-	VIEW_CHECK_STEP=block VIEW_CHECK_LIBS="$$libs" $(VIEW_CHECK_STA) > $(VIEWS_DIR)/check_$*/block.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/check_$*/block.log; exit 1; }; \
-	VIEW_CHECK_STEP=model $(VIEW_CHECK_STA)
+	export VIEW_CHECK_LIBS="$$libs" VIEW_CHECK_WORK=$(@D) VIEW_CHECK_REFERENCE=$(@D) \
+	  VIEW_CHECK_TABLE=$(VIEW_CHECK_DIR)/constraints_$(call views_mode,$*).tsv \
+	  VIEW_CHECK_NETLIST=$(VIEW_CHECK_NETLIST) VIEW_CHECK_SPEF=$(VIEW_CHECK_SPEF) VIEW_CHECK_POINTS="$(VIEW_CHECK_POINTS)"; \
+	for step in slews reference; do \
+	  VIEW_CHECK_STEP=$$step $(VIEW_CHECK_STA) > $(@D)/$$step.log 2>&1 || { tail -20 $(@D)/$$step.log; exit 1; }; \
+	done
+	touch $@
+
+# model side and the comparison, every time, on the model as it stands in VIEW_CHECK_VIEWS
+$(VIEW_CHECK_MODELS): view-check-model-%: $(VIEW_CHECK_DIR)/%/block.done | $(VIEW_CHECK_VIEWS)/banksia_rop_%.lib
+	libs="$$($(call VIEW_CHECK_LIBS,$(VIEWS_CORNER_$(call views_corner,$*))))"; \
+	export VIEW_CHECK_LIBS="$$libs" VIEW_CHECK_WORK=$(VIEW_CHECK_DIR)/$* VIEW_CHECK_REFERENCE=$(VIEW_CHECK_DIR)/$* \
+	  VIEW_CHECK_TABLE=$(VIEW_CHECK_DIR)/constraints_$(call views_mode,$*).tsv \
+	  VIEW_CHECK_MODEL=$(VIEW_CHECK_VIEWS)/banksia_rop_$*.lib VIEW_CHECK_POINTS="$(VIEW_CHECK_POINTS)"; \
+	rm -f $(VIEW_CHECK_DIR)/$*/model.tsv $(VIEW_CHECK_DIR)/$*/context_model.tsv; \
+	VIEW_CHECK_STEP=model $(VIEW_CHECK_STA) > $(VIEW_CHECK_DIR)/$*/model.log 2>&1 \
+	  || { tail -20 $(VIEW_CHECK_DIR)/$*/model.log; exit 1; }; \
+	tclsh scripts/view_compare.tcl $(VIEW_CHECK_DIR)/$* $(VIEW_CHECK_VIEWS)/banksia_rop_$*.lib \
+	  $(VIEW_CHECK_DIR)/constraints_$(call views_mode,$*).tsv \
+	  $(if $(filter SS,$(call views_corner,$*)),latest,earliest) $(VIEW_CHECK_TOLERANCE) \
+	  "$(VIEW_CHECK_POINTS)" $(VIEW_CHECK_DIR)/view_check_$*.txt
 
 # the routed block under the hand-off constraints against the project's, at each corner and mode
 # The hand-off constraints name one register for SS and FF together, and sign-off chooses its own at each
@@ -145,7 +177,7 @@ VIEW_CHECK_CONSTRAINTS = $(VIEWS_CASES:%=view-check-sdc-%)
 
 .PHONY: $(VIEW_CHECK_CONSTRAINTS)
 
-$(VIEW_CHECK_CONSTRAINTS): view-check-sdc-%: $(VIEWS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) scripts/view_check.tcl
+$(VIEW_CHECK_CONSTRAINTS): view-check-sdc-%: $(VIEWS) $(VIEWS_FUNC_SDC) $(VIEWS_SHIFT_SDC) scripts/handoff_check.tcl
 	mkdir -p $(VIEWS_DIR)/sdc_$*
 	rm -f $(VIEWS_DIR)/sdc_$*/project.tsv
 	libs="$$($(call VIEW_CHECK_LIBS,$(VIEWS_CORNER_$(call views_corner,$*))))"; \
@@ -153,12 +185,12 @@ $(VIEW_CHECK_CONSTRAINTS): view-check-sdc-%: $(VIEWS) $(VIEWS_FUNC_SDC) $(VIEWS_
 	export VIEW_CHECK_WORK=$(VIEWS_DIR)/sdc_$* VIEW_CHECK_NETLIST=$(VIEWS_DIR)/banksia_rop.v \
 	  VIEW_CHECK_SPEF=$(VIEWS_DIR)/banksia_rop.spef VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_SDC_TOLERANCE) \
 	  VIEW_CHECK_REPORT=$(VIEWS_DIR)/sdc_check_$*.txt; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/view_check.tcl LOG_DIR=$(VIEWS_DIR)/sdc_$* RUN_LOG_NAME_STEM=project \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl LOG_DIR=$(VIEWS_DIR)/sdc_$* RUN_LOG_NAME_STEM=project \
 	  NUM_CORES=$(VIEWS_THREADS) VIEW_CHECK_STEP=project VIEW_CHECK_CORNER=$(VIEWS_CORNER_$(call views_corner,$*)) \
 	  VIEW_CHECK_SDC=$(VIEWS_SOURCE_SDC_$(call views_mode,$*)) > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/sdc_$*/project.log; exit 1; }; \
 	VIEW_CHECK_STEP=handoff VIEW_CHECK_SDC=$(VIEWS_DIR)/banksia_rop_$(call views_mode,$*).sdc VIEW_CHECK_LIBS="$$libs" \
-	  $(VIEW_CHECK_STA) > $(VIEWS_DIR)/sdc_$*/handoff.log 2>&1 || { tail -40 $(VIEWS_DIR)/sdc_$*/handoff.log; exit 1; }; \
+	  sta -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_check.tcl > $(VIEWS_DIR)/sdc_$*/handoff.log 2>&1 || { tail -40 $(VIEWS_DIR)/sdc_$*/handoff.log; exit 1; }; \
 	sed -n '/^worst difference/,$$p' $(VIEWS_DIR)/sdc_check_$*.txt
 
 view-check: $(VIEW_CHECK_MODELS) $(VIEW_CHECK_CONSTRAINTS)

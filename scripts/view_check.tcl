@@ -1,431 +1,378 @@
-# boundary figures in ps, keyed {pin clock kind edge side}
-# A setup or hold requirement is the data delay from the pin against the capture clock's latency from its port,
-# plus the flop's margin, the worst over the endpoints. Paths into the other clock's domain are left out, as in
-# the models. Clock-to-output is the arrival at the output from a clock edge at the port, earliest (min) and
-# latest (max).
-proc boundary {} {
-  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-  set figures [dict create]
-  foreach port [get_ports -filter "direction == input" *] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} {
-      continue
-    }
-    foreach edge {rise fall} {
-      foreach end [sta::find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 80 -endpoint_path_count 4] {
-        set capture [get_name [$end target_clk]]
-        if {[get_name [get_property $end startpoint_clock]] ne $capture} {
-          continue
-        }
-        set data [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}]
-        set clock [expr {[$end target_clk_delay] * 1e12}]
-        set margin [expr {[$end margin] * 1e12}]
-        if {[$end min_max] eq "max"} {
-          set key [list $name $capture setup $edge max]
-          set value [expr {$data - $clock + $margin}]
-        } else {
-          set key [list $name $capture hold $edge min]
-          set value [expr {$clock - $data + $margin}]
-        }
-        if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
-          dict set figures $key $value
-        }
-      }
-    }
-  }
-  foreach port [get_ports -filter "direction == output" *] {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      foreach side {min max} {
-        foreach end [sta::find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-          set key [list $name [get_name [get_property $end startpoint_clock]] clock_to_output $edge $side]
-          set value [expr {[$end data_arrival_time] * 1e12}]
-          if {![dict exists $figures $key] || $value == [::tcl::mathfunc::$side $value [dict get $figures $key]]} {
-            dict set figures $key $value
-          }
-        }
-      }
-    }
-  }
-  return $figures
-}
-
-# port figures in ps under one set of constraints, keyed {port launch capture check edge figure}
-# An input's arrival holds its delay and reference pin, and its requirement is the latest (setup) or earliest
-# (hold) arrival that the worst endpoint accepts. An output's arrival is the block's own, and its requirement
-# holds the output delay and reference pin.
-proc port_figures {} {
-  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-  set figures [dict create]
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {$name in $clock_ports || $direction ni {input output}} {
-      continue
-    }
-    foreach edge {rise fall} {
-      set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
-      foreach end [sta::find_timing_paths $option $port -path_delay min_max -group_path_count 80 -endpoint_path_count 4] {
-        set launch [get_property $end startpoint_clock]
-        set capture [$end target_clk]
-        set check [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
-        set key [list $name [expr {$launch eq "NULL" ? "-" : [get_name $launch]}] \
-          [expr {$capture eq "NULL" ? "-" : [get_name $capture]}] $check $edge]
-        if {$direction eq "input"} {
-          set arrival [expr {[[[$end path] start_path] arrival] * 1e12}]
-          set slack [expr {[$end slack] * 1e12}]
-          set requirement [expr {$check eq "setup" ? $arrival + $slack : $arrival - $slack}]
-        } else {
-          set arrival [expr {[$end data_arrival_time] * 1e12}]
-          set requirement [expr {[$end data_required_time] * 1e12}]
-        }
-        foreach {figure value setup_worst hold_worst} [list arrival $arrival max min requirement $requirement min max] {
-          set worst [expr {$check eq "setup" ? $setup_worst : $hold_worst}]
-          set at [concat $key $figure]
-          if {![dict exists $figures $at] || $value == [::tcl::mathfunc::$worst $value [dict get $figures $at]]} {
-            dict set figures $at $value
-          }
-        }
-      }
-    }
-  }
-  return $figures
-}
-
+# figures in ps: pin, clock, figure (setup, hold, latest, earliest, through), edge, value, endpoints
+# Every port of a clock gets a zero external delay on that clock alone, so that a path from the other clock
+# cannot take an endpoint's place, and every endpoint keeps its worst path with no limit on the endpoints.
 set step $::env(VIEW_CHECK_STEP)
 set work $::env(VIEW_CHECK_WORK)
 file mkdir $work
+set every 100000000
 
-# project constraints on the routed netlist, as sign-off reads them
-# The session runs in openroad with the LEFs, because the arrival helper leaves the macros out of the mean
-# only where it finds them in the database. The parasitics are read again after the constraints, since the
-# timer keeps the reduced nets from the helper's arrivals.
-if {$step eq "project"} {
-  foreach file $::env($::env(VIEW_CHECK_CORNER)_LIB_FILES) {
-    read_liberty $file
-  }
-  foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    read_lef $file
-  }
-  read_verilog $::env(VIEW_CHECK_NETLIST)
-  link_design banksia_rop
-  read_spef $::env(VIEW_CHECK_SPEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(VIEW_CHECK_SDC)
-  read_spef $::env(VIEW_CHECK_SPEF)
-  set_propagated_clock [all_clocks]
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
+# constraints table of the second reader
+set constraints {}
+set input [open $::env(VIEW_CHECK_TABLE)]
+while {[gets $input line] >= 0} {
+  lappend constraints [split $line \t]
+}
+close $input
 
-  set out [open $work/project.tsv.tmp w]
-  dict for {key value} [port_figures] {
-    puts $out [join [concat $key [format %.4f $value]] \t]
-  }
-  close $out
-  file rename -force $work/project.tsv.tmp $work/project.tsv
-  exit
+proc rows {kind} {
+  global constraints
+  lmap row $constraints {expr {[lindex $row 0] eq $kind ? [lrange $row 1 end] : [continue]}}
 }
 
-# hand-off constraints on the routed netlist in plain sta, against the project's figures
-if {$step eq "handoff"} {
-  foreach file $::env(VIEW_CHECK_LIBS) {
-    read_liberty $file
-  }
-  read_verilog $::env(VIEW_CHECK_NETLIST)
-  link_design banksia_rop
-  read_spef $::env(VIEW_CHECK_SPEF)
-  read_sdc $::env(VIEW_CHECK_SDC)
-  set_propagated_clock [all_clocks]
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
-  set handoff [port_figures]
+set clock_ports [dict create]
+foreach row [rows clock] {
+  lassign $row clock port period
+  dict set clock_ports $clock $port
+  dict set periods $clock $period
+}
 
-  set project [dict create]
-  set file [open $work/project.tsv]
-  while {[gets $file line] >= 0} {
-    set fields [split $line \t]
-    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 6]]} {
-      error "unread line in $work/project.tsv: $line"
-    }
-    dict set project [lrange $fields 0 5] [lindex $fields 6]
+# ports of each clock, from the hand-off delays
+set port_clocks [dict create]
+foreach kind {input_delay output_delay} {
+  foreach row [rows $kind] {
+    lassign $row port clock
+    dict set port_clocks $kind $clock $port 1
   }
-  close $file
-  if {![dict size $project] || ![dict size $handoff]} {
-    error "nothing to compare: [dict size $project] project figures, [dict size $handoff] hand-off figures"
-  }
+}
 
-  # comparison, worst difference by bus
-  set tolerance $::env(VIEW_CHECK_TOLERANCE)
-  set failures {}
-  set largest 0.0
-  set rows [dict create]
-  dict for {key value} $project {
-    lassign $key pin launch capture check edge figure
-    regsub {\[\d+\]$} $pin {} group
-    set row [list $group $launch $capture $check $figure]
-    dict set rows $row bits $pin 1
-    if {![dict exists $handoff $key]} {
-      lappend failures "no hand-off figure for $key (project [format %.2f $value])"
+proc ports_of {kind clock} {
+  global port_clocks
+  if {![dict exists $port_clocks $kind $clock]} {
+    return {}
+  }
+  dict keys [dict get $port_clocks $kind $clock]
+}
+
+proc keep {key value worst count} {
+  global figures
+  if {![dict exists $figures $key] || $value == [::tcl::mathfunc::$worst $value [lindex [dict get $figures $key] 0]]} {
+    dict set figures $key [list $value $count]
+  }
+}
+
+# the constraints that every session shares: clocks, constants, exceptions between the clocks, derates
+# The reset ports' set_max_delay is left out. A Liberty arc is always relative to the clock pin, so the reset
+# is taken against its capture clock like any other input, latency included.
+proc shared_constraints {derate} {
+  global periods clock_ports
+  dict for {clock port} $clock_ports {
+    create_clock -name $clock -period [dict get $periods $clock] [get_ports $port]
+  }
+  foreach row [rows case] {
+    lassign $row port value
+    set_case_analysis $value [get_ports $port]
+  }
+  foreach row [rows max_delay] {
+    lassign $row value ends latency
+    if {![regexp {^-from (\S+) -to (\S+)$} $ends -> from to] || ![dict exists $clock_ports $from] || ![dict exists $clock_ports $to]} {
       continue
     }
-    set difference [expr {[dict get $handoff $key] - $value}]
-    set largest [expr {max($largest, abs($difference))}]
-    if {![dict exists $rows $row worst] || abs($difference) > abs([dict get $rows $row worst])} {
-      dict set rows $row worst $difference
-    }
-    if {abs($difference) > $tolerance} {
-      lappend failures "$key: hand-off [format %.2f [dict get $handoff $key]], project [format %.2f $value]"
+    if {$latency eq "ignore_clock_latency"} {
+      set_max_delay -ignore_clock_latency $value -from [get_clocks $from] -to [get_clocks $to]
+    } else {
+      set_max_delay $value -from [get_clocks $from] -to [get_clocks $to]
     }
   }
-  dict for {key value} $handoff {
-    if {![dict exists $project $key]} {
-      lappend failures "hand-off figure without a project figure: $key ([format %.2f $value])"
+  foreach row [rows false_path] {
+    lassign $row side ends
+    if {[regexp {^-from (\S+) -to (\S+)$} $ends -> from to] && [dict exists $clock_ports $from] && [dict exists $clock_ports $to]} {
+      set_false_path -$side -from [get_clocks $from] -to [get_clocks $to]
+    } elseif {[regexp {^-from (\S+)$} $ends -> from] && ![dict exists $clock_ports $from]} {
+      set_false_path -$side -from [get_ports $from]
     }
   }
-
-  set report [open $::env(VIEW_CHECK_REPORT) w]
-  set lines [list "[file tail $::env(VIEW_CHECK_SDC)] against the project constraints, [file tail $::env(VIEW_CHECK_REPORT)], tolerance $tolerance ps"]
-  lappend lines [format "%-16s %-11s %-11s %-6s %-12s %5s %9s" group launch capture check figure bits worst]
-  foreach row [lsort [dict keys $rows]] {
-    set worst -
-    if {[dict exists $rows $row worst]} {
-      set worst [format %.3f [dict get $rows $row worst]]
-    }
-    lappend lines [format "%-16s %-11s %-11s %-6s %-12s %5d %9s" {*}$row [dict size [dict get $rows $row bits]] $worst]
-  }
-  foreach failure $failures {
-    lappend lines "FAIL $failure"
-  }
-  lappend lines "worst difference [format %.4f $largest] ps over [dict size $project] project figures"
-  lappend lines [expr {[llength $failures] ? "constraint check FAILED: [llength $failures] figures" : "constraint check passed"}]
-  foreach line $lines {
-    puts $line
-    puts $report $line
-  }
-  close $report
-  exit [expr {[llength $failures] > 0}]
-}
-
-# block: netlist and parasitics at the corner, with the hand-off constraints
-# The constraints come without their port drivers and with the slews that those give, so that no figure holds
-# a driver's delay, which the chip times itself.
-if {$step eq "block"} {
-  foreach file $::env(VIEW_CHECK_LIBS) {
-    read_liberty $file
-  }
-  read_verilog $::env(VIEW_CHECK_NETLIST)
-  link_design banksia_rop
-  read_spef $::env(VIEW_CHECK_SPEF)
-  read_sdc $::env(VIEW_CHECK_SDC)
-  read_sdc $::env(VIEW_CHECK_SLEWS)
-  set_propagated_clock [all_clocks]
-
-  set figures [boundary]
-
-  # clock latency at the register clock pins
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set port [get_full_name [get_property $clock sources]]
-    set period [get_property $clock period]
-    foreach pin [all_registers -clock $name -clock_pins] {
-      foreach vertex [$pin vertices] {
-        foreach edge {rise fall} {
-          foreach side {min max} {
-            set paths [$vertex path_iterator $edge $side]
-            while {[$paths has_next]} {
-              set path [$paths next]
-              if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> source mark]} {
-                continue
-              }
-              if {$source ne $name || $mark ne [expr {$edge eq "rise" ? "^" : "v"}]} {
-                continue
-              }
-              set key [list $port {} latency $edge $side]
-              set value [expr {[$path arrival] * 1e12 - ($edge eq "rise" ? 0 : $period / 2)}]
-              if {![dict exists $figures $key] || $value == [::tcl::mathfunc::$side $value [dict get $figures $key]]} {
-                dict set figures $key $value
-              }
-            }
-            $paths finish
-          }
-        }
+  if {$derate} {
+    foreach row [rows derate] {
+      lassign $row side kinds value cells
+      set options [concat -$side [split $kinds ,] $value]
+      if {$cells eq "-"} {
+        set_timing_derate {*}$options
+      } else {
+        set_timing_derate {*}$options [get_lib_cells $cells]
       }
     }
   }
+  set_propagated_clock [all_clocks]
+}
 
-  set out [open $work/block.tsv w]
+# figures of the linked design, one clock at a time
+# With a zero external delay, an input's setup requirement is the period less its worst setup slack and its
+# hold requirement the negated worst hold slack, over the registers of its own clock.
+proc boundary_figures {} {
+  global figures every periods clock_ports
+  set figures [dict create]
+  set crossings 0
+  dict for {clock port} $clock_ports {
+    set period [dict get $periods $clock]
+    set outputs [ports_of output_delay $clock]
+    set inputs [ports_of input_delay $clock]
+
+    if {[llength $outputs]} {
+      set_output_delay 0 -clock $clock [get_ports $outputs]
+      foreach output $outputs {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $output] -path_delay min_max \
+            -group_path_count $every -endpoint_path_count 1]
+          foreach end $ends {
+            set arrival [expr {[$end data_arrival_time] * 1e12}]
+            if {[$end min_max] eq "max"} {
+              keep [list $output $clock latest $edge] $arrival max 1
+            } else {
+              keep [list $output $clock earliest $edge] $arrival min 1
+            }
+          }
+        }
+      }
+      unset_output_delay -clock $clock [get_ports $outputs]
+    }
+
+    if {[llength $inputs]} {
+      set_input_delay 0 -clock $clock [get_ports $inputs]
+      foreach input $inputs {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -${edge}_from [get_ports $input] -path_delay min_max \
+            -group_path_count $every -endpoint_path_count 1]
+          set counts [dict create max 0 min 0]
+          foreach end $ends {
+            if {[$end is_output_delay]} {
+              keep [list $input [get_full_name [$end pin]] through $edge] [expr {[$end data_arrival_time] * 1e12}] max 1
+              continue
+            }
+            set capture [$end target_clk]
+            if {$capture eq "NULL" || [get_name $capture] ne $clock} {
+              incr crossings
+              continue
+            }
+            set slack [expr {[$end slack] * 1e12}]
+            set side [$end min_max]
+            dict incr counts $side
+            if {$side eq "max"} {
+              keep [list $input $clock setup $edge] [expr {$period - $slack}] max [dict get $counts max]
+            } else {
+              keep [list $input $clock hold $edge] [expr {-$slack}] max [dict get $counts min]
+            }
+          }
+          foreach side {max min} kind {setup hold} {
+            set key [list $input $clock $kind $edge]
+            if {[dict exists $figures $key]} {
+              dict set figures $key [list [lindex [dict get $figures $key] 0] [dict get $counts $side]]
+            }
+          }
+        }
+      }
+      unset_input_delay -clock $clock [get_ports $inputs]
+    }
+  }
+  puts "paths into another clock's registers, left out: $crossings"
+  return $figures
+}
+
+proc write_figures {figures file} {
+  set output [open $file.tmp w]
   dict for {key value} $figures {
-    puts $out [join [concat $key [format %.4f $value]] \t]
+    lassign $value figure count
+    puts $output [join [concat $key [format %.4f $figure] $count] \t]
   }
-  close $out
+  close $output
+  file rename -force $file.tmp $file
+}
 
-  # wrapper and constraints for the model session
-  set buses [dict create]
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    set direction [get_property $port direction]
-    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
-      dict lappend buses $bus $bit
-      dict set directions $bus $direction
-    } else {
-      dict set buses $name {}
-      dict set directions $name $direction
-    }
+proc read_kit {} {
+  foreach file $::env(VIEW_CHECK_LIBS) {
+    read_liberty $file
   }
-  set out [open $work/wrapper.v w]
-  puts $out "module view_check ([join [dict keys $buses] {, }]);"
-  dict for {name bits} $buses {
-    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-    puts $out "  [dict get $directions $name] $range$name;"
-  }
-  puts $out "  banksia_rop u_block ([join [lmap name [dict keys $buses] {format .%s(%s) $name $name}] {, }]);"
-  puts $out "endmodule"
-  close $out
+}
 
-  set out [open $work/model.sdc w]
-  foreach clock [all_clocks] {
-    puts $out "create_clock -name [get_name $clock] -period [get_property $clock period] \[get_ports [get_full_name [get_property $clock sources]]\]"
+# context test: the block and the model between chip-side cells at several input slews and loads
+# A point names the driver of every input (buffer, the hand-off SDC's BUFx2, or flop, a kit DFFHQNx1 from its
+# clock pin at the clock port's slew), the wire load added on every input, the wire load on every output
+# besides the D pin of a kit flop (sdc for the hand-off loads), and its tolerance. The chip cells are given as driving cell and load on the block's own ports,
+# because a wrapper of real cells around the netlist loses the port nets' parasitics in OpenSTA (the driver lies
+# outside the SPEF's instance, and the QN pin at l2_evict_ready saw 0.52 fF in place of 3.38 fF).
+proc context_figures {file} {
+  global clock_ports
+  set flop DFFHQNx1_ASAP7_75t_R
+  set d_pin [get_property [lindex [get_lib_pins */$flop/D] 0] capacitance]
+  set slews [dict create]
+  set input [open $::env(VIEW_CHECK_REFERENCE)/slews.tsv]
+  while {[gets $input line] >= 0} {
+    dict set slews [lindex [split $line \t] 0] [lrange [split $line \t] 1 end]
   }
-  foreach port [get_ports -filter "direction == output" *] {
-    set pin_load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
-    set wire_load [expr {[sta::port_ext_wire_cap $port max] * 1e15}]
-    puts $out "set_load -pin_load $pin_load \[get_ports {[get_full_name $port]}\]"
-    puts $out "set_load -wire_load $wire_load \[get_ports {[get_full_name $port]}\]"
-  }
-  set delays [dict create]
-  dict for {key value} $figures {
-    lassign $key pin clock kind
-    if {$kind ne "latency"} {
-      dict set delays $pin $clock 1
+  close $input
+  set output [open $file.tmp w]
+  foreach point $::env(VIEW_CHECK_POINTS) {
+    lassign [split $point /] driver input_load output_load
+    set handoff_loads [dict create]
+    foreach row [rows load] {
+      dict set handoff_loads {*}$row
+    }
+    dict for {clock port} $clock_ports {
+      lassign [dict get $slews $port] min_rise min_fall max_rise max_fall
+      set inputs [ports_of input_delay $clock]
+      if {[llength $inputs]} {
+        switch -- $driver {
+          buffer {
+            set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports $inputs]
+          }
+          flop {
+            set_driving_cell -lib_cell $flop -from_pin CLK -pin QN -input_transition_rise $max_rise \
+              -input_transition_fall $max_fall [get_ports $inputs]
+          }
+          default {
+            error "unknown driver $driver in point $point"
+          }
+        }
+        set_load $input_load [get_ports $inputs]
+      }
+      foreach port [ports_of output_delay $clock] {
+        set_load [expr {$output_load eq "sdc" ? [dict get $handoff_loads $port] : $output_load + $d_pin}] [get_ports $port]
+      }
+    }
+
+    dict for {key value} [boundary_figures] {
+      puts $output [join [concat $driver/$input_load/$output_load $key [format %.4f [lindex $value 0]]] \t]
     }
   }
-  dict for {pin clocks} $delays {
-    foreach clock [dict keys $clocks] {
-      set command [expr {[get_property [get_ports $pin] direction] eq "output" ? "set_output_delay" : "set_input_delay"}]
-      puts $out "$command 0 -add_delay -clock $clock \[get_ports {$pin}\]"
-    }
+  close $output
+  file rename -force $file.tmp $file
+}
+
+# slews that the hand-off driver gives at each input, clock ports included
+if {$step eq "slews"} {
+  read_kit
+  read_verilog $::env(VIEW_CHECK_NETLIST)
+  link_design banksia_rop
+  read_spef $::env(VIEW_CHECK_SPEF)
+  shared_constraints 0
+  foreach row [rows driving_cell] {
+    lassign $row port cell pin
+    set_driving_cell -lib_cell $cell -pin $pin [get_ports $port]
   }
-  close $out
+  foreach row [rows load] {
+    lassign $row port value
+    set_load $value [get_ports $port]
+  }
+  sta::find_delays
+  set output [open $work/slews.tsv.tmp w]
+  foreach row [rows driving_cell] {
+    set port [get_ports [lindex $row 0]]
+    set values {}
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        lappend values [get_property $port slew_${side}_$edge]
+      }
+    }
+    puts $output [join [concat [get_full_name $port] $values] \t]
+  }
+  close $output
+  file rename -force $work/slews.tsv.tmp $work/slews.tsv
   exit
 }
 
-# model: the Liberty cell in the wrapper, ideal clocks at its pins, no derate
-read_liberty $::env(VIEW_CHECK_MODEL)
-read_verilog $work/wrapper.v
-link_design view_check
-read_sdc $work/model.sdc
-set_propagated_clock [all_clocks]
-set model [boundary]
+proc read_slews {} {
+  set slews [dict create]
+  set input [open $::env(VIEW_CHECK_WORK)/slews.tsv]
+  while {[gets $input line] >= 0} {
+    set fields [split $line \t]
+    dict set slews [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $input
+  return $slews
+}
 
-# clock tree arcs, as written
-set file [open $::env(VIEW_CHECK_MODEL)]
-set pin ""
-set type ""
-while {[gets $file line] >= 0} {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  regexp {^\s*timing_type : (\S+);} $line -> type
-  regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table
-  if {[regexp {^\s*values\("([^"]*)"\);} $line -> values] && $type in {min_clock_tree_path max_clock_tree_path}} {
-    if {![string is double -strict $values]} {
-      error "unread clock tree figure at $pin: $line"
+# reference: the routed netlist and its parasitics at the corner, each input at the driver's slew without the
+# driver's delay, each output at the hand-off load
+if {$step eq "reference"} {
+  read_kit
+  read_verilog $::env(VIEW_CHECK_NETLIST)
+  link_design banksia_rop
+  read_spef $::env(VIEW_CHECK_SPEF)
+  shared_constraints 1
+  dict for {port values} [read_slews] {
+    lassign $values min_rise min_fall max_rise max_fall
+    set_input_transition -rise -min $min_rise [get_ports $port]
+    set_input_transition -fall -min $min_fall [get_ports $port]
+    set_input_transition -rise -max $max_rise [get_ports $port]
+    set_input_transition -fall -max $max_fall [get_ports $port]
+  }
+  foreach row [rows load] {
+    lassign $row port value
+    set_load $value [get_ports $port]
+  }
+  set figures [boundary_figures]
+  write_figures $figures $work/reference.tsv
+
+  # ports without a figure, and why
+  set timed [dict create]
+  foreach key [dict keys $figures] {
+    dict set timed [lindex $key 0] 1
+  }
+  set output [open $work/unreached.tsv w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[dict exists $timed $name] || $name in [dict values $clock_ports]} {
+      continue
     }
-    set side [string range $type 0 2]
-    dict set model [list $pin {} latency [expr {$table eq "cell_rise" ? "rise" : "fall"}] $side] $values
-  }
-}
-close $file
-
-# comparison
-# The models carry one clock-to-output per arc, the earliest at the fast corner and the latest at the slow one.
-# Setup, hold and clock latency are compared at every corner.
-set side $::env(VIEW_CHECK_SIDE)
-set tolerance $::env(VIEW_CHECK_TOLERANCE)
-set block [dict create]
-set file [open $work/block.tsv]
-while {[gets $file line] >= 0} {
-  set fields [split $line \t]
-  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
-    error "unread line in $work/block.tsv: $line"
-  }
-  dict set block [lrange $fields 0 4] [lindex $fields 5]
-}
-close $file
-
-if {![dict size $block] || ![dict size $model]} {
-  error "nothing to compare: [dict size $block] block figures, [dict size $model] model figures"
-}
-
-set failures {}
-set largest 0.0
-set rows [dict create]
-set members [dict create]
-
-proc tally {row name value} {
-  global rows
-  set values [expr {[dict exists $rows $row $name] ? [dict get $rows $row $name] : {}}]
-  dict set rows $row $name [lappend values $value]
-}
-
-dict for {key value} $block {
-  lassign $key pin clock kind edge figure_side
-  regsub {\[\d+\]$} $pin {} group
-  set row [list $group $clock $kind]
-  dict set members $row $pin 1
-  tally $row block $value
-  if {$kind eq "clock_to_output" && $figure_side ne $side} {
-    continue
-  }
-  if {![dict exists $model $key]} {
-    lappend failures "no model figure for $key (block [format %.2f $value])"
-    continue
-  }
-  set difference [expr {[dict get $model $key] - $value}]
-  tally $row model [dict get $model $key]
-  tally $row difference $difference
-  set largest [expr {max($largest, abs($difference))}]
-  if {abs($difference) > $tolerance} {
-    lappend failures "$key: model [format %.2f [dict get $model $key]], block [format %.2f $value]"
-  }
-}
-dict for {key value} $model {
-  if {![dict exists $block $key]} {
-    lappend failures "model arc without a block figure: $key"
-  }
-}
-
-set report [open $::env(VIEW_CHECK_REPORT) w]
-set header [format "%-16s %-11s %-16s %5s %9s %9s %9s %9s %8s" group clock figure bits "block low" "block high" "model low" "model high" "worst"]
-foreach channel [list stdout $report] {
-  puts $channel "view check of [file tail $::env(VIEW_CHECK_MODEL)], [expr {$side eq "min" ? "earliest" : "latest"}] clock-to-output, tolerance $tolerance ps"
-  puts $channel $header
-}
-foreach row [lsort [dict keys $rows]] {
-  lassign $row group clock kind
-  set figures [dict get $rows $row]
-  set cells {}
-  foreach {name worst} {block min block max model min model max} {
-    if {[dict exists $figures $name]} {
-      lappend cells [format %.1f [::tcl::mathfunc::$worst {*}[dict get $figures $name]]]
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $name]]
+    if {[get_property $port direction] eq "input"} {
+      set reason [expr {[llength $pins] ? "reaches no register of its clock through [llength $pins] pins" : "drives nothing"}]
     } else {
-      lappend cells -
+      set drivers [lmap pin $pins {expr {[get_property $pin direction] eq "output" ? [get_property [get_cells -of_objects $pin] ref_name] : [continue]}}]
+      set reason [expr {[llength $drivers] ? "driven by [join $drivers], no register of its clock behind it" : "has no driver"}]
     }
+    puts $output "$name\t$reason"
   }
-  set worst -
-  if {[dict exists $figures difference]} {
-    set worst [format %.2f [::tcl::mathfunc::max {*}[lmap value [dict get $figures difference] {expr {abs($value)}}]]]
+  close $output
+
+  # clock latency at the registers, as the timer reports it
+  sta::redirect_file_begin $work/latency.txt
+  report_clock_latency -include_internal_latency -digits 4
+  sta::redirect_file_end
+
+  # wrappers: the model cell alone, and the block between kit flops for the context test
+  set buses [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus $bit
+    } else {
+      dict set buses $name {}
+    }
+    dict set directions $name [get_property $port direction]
+    dict set bus_direction [regsub {\[\d+\]$} $name {}] [get_property $port direction]
   }
-  set bits [dict size [dict get $members $row]]
-  set line [format "%-16s %-11s %-16s %5d %9s %9s %9s %9s %8s" $group [expr {$clock eq "" ? "-" : $clock}] $kind $bits {*}$cells $worst]
-  foreach channel [list stdout $report] {
-    puts $channel $line
+  set ranges [dict map {bus bits} $buses {
+    expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}
+  }]
+
+  set output [open $work/model_top.v w]
+  puts $output "module model_top ([join [dict keys $buses] {, }]);"
+  dict for {bus range} $ranges {
+    puts $output "  [dict get $bus_direction $bus] $range$bus;"
   }
+  puts $output "  banksia_rop u_block ([join [lmap bus [dict keys $buses] {string cat .$bus ( $bus )}] {, }]);"
+  puts $output "endmodule"
+  close $output
+
+  context_figures $work/context_block.tsv
+  exit
 }
-foreach channel [list stdout $report] {
-  foreach failure $failures {
-    puts $channel "FAIL $failure"
+
+# model: the Liberty cell in a wrapper of its own ports, at the hand-off loads
+# The arcs already hold the block's derates, so none is set.
+if {$step eq "model"} {
+  read_kit
+  read_liberty $::env(VIEW_CHECK_MODEL)
+  read_verilog $::env(VIEW_CHECK_REFERENCE)/model_top.v
+  link_design model_top
+  shared_constraints 0
+  foreach row [rows load] {
+    lassign $row port value
+    set_load $value [get_ports $port]
   }
-  puts $channel "worst difference [format %.4f $largest] ps over [dict size $block] block figures"
-  puts $channel [expr {[llength $failures] ? "view check FAILED: [llength $failures] figures" : "view check passed"}]
+  write_figures [boundary_figures] $work/model.tsv
+  context_figures $work/context_model.tsv
+  exit
 }
-close $report
-exit [expr {[llength $failures] > 0}]
+
+error "unknown step $step"
