@@ -50,10 +50,15 @@ export BANKSIA_DIE = 157.95 105.30
 # placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The bounds take the middle of the west half, so lanes 0 and 1 need a denser west. At 0.20 they spread over
+# and under the bank block, and the blend state reached lane 1 48.5 ps late at placement, against 23.0 ps at 0.25.
+export PLACE_DENSITY_LB_ADDON = 0.25
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# unit bounds and the spare-cell grid, after the synthesized-area check of the floorplan
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BANKSIA_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BANKSIA_FLOW)/place.tcl
 
 # scan chains and clock trees

@@ -1,3 +1,14 @@
+# unit bounds end with placement
+# The tree buffers and the repairs' new cells belong to no bound, and an exclusive bound pushed them out of its
+# box at legalization. Dropping the bounds moves no placed cell.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 source $::env(BANKSIA_FLOW)/scan_chains.tcl
 global_connect
 

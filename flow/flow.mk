@@ -38,7 +38,8 @@ place: global-place
 	$(ORFS) place
 
 place-report: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report_func BANKSIA_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report_shift BANKSIA_MODE=shift
 
 place-picture: place-report
 	klayout -zz -r $(CURDIR)/flow/placed_picture.py -rd placed_def=$(FLOW_RESULTS)/3_place.def -rd picture=$(PICTURE)

@@ -85,6 +85,31 @@ foreach net [$block getNets] {
   }
 }
 
+# placed timing at SS
+# The mode's own constraints carry the memory model, the 5% OCV and the uncertainty. Clocks are still ideal,
+# and the scan flops still feed themselves, since the chains are stitched before the clock trees.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/3_3_place_timing_$mode.rpt w]
+puts $report [format "placed timing, %s mode, SS: setup WNS %.1f ps, TNS %.1f ps" $mode \
+  [sta::worst_slack -corner WC -max] [sta::total_negative_slack -corner WC -max]]
+# scan_en still reaches every SE pin as one unbuffered net, so the shift mode is also read without it
+set launch [all_registers -clock_pins]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend launch $port
+  }
+}
+set worst [lindex [find_timing_paths -from $launch -path_delay max -corner WC -sort_by_slack] 0]
+puts $report [format "paths not launched at scan_en: setup WNS %.1f ps" [get_property $worst slack]]
+puts $report [format "hold at FF before the clock trees: WNS %.1f ps" [sta::worst_slack -corner BC -min]]
+puts $report ""
+source $::env(BANKSIA_FLOW)/macro_paths.tcl
+puts $report [join $macro_lines "\n"]
+close $report
+report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner WC -fields {fanout cap slew} -digits 1
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"

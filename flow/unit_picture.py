@@ -3,13 +3,14 @@ import klayout.lay as lay
 
 # colors in the order of the unit table
 colors = (0x8dd3c7, 0x1f78b4, 0xff7f00, 0xfdbf6f, 0x6a3d9a, 0xcab2d6, 0x33a02c, 0xb2df8a, 0xe31a1c, 0xfb9a99,
-          0xb15928, 0xe6d600, 0x00a0a8, 0xa6cee3, 0xf781bf, 0x505050, 0x000000, 0xc0c0c0, 0x8c6d31)
+          0xb15928, 0xe6d600, 0x00a0a8, 0xa6cee3, 0xf781bf, 0x505050, 0x000000, 0xff00ff, 0xc0c0c0, 0x8c6d31)
 names = units.split(",")
 
 layout = db.Layout()
 top = layout.create_cell("units")
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(names)}
 outline = layout.layer(100, 0)
+bounds = layout.layer(102, 0)
 text = layout.layer(101, 0)
 generator = db.TextGenerator.default_generator()
 
@@ -23,7 +24,11 @@ for line in open(cells):
         top.shapes(outline).insert(die)
         continue
     box = db.Box(*map(int, fields[:4]))
-    if kind == "macro":
+    if kind == "bound":
+        top.shapes(bounds).insert(db.Path([db.Point(box.left, box.bottom), db.Point(box.left, box.top),
+                                           db.Point(box.right, box.top), db.Point(box.right, box.bottom),
+                                           db.Point(box.left, box.bottom)], int(0.3 * micron)))
+    elif kind == "macro":
         top.shapes(outline).insert(box)
         for row, word in enumerate(fields[4].split()):
             label = generator.text(word, layout.dbu, 2.5)
@@ -42,7 +47,7 @@ for row, name in enumerate(present):
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
-for layer, color, pattern in [(text, 0x000000, 0), (outline, 0x000000, 1)] + \
+for layer, color, pattern in [(text, 0x000000, 0), (outline, 0x000000, 1), (bounds, 0x000000, 0)] + \
         [(layers[name], colors[index], 0) for index, name in enumerate(names)]:
     properties = lay.LayerProperties()
     properties.source_layer_index = layer

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     dict set unit $inst "clock tree"
   } elseif {[string match scan_* $name]} {
     dict set unit $inst "reset and test"
+  } elseif {[string match spare_* $name]} {
+    dict set unit $inst "spare cells"
   } elseif {[dict exists $units $top]} {
     dict set unit $inst [dict get $units $top]
   } else {
@@ -91,6 +93,11 @@ foreach inst $unowned {
 set cells [open $output.cells w]
 set die [$block getDieArea]
 puts $cells "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] $micron"
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $cells "bound [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getName]"
+  }
+}
 dict for {inst name} $unit {
   set box [$inst getBBox]
   if {$inst in $macros} {
@@ -109,6 +116,12 @@ close $cells
 set table [open $output.txt w]
 puts $table "database $odb_file"
 puts $table "cells without a path: $without_path, left as repair: [llength $unowned]"
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  puts $table [format "bound %-32s x %7.2f to %7.2f  y %7.2f to %7.2f" [$region getName] \
+    [expr {[$box xMin] / double($micron)}] [expr {[$box xMax] / double($micron)}] \
+    [expr {[$box yMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+}
 foreach inst $macros {
   set box [$inst getBBox]
   puts $table [format "macro %-32s x %7.2f to %7.2f  y %7.2f to %7.2f" [$inst getName] \
@@ -117,7 +130,7 @@ foreach inst $macros {
 }
 puts $table [format "%-26s %6s %8s %7s %7s %17s %17s" unit cells "um2" x y "x 10-90%" "y 10-90%"]
 set order {}
-foreach name [concat [dict values $units] {"clock tree" repair}] {
+foreach name [concat [dict values $units] {"spare cells" "clock tree" repair}] {
   if {$name ni $order} {
     lappend order $name
   }

@@ -61,12 +61,19 @@ if {abs($synth_utilization - $::env(BANKSIA_UTILIZATION)) > 1.0} {
   fail [format "synthesized utilization %.1f%%, expected %s%%" $synth_utilization $::env(BANKSIA_UTILIZATION)]
 }
 
-# placed utilization, fill and decap aside
+# placed utilization, fill, decap and spare cells aside
 set placed_area 0.0
+set spare_area 0.0
 set macros {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match *FILLER* [$master getName]] || [string match *DECAP* [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     continue
   }
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -191,6 +198,177 @@ if {[array size place] == 6} {
   }
 }
 
+# unit bounds
+# Each is a fence, clear of the macros and their channels, holding every cell of its unit. The west bound lies
+# between the queue and bank macros, and the others east of the bank block, lane 2 in its south half and lane 3
+# in its north half.
+set bounds {
+  west_of_centre {u_hazard/ u_issue/ u_directory/} {}
+  converter_east {u_converter/color_east u_converter/u_east_gate/} {}
+  lane2 {gen_lane[2].u_lane/} {}
+  lane3 {gen_lane[3].u_lane/} {}
+}
+set bound_boxes [dict create]
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  if {[llength $boxes] != 1} {
+    fail "bound [$region getName] has [llength $boxes] boxes, expected one"
+    continue
+  }
+  dict set bound_boxes [$region getName] [box_um [lindex $boxes 0]]
+}
+foreach {name prefixes excluded} $bounds {
+  if {![dict exists $bound_boxes $name]} {
+    fail "bound $name missing"
+    continue
+  }
+  set region [$block findRegion $name]
+  set box [dict get $bound_boxes $name]
+  if {[$region getRegionType] ne "EXCLUSIVE"} {
+    fail "bound $name is [$region getRegionType], expected a fence"
+  }
+  if {![inside $box $core]} {
+    fail "bound $name leaves the core"
+  }
+  foreach obstacle [concat $blockages [lmap inst $macros {box_um [$inst getBBox]}]] {
+    if {[overlaps $box $obstacle]} {
+      fail "bound $name overlaps a macro or a channel"
+    }
+  }
+  set group [lindex [$region getGroups] 0]
+
+  # every synthesized cell of the unit that is still there, since repair may add or remove buffers
+  foreach synth_inst [[[$synth_db getChip] getBlock] getInsts] {
+    set cell_name [string map {\\ ""} [$synth_inst getName]]
+    set member 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $cell_name] == 0} {
+        set member 1
+      }
+    }
+    foreach prefix $excluded {
+      if {[string first $prefix $cell_name] == 0} {
+        set member 0
+      }
+    }
+    set inst [$block findInst [$synth_inst getName]]
+    if {$member && $inst ne "NULL" && [$inst getGroup] ne $group} {
+      fail "$cell_name of bound $name is outside its group"
+    }
+  }
+
+  # Global placement leaves cells at a fence edge up to about half a bin beyond it, and legalization pulls them
+  # in, so each cell centre is held to the box grown by 1 um.
+  lassign $box left bottom right top
+  set grown [list [expr {$left - 1.0}] [expr {$bottom - 1.0}] [expr {$right + 1.0}] [expr {$top + 1.0}]]
+  set members 0
+  set outside 0
+  set area 0.0
+  foreach inst [$group getInsts] {
+    incr members
+    set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set centre [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    if {[$inst isPlaced] && ![inside $centre $grown]} {
+      incr outside
+    }
+  }
+  if {$outside > 0} {
+    fail "bound $name: $outside of its $members cells lie outside it"
+  }
+  set fill [expr {100.0 * $area / (($right - $left) * ($top - $bottom))}]
+  if {$fill > 85.0} {
+    fail [format "bound %s is %.1f%% full" $name $fill]
+  }
+  puts [format "bound %s: %d cells, %.1f%% full, x %.2f to %.2f, y %.2f to %.2f um" $name $members $fill \
+    $left $right $bottom $top]
+  set bound_place($name) $box
+}
+if {[array size bound_place] == 4 && [array size place] == 6} {
+  lassign $place(u_input_queue/u_ram_low/u_macro) - - queue_right
+  lassign $bound_place(west_of_centre) west_left - west_right
+  lassign $place(u_tile_buffer/u_bank3/u_macro) - - banks_right
+  if {$west_left < $queue_right || $west_right > $bank0_left} {
+    fail "bound west_of_centre is not between the queue macros and the bank block"
+  }
+  foreach name {converter_east lane2 lane3} {
+    if {[lindex $bound_place($name) 0] < $banks_right} {
+      fail "bound $name must lie east of the bank block"
+    }
+  }
+  if {[lindex $bound_place(lane2) 3] > $center_y + 5.0} {
+    fail "bound lane2 reaches into the north half"
+  }
+  if {[lindex $bound_place(lane3) 1] < $center_y - 5.0} {
+    fail "bound lane3 reaches into the south half"
+  }
+}
+
+# spare cells
+# Groups of tied-off gates on a regular grid, fixed, held by dont_touch, with inputs on a tie-low cell, about 1%
+# of the cells, and every free site within reach of one.
+set spare_groups [dict create]
+foreach inst $spares {
+  set name [$inst getName]
+  regexp {^(spare_[0-9]+_[0-9]+)_} $name -> group_name
+  if {![$inst isFixed] || ![$inst isDoNotTouch]} {
+    fail "spare cell $name is not fixed and held by dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      fail "spare cell $name: input [[$iterm getMTerm] getName] is not tied low"
+    }
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  dict lappend spare_groups $group_name [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+set placed_cells [expr {[llength [$block getInsts]] - [llength $spares] - [llength $macros]}]
+set spare_share [expr {100.0 * [llength $spares] / max(1, $placed_cells)}]
+if {$spare_share < 0.9 || $spare_share > 1.3} {
+  fail [format "%d spare cells are %.2f%% of the cells, expected about 1%%" [llength $spares] $spare_share]
+}
+
+# points within the macro keep-out, such as the gaps inside the bank block, hold no cells
+set reach 20.0
+set far 0
+set farthest 0.0
+set spare_keepouts $blockages
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  lappend spare_keepouts [list [expr {$x0 - $keepout}] [expr {$y0 - $keepout}] [expr {$x1 + $keepout}] [expr {$y1 + $keepout}]]
+}
+for {set x [expr {$core_left + 2.5}]} {$x < $core_right} {set x [expr {$x + 5.0}]} {
+  for {set y [expr {$core_bottom + 2.5}]} {$y < $core_top} {set y [expr {$y + 5.0}]} {
+    set blocked 0
+    foreach obstacle $spare_keepouts {
+      if {[overlaps [list [expr {$x - 0.1}] [expr {$y - 0.1}] [expr {$x + 0.1}] [expr {$y + 0.1}]] $obstacle]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set nearest 1e9
+    dict for {group_name centres} $spare_groups {
+      lassign $centres gx gy
+      set nearest [expr {min($nearest, hypot($gx - $x, $gy - $y))}]
+    }
+    if {$nearest > $reach} {
+      incr far
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+if {$far > 0} {
+  fail "$far points of the core lie more than $reach um from a spare group"
+}
+puts [format "spare cells: %d in %d groups, %.1f um2, %.2f%% of the cells, every free point within %.1f um of a group" \
+  [llength $spares] [dict size $spare_groups] $spare_area $spare_share $farthest]
+
 # pins by interface
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -269,8 +447,9 @@ if {$synchronizer_flops != 4} {
   fail "$synchronizer_flops synchronizer flops, expected 4"
 }
 
-puts [format "floorplan: die %.2f x %.2f um, aspect %.3f, synthesized utilization %.1f%%, placed utilization %.1f%%, %d scan flops, %d synchronizer flops" \
-  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect $synth_utilization $placed_utilization $scan_flops $synchronizer_flops]
+puts [format "floorplan: die %.2f x %.2f um, aspect %.3f, synthesized utilization %.1f%%, placed utilization %.1f%% and %.1f%% with spares, %d scan flops, %d synchronizer flops" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect $synth_utilization $placed_utilization \
+  [expr {$placed_utilization + 100.0 * $spare_area / $core_area}] $scan_flops $synchronizer_flops]
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"
