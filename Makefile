@@ -45,12 +45,11 @@ model-test:
 flow-check: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
-# whole sign-off from a clean checkout: the frozen routed database with the project's own checks, the
-# leakage-recovery ECO of release 1.0 with its sign-off, and the stage of release 1.1 on that database with the
-# hand-off views from its database and its release sign-off
+# whole sign-off from a clean checkout: the routed database with the project's own checks, and the
+# leakage-recovery ECO with its release sign-off, its own checks and the hand-off views written from it
 # Every check runs even when an earlier one fails, and each target fails if any of its checks did.
-signoff: repair
-	$(MAKE) -k -j2 --no-print-directory signoff-frozen eco-signoff integration-signoff
+signoff: routed
+	$(MAKE) -k -j2 --no-print-directory signoff-frozen eco-signoff
 
 signoff-frozen:
 	status=0; \
@@ -59,7 +58,7 @@ signoff-frozen:
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) vt-report || status=1; \
-	$(MAKE) clock-report CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) clock-report CLOCK_ODB=$(POST_ROUTE_DIR)/6_final.odb CLOCK_SPEF=$(POST_ROUTE_DIR)/6_final.spef || status=1; \
 	exit $$status
 
 # reference vectors
@@ -67,11 +66,10 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 clean:
-	rm -rf build/flow build/signoff build/views build/scan_shift build/eco build/eco_integration build/queue_bench
+	rm -rf build/flow build/signoff build/views build/scan_shift build/post_route build/eco build/queue_bench
 
 -include flow/flow.mk
 -include eco/eco.mk
--include eco/integration.mk
 -include flow/post_route.mk
 -include flow/views.mk
 -include model/murphi/model.mk

@@ -1,9 +1,9 @@
 ECO_DIR ?= $(CURDIR)/build/eco
-ECO_START_ODB ?= $(FINAL_RESULTS)/6_final.odb
-ECO_START_SPEF ?= $(FINAL_RESULTS)/6_final.spef
-ECO_START_SDC ?= $(FINAL_RESULTS)/6_final.sdc
-ECO_SCAN_CHAINS ?= $(FINAL_RESULTS)/scan_chains.txt
-ECO_THREADS ?= 8
+ECO_START_ODB ?= $(POST_ROUTE_DIR)/6_final.odb
+ECO_START_SPEF ?= $(POST_ROUTE_DIR)/6_final.spef
+ECO_START_SDC ?= $(POST_ROUTE_DIR)/6_final.sdc
+ECO_SCAN_CHAINS ?= $(POST_ROUTE_DIR)/scan_chains.txt
+ECO_THREADS ?= $(FLOW_THREADS)
 ECO_BATCH ?= 512
 ECO_CONFIG := signoff/banksia_rop_eco.toml
 
@@ -12,16 +12,17 @@ ECO_DIRS = RESULTS_DIR=$(ECO_DIR) LOG_DIR=$(ECO_DIR)/logs OBJECTS_DIR=$(ECO_DIR)
 ECO_RUN = $(ORFS) NUM_CORES=$(ECO_THREADS) $(ECO_DIRS) run
 ECO_MAKE = $(MAKE) FLOW_THREADS=$(ECO_THREADS) $(ECO_DIRS)
 
-.PHONY: eco eco-database eco-swap eco-gds eco-leakage-report eco-vt-report eco-clock-report eco-scan-shift eco-reset-xcheck \
+.PHONY: eco eco-database eco-swap eco-check eco-gds eco-leakage-report eco-vt-report eco-clock-report eco-scan-shift eco-reset-xcheck \
 	eco-checks eco-signoff
 
 # The layout is streamed from the swapped database, so the two run in order under a parallel make.
 eco:
 	$(MAKE) --no-print-directory eco-swap
+	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory eco-gds
 
-# the frozen routed database first, for the views
-eco-database: repair
+# the routed database first, for the views
+eco-database: routed
 	$(MAKE) --no-print-directory eco
 
 # Vt swaps on the routed database
@@ -33,6 +34,12 @@ eco-swap:
 	cp $(ECO_START_SPEF) $(ECO_DIR)/6_final.spef
 	cp $(ECO_START_SDC) $(ECO_DIR)/6_final.sdc
 	cp $(ECO_SCAN_CHAINS) $(ECO_DIR)/scan_chains.txt
+
+# hold of 10 ps at SS and FF and 95% of the slew and capacitance limits at SS, TT and FF, both modes
+eco-check:
+	$(STAGE_CHECK) $(ECO_DIRS) NUM_CORES=$(ECO_THREADS) RUN_LOG_NAME_STEM=eco_check STAGE_CHECK_NAME=eco \
+	  STAGE_CHECK_ODB=$(ECO_DIR)/6_final.odb STAGE_CHECK_PARASITICS=$(ECO_DIR)/6_final.spef \
+	  STAGE_CHECK_HOLD_FLOOR_PS=$(HOLD_FLOOR_PS)
 
 # layout streamed from the new DEF as the flow's finishing stage does it
 eco-gds:
@@ -84,13 +91,14 @@ eco-checks:
 	$(MAKE) eco-clock-report || status=1; \
 	exit $$status
 
-# the ECO's own sign-off with the release bars
+# the ECO's own sign-off with the release bars, with the hand-off views written from its database and checked
 # A release compares its figures with the committed record, which a run with ECO_SIGNOFF_FLAGS=--record writes.
-# The hand-off views come from release 1.1's database (eco/integration.mk).
 ECO_SIGNOFF_FLAGS ?= --release
 
 eco-signoff: eco
 	status=0; \
+	$(MAKE) -j4 views-only || status=1; \
+	$(MAKE) -j4 view-check || status=1; \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

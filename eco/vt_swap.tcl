@@ -11,24 +11,13 @@ set started [clock seconds]
 # against a 10 ps guard.
 set tolerance 0.5
 
-# setup at SS, hold at SS and FF, with the extracted parasitics at each
-define_corners SS FF
-foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner SS $library
-}
-foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner FF $library
-}
-read_db $::env(ECO_START_ODB)
-read_spef -corner SS $::env(ECO_START_SPEF)
-read_spef -corner FF $::env(ECO_START_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(BANKSIA_FUNC_SDC)
-set_propagated_clock [all_clocks]
-set ss [sta::find_scene SS]
+# setup at SS and hold at SS and FF in both modes, with the extracted parasitics at each corner
+source $::env(BANKSIA_FLOW)/scenes.tcl
+load_scenes $::env(ECO_START_ODB) {SS FF} $::env(ECO_START_SPEF)
+set ss [sta::find_scene func_SS]
 
 # endpoints at or below a floor, with their slack in ps
-proc endpoints_below {floor side scene {from {}} {to {}}} {
+proc floor_endpoints {floor side scene {from {}} {to {}}} {
   set options [list -path_delay $side -scenes $scene -slack_max $floor -group_path_count 1000000 -endpoint_path_count 1]
   if {[llength $from]} {
     lappend options -from [get_pins -quiet $from]
@@ -48,30 +37,29 @@ proc endpoints_below {floor side scene {from {}} {to {}}} {
 }
 
 # every floor that a batch must keep: {name floor side scene from to}
-set floors [list [list setup_SS $guard_slack max SS {} {}] [list hold_SS $guard_slack min SS {} {}] \
-  [list hold_FF $guard_slack min FF {} {}]]
+set floors {}
+foreach mode {func shift} {
+  lappend floors [list setup_${mode}_SS $guard_slack max ${mode}_SS {} {}]
+  foreach corner {SS FF} {
+    lappend floors [list hold_${mode}_$corner $guard_slack min ${mode}_$corner {} {}]
+  }
+}
 dict for {group fields} $risk_groups {
   set part_index 0
   foreach part [dict get $fields parts] {
     lassign $part from to
-    lappend floors [list $group.$part_index [dict get $fields share] max SS $from $to]
+    lappend floors [list $group.$part_index [dict get $fields share] max func_SS $from $to]
     incr part_index
   }
 }
 
-# pins over a slew or capacitance limit, with their slack
+# data pins above 95% of their slew or capacitance limit in any scene, with their share of it
+set ceiling 0.95
 proc limit_violators {} {
   set found [dict create]
-  report_check_types -max_slew -max_capacitance -violators -format end > $::out/limits.rpt
-  set report [open $::out/limits.rpt]
-  foreach line [split [read $report] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)} $line -> pin slack]} {
-      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-        dict set found $pin $slack
-      }
-    }
+  dict for {pin fields} [pins_over_ceiling $::ceiling [scene_names]] {
+    dict set found $pin [lindex $fields 0]
   }
-  close $report
   return $found
 }
 
@@ -79,7 +67,7 @@ proc timing_state {} {
   set state [dict create]
   foreach floor $::floors {
     lassign $floor name value side scene from to
-    dict set state $name [endpoints_below $value $side $scene $from $to]
+    dict set state $name [floor_endpoints $value $side $scene $from $to]
   }
   dict set state limit [limit_violators]
   return $state
@@ -104,9 +92,9 @@ proc batch_failures {} {
     }
   }
   set before [dict get $::start_state limit]
-  dict for {pin slack} [dict get $now limit] {
-    if {![dict exists $before $pin] || $slack < [dict get $before $pin]} {
-      lappend failures [list limit $pin "max slew or capacitance at $pin, slack $slack"]
+  dict for {pin share} [dict get $now limit] {
+    if {![dict exists $before $pin] || $share > [dict get $before $pin]} {
+      lappend failures [list limit $pin [format "slew or capacitance at %s, %.1f%% of its limit" $pin [expr {100 * $share}]]]
     }
   }
   return $failures
@@ -168,16 +156,13 @@ proc path_cells {floor pin} {
 }
 
 proc report_state {label} {
-  set line [format "%s: setup WNS SS %.2f ps, hold WNS SS %.2f ps, FF %.2f ps" $label \
-    [expr {[sta::worst_slack_scene $::ss max] * 1e12}] [expr {[sta::worst_slack_scene $::ss min] * 1e12}] \
-    [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]]
+  set line [format "%s: setup %s, hold %s" $label [scene_slacks max] [scene_slacks min]]
   dict for {group fields} $::risk_groups {
-    append line [format ", %s %.2f" $group [risk_group_slack $group max SS]]
+    append line [format ", %s %.2f" $group [risk_group_slack $group max func_SS]]
   }
   puts $line
-  puts [format "%s: leakage at SS %.2f uW, max slew slack %.2f, max capacitance slack %.2f, %d pins over a limit" $label \
-    [expr {[lindex [sta::design_power $::ss] 2] * 1e6}] [sta::max_slew_check_slack] [sta::max_capacitance_check_slack] \
-    [dict size [limit_violators]]]
+  puts [format "%s: leakage at SS %.2f uW, %d pins above 95%% of a slew or capacitance limit" $label \
+    [expr {[lindex [sta::design_power [sta::find_scene func_SS]] 2] * 1e6}] [dict size [limit_violators]]]
 }
 
 set start_state [timing_state]

@@ -57,6 +57,7 @@ ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
 
 cts: place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory stage-check-cts
 
 # clock slew, skew and latency at each corner in both modes, on the tree as built or, with CLOCK_SPEF, as routed
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
@@ -72,12 +73,14 @@ clock-report:
 
 global-route: cts
 	$(ORFS) grt
+	$(MAKE) --no-print-directory stage-check-grt
 
 route: global-route
 	$(ORFS) route
 
 finish: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory stage-check-finish
 
 # setup, slew and capacitance misses of the routed database repaired by faster flavours of the same cells
 # A flavour change keeps every wire, so the flow's parasitics stand for the repaired database, which sign-off
@@ -96,6 +99,7 @@ repair-only:
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/scan_chains.txt $(FINAL_RESULTS)/
 	rm -f $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds
 	$(ORFS) $(REPAIR_DIRS) do-gds
+	$(MAKE) --no-print-directory stage-check-repair
 
 # timing, Vt shares and electrical checks of one stage's database, with its SPEF where the flow wrote one
 REPORT_STAGE ?= 6_final

@@ -1,16 +1,10 @@
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BANKSIA_FLOW)/scenes.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
-set_propagated_clock [all_clocks]
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-} elseif {[string match 5_1_grt* $stage]} {
-  # the routes saved with the database give the wire lengths
-  estimate_parasitics -global_routing
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+set parasitics $::env(RESULTS_DIR)/$stage.spef
+if {![file exists $parasitics]} {
+  set parasitics [expr {[string match 5_1_grt* $stage] ? "global_routing" : "placement"}]
 }
+load_scenes $::env(RESULTS_DIR)/$stage.odb {SS FF} $parasitics
 
 # cells by threshold voltage, taps and fill aside
 set block [ord::get_db_block]
@@ -32,12 +26,14 @@ dict for {flavour count} $counts {
 }
 report_design_area
 
-# setup at the slow corner, hold at both
-foreach corner {WC BC} {
-  puts "corner $corner: setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps, hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps"
+# setup at SS, hold at SS and FF, each mode
+set setup [scene_slacks max]
+set hold [scene_slacks min]
+foreach scene [scene_names] {
+  puts [format "%-9s setup WNS %8.1f ps, hold WNS %6.1f ps" $scene [dict get $setup $scene] [dict get $hold $scene]]
 }
-report_tns
-report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay max -corner WC -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -corner BC -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach mode {func shift} {
+  report_checks -path_delay max -scenes ${mode}_SS -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -scenes [list ${mode}_SS ${mode}_FF] -group_path_count 5 -format end
+}
+report_checks -path_delay max -scenes func_SS -fields {fanout cap slew} -digits 1

@@ -1,14 +1,13 @@
-INTEGRATION_DIR ?= $(CURDIR)/build/eco_integration
 VIEWS_DIR ?= $(CURDIR)/build/views
-VIEWS_DEP ?= integration-build
+VIEWS_DEP ?= eco-database
 
-# the integration ECO's database and constraints, which are the ones handed off
-VIEWS_ODB ?= $(INTEGRATION_DIR)/6_final.odb
+# the leakage-recovery ECO's database and the project's constraints, which are the ones handed off
+VIEWS_ODB ?= $(ECO_DIR)/6_final.odb
 VIEWS_SPEF ?= $(VIEWS_ODB:.odb=.spef)
 VIEWS_NETLIST ?= $(VIEWS_ODB:.odb=.v)
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
-VIEWS_FUNC_SDC ?= $(INTEGRATION_DIR)/constraints/func.sdc
-VIEWS_SHIFT_SDC ?= $(INTEGRATION_DIR)/constraints/shift.sdc
+VIEWS_FUNC_SDC ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
 VIEWS_SOURCE_SDC_func = $(VIEWS_FUNC_SDC)
 VIEWS_SOURCE_SDC_shift = $(VIEWS_SHIFT_SDC)
 

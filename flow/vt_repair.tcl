@@ -9,85 +9,95 @@ set started [clock seconds]
 set guard 10.0
 set tolerance 0.5
 
-# setup at SS, hold at SS and FF, with the extracted parasitics at each
-define_corners SS FF
-foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner SS $library
-}
-foreach library [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner FF $library
-}
-read_db $::env(REPAIR_START_ODB)
-read_spef -corner SS $::env(REPAIR_START_SPEF)
-read_spef -corner FF $::env(REPAIR_START_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(BANKSIA_FUNC_SDC)
-set_propagated_clock [all_clocks]
-set ss [sta::find_scene SS]
-set ff [sta::find_scene FF]
+# setup at SS and hold at SS and FF in both modes, with the extracted parasitics at each corner
+source $::env(BANKSIA_FLOW)/scenes.tcl
+load_scenes $::env(REPAIR_START_ODB) {SS FF} $::env(REPAIR_START_SPEF)
+set ceiling 0.95
+set setup_scenes {func_SS shift_SS}
+set hold_scenes {func_SS func_FF shift_SS shift_FF}
 
 # endpoints below the guard, with their slack in ps
-proc endpoints_below {side scene} {
+proc below_guard {side scenes} {
   set found [dict create]
-  foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max $::guard -group_path_count 1000000 \
-      -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $end endpoint]]
-    set slack [get_property $end slack]
-    if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-      dict set found $pin $slack
-    }
+  dict for {pin fields} [endpoints_below $::guard $side $scenes] {
+    dict set found $pin [dict get $fields slack]
   }
   return $found
 }
 
-# pins over a slew or capacitance limit, with their slack
-proc limit_violators {} {
+# data pins above 95% of their slew or capacitance limit, with their share, everywhere or on some nets
+proc limit_violators {{nets {}}} {
   set found [dict create]
-  report_check_types -max_slew -max_capacitance -violators -format end > $::out/vt_repair_limits.rpt
-  set report [open $::out/vt_repair_limits.rpt]
-  foreach line [split [read $report] \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)} $line -> pin slack]} {
-      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-        dict set found $pin $slack
-      }
-    }
+  dict for {pin fields} [pins_over_ceiling $::ceiling $::hold_scenes $nets] {
+    dict set found $pin [lindex $fields 0]
   }
-  close $report
   return $found
 }
 
-proc timing_state {} {
-  return [dict create setup_SS [endpoints_below max $::ss] hold_SS [endpoints_below min $::ss] \
-    hold_FF [endpoints_below min $::ff] limit [limit_violators]]
+# nets whose slew or load a flavour change of the cell can move
+proc cell_nets {name} {
+  set nets {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc timing_state {{limits {}}} {
+  return [dict create setup [below_guard max $::setup_scenes] hold [below_guard min $::hold_scenes] \
+    limit [expr {[llength $limits] ? $limits : [limit_violators]}]]
 }
 
 # A swap is kept when no endpoint goes below the guard that was above it, none below it loses slack, and no pin
-# goes over a limit or further over it. The endpoint or pin that the swap repairs must gain.
-proc swap_failures {before target} {
+# on the cell's nets goes above the ceiling or further above it. The endpoint or pin that the swap repairs must
+# gain.
+proc swap_failures {before target name} {
   set failures {}
-  set now [timing_state]
-  foreach name {setup_SS hold_SS hold_FF} {
-    dict for {pin slack} [dict get $now $name] {
-      if {![dict exists $before $name $pin]} {
+  set local [limit_violators [cell_nets $name]]
+  set limits [dict get $before limit]
+  foreach pin [cell_nets_pins $name] {
+    dict unset limits $pin
+  }
+  set now [timing_state [dict merge $limits $local]]
+  foreach kind {setup hold} {
+    dict for {pin slack} [dict get $now $kind] {
+      if {![dict exists $before $kind $pin]} {
         if {$slack < $::guard} {
-          lappend failures [format "%s %s %.2f ps" $name $pin $slack]
+          lappend failures [format "%s %s %.2f ps" $kind $pin $slack]
         }
-      } elseif {$slack < [dict get $before $name $pin] - $::tolerance} {
-        lappend failures [format "%s %s %.2f ps, was %.2f" $name $pin $slack [dict get $before $name $pin]]
+      } elseif {$slack < [dict get $before $kind $pin] - $::tolerance} {
+        lappend failures [format "%s %s %.2f ps, was %.2f" $kind $pin $slack [dict get $before $kind $pin]]
       }
     }
   }
-  dict for {pin slack} [dict get $now limit] {
-    if {![dict exists $before limit $pin] || $slack < [dict get $before limit $pin]} {
-      lappend failures "slew or capacitance at $pin, slack $slack"
+  dict for {pin share} $local {
+    if {![dict exists $before limit $pin] || $share > [dict get $before limit $pin]} {
+      lappend failures [format "slew or capacitance at %s, %.1f%% of its limit" $pin [expr {100 * $share}]]
     }
   }
   lassign $target kind pin
-  if {[dict exists $before $kind $pin] && [dict exists $now $kind $pin]
-      && [dict get $now $kind $pin] <= [dict get $before $kind $pin]} {
-    lappend failures "$kind $pin gains nothing"
+  if {[dict exists $before $kind $pin] && [dict exists $now $kind $pin]} {
+    set gained [expr {$kind eq "limit" ? [dict get $now $kind $pin] < [dict get $before $kind $pin] \
+      : [dict get $now $kind $pin] > [dict get $before $kind $pin]}]
+    if {!$gained} {
+      lappend failures "$kind $pin gains nothing"
+    }
   }
   return [list $now $failures]
+}
+
+# pins on the nets of a cell
+proc cell_nets_pins {name} {
+  set pins {}
+  foreach net [cell_nets $name] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
 }
 
 # the same cell one flavour faster, with the same footprint and pins
@@ -150,15 +160,14 @@ proc limit_candidates {pin} {
 }
 
 proc report_state {label} {
-  puts [format "%s: setup WNS SS %.2f ps, hold WNS SS %.2f ps, FF %.2f ps, %d pins over a slew or capacitance limit" \
-    $label [expr {[sta::worst_slack_scene $::ss max] * 1e12}] [expr {[sta::worst_slack_scene $::ss min] * 1e12}] \
-    [expr {[sta::worst_slack_scene $::ff min] * 1e12}] [dict size [limit_violators]]]
+  puts [format "%s: setup %s, hold %s, %d pins above 95%% of a slew or capacitance limit" $label \
+    [scene_slacks max] [scene_slacks min] [dict size [limit_violators]]]
 }
 
 set state [timing_state]
 report_state start
-foreach name {setup_SS hold_SS hold_FF limit} {
-  puts [format "%-9s %d below the guard or over a limit" $name [dict size [dict get $state $name]]]
+foreach name {setup hold limit} {
+  puts [format "%-6s %d below the guard or above the ceiling" $name [dict size [dict get $state $name]]]
 }
 
 # setup misses and slew or capacitance misses, by the next faster flavour
@@ -170,8 +179,8 @@ set tried [dict create]
 set swaps 0
 for {set round 1} {$round <= 40} {incr round} {
   set targets {}
-  dict for {pin slack} [dict get $state setup_SS] {
-    lappend targets [list setup_SS $pin]
+  dict for {pin slack} [dict get $state setup] {
+    lappend targets [list setup $pin]
   }
   dict for {pin slack} [dict get $state limit] {
     lappend targets [list limit $pin]
@@ -185,7 +194,7 @@ for {set round 1} {$round <= 40} {incr round} {
     if {![dict exists $state $kind $pin]} {
       continue
     }
-    set candidates [expr {$kind eq "limit" ? [limit_candidates $pin] : [path_candidates $pin max SS]}]
+    set candidates [expr {$kind eq "limit" ? [limit_candidates $pin] : [path_candidates $pin max $setup_scenes]}]
     foreach name $candidates {
       set instance [get_cells $name]
       if {[dict exists $tried $name] || ![may_swap $instance]} {
@@ -195,7 +204,7 @@ for {set round 1} {$round <= 40} {incr round} {
       set master [get_property $instance ref_name]
       set twin [faster_twin $master]
       replace_cell $instance $twin
-      lassign [swap_failures $state $target] now failures
+      lassign [swap_failures $state $target $name] now failures
       if {[llength $failures]} {
         replace_cell $instance $master
         puts "undone $name ($master to $twin) for $kind $pin: [lindex $failures 0]"
@@ -216,8 +225,8 @@ for {set round 1} {$round <= 40} {incr round} {
 close $swap_log
 
 report_state end
-set misses [expr {[dict size [dict get $state setup_SS]] + [dict size [dict get $state limit]]}]
-puts "vt repair: $swaps cells swapped, [dict size [dict get $state setup_SS]] setup endpoints below $guard ps, [dict size [dict get $state limit]] pins over a limit"
+set misses [expr {[dict size [dict get $state setup]] + [dict size [dict get $state limit]]}]
+puts "vt repair: $swaps cells swapped, [dict size [dict get $state setup]] setup endpoints below $guard ps, [dict size [dict get $state limit]] pins above the ceiling"
 
 # database, netlist and layout
 write_db $out/6_final.odb
@@ -226,5 +235,5 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
 puts "vt repair took [expr {[clock seconds] - $started}] s"
 if {$misses} {
-  utl::error FLW 942 "$misses setup endpoints or limit pins still miss after the vt repair"
+  utl::error FLW 942 "$misses setup endpoints or pins above the ceiling still miss after the vt repair"
 }

@@ -1,4 +1,4 @@
-VT_ODB ?= $(FINAL_RESULTS)/6_final.odb
+VT_ODB ?= $(POST_ROUTE_DIR)/6_final.odb
 
 .PHONY: reset-xcheck vt-report
 
@@ -8,8 +8,8 @@ reset-xcheck:
 vt-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_report.tcl RUN_LOG_NAME_STEM=vt_report VT_ODB=$(VT_ODB)
 
-SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
-SCAN_CHAINS ?= $(FINAL_RESULTS)/scan_chains.txt
+SCAN_NETLIST ?= $(POST_ROUTE_DIR)/6_final.v
+SCAN_CHAINS ?= $(POST_ROUTE_DIR)/scan_chains.txt
 
 .PHONY: scan-shift
 

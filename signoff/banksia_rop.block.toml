@@ -70,14 +70,14 @@ reason = "reserved record bits, which the record format requires to be zero and 
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_first_stage", "u_core_reset.u_second_stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "an outside reset, asserted at any time and released through the core-domain synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_reset.u_first_stage", "u_fabric_reset.u_second_stage"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "an outside reset, asserted at any time and released through the fabric-domain synchronizer"
 
 [[crossing]]

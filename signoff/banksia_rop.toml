@@ -1,7 +1,7 @@
 include = ["signoff/banksia_rop.limits.toml", "signoff/banksia_rop.block.toml"]
 design = "design.json"
 
-# modes of the frozen flow
+# modes of the flow
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -10,9 +10,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the routed database after the flow's Vt repair; a placed one may stand in for a trial with -D layout=...
+# the routed database after the flow's Vt repair and the hold stage; a placed one may stand in for a trial
+# with -D layout=...
 [vars]
-layout = "build/flow/repair/6_final"
+layout = "build/post_route/6_final"
 
 [files]
 synth = "build/flow/results/asap7/banksia_rop/base/1_2_yosys.v"
@@ -54,3 +55,8 @@ fails = "bench:run/test=fabric_reset"
 name = "s3_idle_before_acknowledge"
 patch = "tests/faults/s3_idle_before_acknowledge.patch"
 fails = "bench:run/test=fabric_reset"
+
+# hold margin left for flat chip timing, which has read in-block hold 4 to 6 ps worse than the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -1,7 +1,7 @@
 include = ["signoff/banksia_rop.limits.toml", "signoff/banksia_rop.block.toml"]
 design = "design.json"
 
-# modes of the frozen flow
+# modes of the flow
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -23,7 +23,7 @@ gds = "$layout.gds"
 # The netlist is left out because every swap gives a cell another master, and base_layers because the
 # swapped cells are not the same cells, although they sit in the same places.
 [frozen]
-start = "build/flow/repair/6_final.odb"
+start = "build/post_route/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 
@@ -34,7 +34,36 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 figure = "leakage_power_mw"
 max = 0.810
 
-# The hand-off views are written from release 1.1's database, and its configuration compares them.
+# hold margin left for flat chip timing, which has read in-block hold 4 to 6 ps worse than the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+# hand-off views committed for chip integration, written from this database by make views
+[[rebuilt]]
+committed = "views/banksia_rop.lef"
+built = "build/views/banksia_rop.lef"
+
+[[rebuilt]]
+committed = "views/banksia_rop_*.lib"
+built = "build/views/banksia_rop_*.lib"
+
+[[rebuilt]]
+committed = "views/banksia_rop_*.sdc"
+built = "build/views/banksia_rop_*.sdc"
+
+# the view check, seen to fail on a model with one arc removed and on one with an arc 5 ps late
+[[fault]]
+name = "view_arc_removed"
+build = "tclsh tests/faults/view_arc_removed.tcl build/views/banksia_rop_func_SS.lib"
+command = "make view-check-model-func_SS"
+says = "no arc in the model"
+
+[[fault]]
+name = "view_arc_shifted"
+build = "tclsh tests/faults/view_arc_shifted.tcl build/views/banksia_rop_func_SS.lib"
+command = "make view-check-model-func_SS"
+says = "l2_req_valid latest rise on core_clk"
 
 # The design-review faults of the block's configuration are planted in the RTL and caught by the bench, which
 # the ECO leaves as it is, so they are run with the block's configuration only.
