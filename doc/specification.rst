@@ -929,47 +929,159 @@ wire. They are replaced by the sign-off figures of the rebuilt database.
 Repair of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing is repaired after the tree on placement estimates and after global
-routing on global-route estimates, with 5 ps of setup and 15 ps of hold margin.
-Slew and capacitance are repaired with 15% of margin. The setup repair after
-global routing removes no buffer, because a removal is judged against the
-limit without that margin. In ``lanes4_tree_fix`` it removed one of the two
-buffers that share out a lane multiplier's operand, and the remaining
-``BUFx10`` drove 106 loads at 419 ps as routed.
-What the routed block still misses is repaired on its extracted parasitics, in
-two stages of their own after the flow.
+The repairs after the route load both modes together at SS and FF. Their
+sessions read ``func`` and ``shift`` as scenes of each corner
+(``flow/scenes.tcl``), so a flavour change or a delay stage is judged against
+the paths of both modes at once. Shift mode alone does not time every
+functional hold check, because ``test_mode`` at 1 makes every path from the
+reset synchronizers into the synchronous resets constant. The repairs of the
+flow's own stages, after the clock tree and after global routing, read the
+functional constraints alone. Scenes added to a session of the flow, after its
+own corners were set, stopped OpenROAD 26Q2 with a crash in the wire estimates
+(an abort in ``setLayerRC`` after the new scenes, or a fault in the delay
+calculation when the constraints were read first), so both modes meet only in
+the sessions that start from the routed database. ``make routed`` runs the
+flow, the Vt repair and the hold stage, and sign-off, the project's own checks
+and the leakage-recovery ECO all read its database
+(``build/post_route/6_final``).
 
-The Vt repair (``flow/vt_repair.tcl``, ``make repair``) runs on every build.
-It reads the flow's ``6_final`` database and SPEF for SS and FF and looks for
-setup endpoints at SS below a guard of 10 ps and for pins over a slew or
-capacitance limit. For each, one cell at a time is swapped to the next faster
-flavour of the same footprint: the slowest stage of the endpoint's worst path
-first, or the driver of the pin over a limit. A swap is kept only when its
-endpoint or pin gains, no endpoint goes below the guard for setup at SS or
-hold at SS and FF that was above it, none below it loses more than 0.5 ps, and
-no pin goes over a limit. A flavour change keeps every wire and via, so the
-parasitics stand for the new database, which is written to ``build/flow/repair``
-with its DEF, netlist and GDS. Sign-off, the project's own checks and the
-leakage-recovery ECO all take that database. With nothing to repair it is a
-copy. The flow's extraction agreed with sign-off's to 0.01 ps on the worst
-path of ``lanes4_release_dev``, so the same guard as the ECO's serves.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 22 32
 
-The post-route stage (``flow/post_route_repair.tcl``, ``make post-route``)
-repairs what a flavour change cannot: a clock net over 60 ps, data nets over a
-limit by ``repair_design``, and setup and hold by ``repair_timing``. It is run
-by hand on the repaired database where a miss remains, and writes to
-``build/post_route``. After the edits comes one incremental round: fillers are
-removed, unchanged cells are locked during detailed placement, the wires of
+   * - Stage
+     - Script
+     - Parasitics
+     - Repair
+   * - After the clock tree
+     - ``flow/cts_post.tcl``
+     - Placement estimates
+     - Functional mode: slew and capacitance, setup with 5 ps of margin, then
+       hold with 15 ps of margin
+   * - After global routing
+     - ``flow/grt_pre.tcl`` and the flow's own repair
+     - Global-route estimates
+     - Functional mode: the same
+   * - Vt repair
+     - ``flow/vt_repair.tcl``
+     - The flow's extraction
+     - Both modes: setup and slew or capacitance misses, by faster flavours
+       of the same cells
+   * - Hold stage
+     - ``flow/hold_plan.tcl``, ``flow/hold_insert.tcl``,
+       ``flow/extract.tcl``
+     - The flow's extraction, then its own
+     - Both modes: hold misses, by delay stages and an incremental route
+
+Slew and capacitance are repaired in the flow with 15% of margin. The setup
+repair before global routing removes no buffer, because a removal is judged
+against the limit without that margin. In ``lanes4_tree_fix`` it removed one
+of the two buffers that share out a lane multiplier's operand, and the
+remaining ``BUFx10`` drove 106 loads at 419 ps as routed.
+
+The hold stage keeps a setup guard of 10 ps in both modes. Delay stages that
+push a setup endpoint of either mode below the guard, or an endpoint already
+below it down by more than 0.5 ps, fail the stage.
+
+Where a session reads extracted parasitics, each corner reads the SPEF under a
+name of its own, although ASAP7 has one set of extraction rules. With one name
+for SS and FF, the FF scenes read 9.50 ps of hold and 75.6 ps of worst data
+slew on the release 1.1 database (run ``lanes4_integration_release``), where
+a session of FF alone and sign-off read 11.88 and 307.9 ps.
+
+Slew and capacitance ceilings
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No data pin may end above 95% of its slew or capacitance limit at SS, TT or FF
+in either mode. The kit's slew limit is 320 ps at every corner, so the slew
+ceiling is 304 ps at each. Clock pins are left out, because the trees have
+their own limit of 60 ps and their own report (see Clocking).
+``flow/stage_check.tcl`` reads every data pin against its limit and writes
+the worst pin of each corner and check, with the worst setup and hold of each
+scene, to ``NAME_limits.rpt`` in the stage's report folder. It runs after the
+clock tree, after global routing and after the flow's last stage, where it
+only reports, and on the three databases that sign-off reads, where a miss
+fails the build: the Vt repair, the hold stage and the leakage-recovery ECO.
+On the last two it also fails where hold at SS or FF is below 10 ps.
+
+The ceiling applies at FF as well as at SS, because the worst data slew of
+release 1.1 was higher at FF. Its sign-off (run
+``lanes4_integration_release``) read 307.9 ps at FF against 301.2 ps at SS at
+``gen_lane[1].u_lane/gen_multiply[3].u_product_sum/u_level1/_130_/B``. That
+pin is one of 85 loads of a single ``BUFx10``. Their pin capacitance is 21%
+higher at FF (117.4 fF against 97.4 fF at SS), which outweighs the faster
+driver. At the 304 ps ceiling that pin would fail at FF, and the repair has
+to reach it there.
+
+Vt repair
+^^^^^^^^^
+
+The Vt repair (``make repair``) runs on every build. It reads the flow's
+``6_final`` database and SPEF with both modes at SS and FF and looks for
+setup endpoints at SS below the 10 ps guard in either mode and for data pins
+above a ceiling at SS or FF. For each, one cell at a time is swapped to the
+next faster flavour of the same footprint: the slowest stage of the
+endpoint's worst path first, or the driver of the pin above a ceiling. A swap
+is kept only when its endpoint or pin gains, no endpoint goes below the guard
+for setup at SS or hold at SS and FF in either mode that was above it, none
+below it loses more than 0.5 ps, and no pin on the cell's nets goes above a
+ceiling or further above it. Clock-tree cells, the macros and cells held by
+``dont_touch`` are never swapped. A flavour change keeps every wire and via,
+so the parasitics stand for the new database, which is written to
+``build/flow/repair`` with its DEF, netlist and GDS. The stage check then
+reads it at SS, TT and FF. The flow's extraction agreed with sign-off's to
+0.01 ps on the worst path of ``lanes4_release_dev``, so the same guard as the
+ECO's serves.
+
+Hold stage
+^^^^^^^^^^
+
+The hold stage (``make post-route``, part of ``make routed``) repairs hold on
+the routed and extracted database of the Vt repair, at SS and FF in both
+modes, and writes to ``build/post_route``. The floor is 10 ps. The stage
+repairs to 13 ps, because its new nets have no parasitics until the
+extraction after the route.
+
+The plan (``hold_plan.tcl``) lists every endpoint below 13 ps in any scene,
+the modes that reach it and the setup slack at SS in each mode. One stage is
+a ``BUFx2_ASAP7_75t_R`` on a short net, counted as 7 ps of hold gained at FF
+and 25 ps of setup lost at SS (settings of ``flow/post_route.mk``). The plan
+gives each endpoint one stage for every 7 ps that it misses, and fails where
+any mode would keep less than the 10 ps setup guard after them.
+
+The stages are then inserted in up to six rounds, each on the endpoints that
+still miss. A miss from a register gets a stage beside its endpoint that
+drives that pin alone. A miss from a port gets its stage at the port, ahead of
+every load. A stage ahead of a register is refused, and the step fails, where
+it would leave that endpoint's setup below the guard in either mode. The step
+also fails when an endpoint still misses after six rounds, or when any setup
+endpoint has gone below the guard or lost more than 0.5 ps below it. The
+edits are written to ``hold_edits.tsv``.
+
+Only the new cells move. Each is given a free site on either side, because a
+new cell that abutted a scan flop once left its ``SE`` pin without an access
+point. Every other cell is locked during detailed placement. The wires of
 every net whose pins changed or moved are deleted, and those nets are routed
-again before fillers and supply connections are restored. The database is
-written only when the router leaves no violation. Extraction then runs in a
-session of its own that never writes the database, because a database written
-after extraction in the routing session lost wires in the GDS and showed
-minimum-area faults on M2 in two runs. The same misses are looked for on the
-new SPEF, and any miss fails the stage. On ``lanes4_closure`` it upsized the
-lane-3 leaf driver, and the two pins read 35.4 ps after 48 minutes on 4
-threads, most of it detailed routing, which passes over the whole block
-however small the change (``runs/post_route_repair.rst``).
+again incrementally. The database is written only when the router leaves no
+violation. Extraction runs in a session of its own that writes no database,
+because a database written after extraction lost wires in the GDS and showed
+minimum-area faults on M2 in two runs. The stage check then reads the new
+database with its SPEF and fails on any hold endpoint below 10 ps at SS or FF
+or any pin above a ceiling, and the GDS is streamed from the new DEF.
+
+In the release 1.1 stage (run ``lanes4_integration``) the router stopped
+three times with DRT-1231 (a pin without access point) on
+``gen_lane[0].u_lane/select_destination[8]/SE``, whose net had kept its
+wires. The nearest added buffer was 3.8 um away, so a new neighbour's shapes
+are ruled out, and the cause was not found. Rerouting that net from the start
+let the route finish, while a second route in the same session went to 14,890
+violations. The step therefore writes each pin that the router names to a
+list and ends, and make runs it again in a new session, up to three times in
+all, with the nets of the listed pins rerouted from the start. An attempt that
+adds no pin to the list fails. ``HOLD_REROUTE_PINS`` can name pins in
+advance. A pin is given as instance and pin, because generated net names
+change with a rebuild, and it is resolved to its net at run time. A pin whose
+instance or net is missing fails the stage.
 
 Floorplan
 ---------
@@ -977,96 +1089,125 @@ Floorplan
 Data flows from west to east. The macros keep R0 or MY orientation, because
 their pins lie on one vertical edge on M4 (the west edge in R0). The
 floorplan script places the macros, the pins and the blockages of the macro
-channels. Apart from the buffers that the clock and scan scripts place, the
-standard cells are placed by timing-driven global placement with no region
-bounds.
-
-The table gives the placement that was signed off. Centroids are in um from
-the die's lower left corner, from the routed database of run
-``lanes4_release``, whose placement release 1.0 keeps.
+channels. The standard cells are placed by timing-driven global placement.
+During placement, four region bounds hold the units that the placer had put
+away from their data flow in release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 52 28
+   :widths: 20 46 34
 
    * - Region
      - Content
-     - Placed (um)
+     - Placement (um)
    * - West strip
      - Port register and queue write, next to the ``se_*`` pins
-     - Input stage at 4.3, 44.1
+     - No bound
    * - West, centred
      - Both queue macros stacked, MY (pins facing east), 12 um from the core
        edge
      - x = 13.07 to 21.43
+   * - West of centre, against the queue channel
+     - Hazard tracker, issue unit and tile directory
+     - Bound ``west_of_centre``, x = 32.45 to 46.33, y = 21.60 to 83.43
    * - West of centre
-     - Head register, hazard tracker, converter stage 1 and both copies of
-       converter stage 2. Of the issue unit, the issue register's coverage,
-       issue valid and read-port busy flops and the beat control (beat
-       valid, active, count, half, last and coverage).
-     - Hazard tracker at 39.8, 52.7. Color copies at 44.9, 40.2 (west) and
-       46.4, 40.3 (east).
+     - Prefetch and head registers, converter stage 1 and the west copy of
+       stage 2. Lanes 0 and 1 west of the banks and along the south and north
+       edges. They serve banks 0 and 2 and take the west color copy.
+     - No bound
    * - Centre
      - Tile banks in a 2x2 block. Banks 0 and 2 in the west column R0 (pins
-       west), banks 1 and 3 in the east column MY (pins east).
+       west), banks 1 and 3 in the east column MY (pins east)
      - x = 69.55 to 88.44, y = 17.28 to 87.60
-   * - West of the banks
-     - Lane 0 to the south-west and lane 1 to the north-west. They serve
-       banks 0 and 2 and take the west color copy.
-     - 47.4, 18.1 and 40.7, 81.1
-   * - East of the banks
-     - Lane 2 to the south-east and lane 3 to the north-east. They serve
-       banks 1 and 3 and take the east color copy. Lane 3 also reaches west
-       along the north edge, above banks 0 and 1.
-     - 116.7, 25.0 and 118.5, 82.6
-   * - East of the banks, between lanes 2 and 3
-     - Tile directory, the rest of the issue unit (the issue register's
-       coarse index and slot, the beat's read address and clear color) and
-       the write-back, which spreads across the bank block. The metadata unit
-       lies along the north edge.
-     - Issue unit at 100.1, 66.9, tile directory at 109.0, 65.0, write-back
-       at 89.5, 64.7, metadata at 106.7, 96.5
+   * - East of the banks, centred
+     - East copy of converter stage 2
+     - Bound ``converter_east``, x = 99.47 to 105.46, y = 51.03 to 54.27
+   * - East of the banks, south
+     - Lane 2, which serves banks 1 and 3 and takes the east color copy
+     - Bound ``lane2``, x = 99.47 to 139.70, y = 1.08 to 50.76
+   * - East of the banks, north
+     - Lane 3, likewise
+     - Bound ``lane3``, x = 99.47 to 139.70, y = 54.54 to 104.22
    * - East strip
      - L2 engine and its registers, next to the ``l2_*`` pins
-     - 142.8, 43.6
+     - No bound
    * - South, west of centre
      - Register file, crossing, reset synchronizers and scan logic, over the
-       ``ahb_*``, clock, reset and test pins (x = 39.6 to 51.2). Command
-       control lies between lane 0 and bank 2.
-     - Register file and crossing at 45.6, 15.9, command control at 64.8,
-       30.0
+       ``ahb_*``, clock, reset and test pins
+     - No bound
 
-The placement keeps the plan's order of queue macros, bank block and L2
-engine from west to east, and lanes 0 and 1 lie west of the banks and lanes 2
-and 3 east, as planned. At eight lanes, lanes 4 and 5 would join the west
-side and lanes 6 and 7 the east. The placement differs from the plan in two
-places. The tile directory and most of the issue unit, planned west of
-centre, were placed east of the bank block, beside lanes 2 and 3 and the L2
-engine. Of the issue unit, only the issue register's coverage, issue valid
-and read-port busy flops and the beat control stay west, between the hazard
-tracker and the banks (x = 26.4 to 59.6 um).
+The command control, the write-back and the metadata unit have no bound and
+are placed by timing between the units that they serve.
 
-The east copy of converter stage 2 was placed beside the west copy instead of
-east of the banks. On the database of release 1.0 the west copy's 32
-registers lie at x = 37.8 to 51.2 um and the east copy's at x = 39.8 to
-52.7 um, both at y = 20 to 52 um, with their clock gates 1.5 um apart. Both
-copies load the same 32 rounding nets. Apart from the next flop of its scan
-chain, each copy drives only its own two lanes: the west copy 424 pins in
-each of lanes 0 and 1, and the east copy 424 pins in each of lanes 2 and 3
-(centroid at x = 110.2 um), through 191 buffers that reach from x = 40.3 to
-123.9 um. The color therefore crosses the bank block after the east copy, in
-cycle 5 to 6 on the way to lane stage 1, and not in cycle 4 to 5 as planned.
-The color broadcast group, which holds these paths, had 171.6 ps of setup
-slack at SS on the routed database of ``lanes4_release`` and 123.8 ps after
-recovery in release 1.0 (run ``lanes4_release_check``), far above its 25 ps
-share. The timing-driven placer had no pull to move the copy east, and no
-region bound held it there. Both copies are still registered at edge 5, so
-the pipeline and its latency are unchanged.
+The bounds are fences. Each lies clear of the macros and their 10 um
+channels, with 1 um to spare, and is sized from its cells' area at 60%
+density, under the global placement density of about 70%, because repair adds
+cells inside it. The west bound is a strip against the queue channel, 60% of
+the core high and centred. It holds the units that the hazard compare and the
+tile lookup need, next to the prefetch register, and leaves the rest of the
+band west of the banks to lanes 0 and 1. The east copy of converter stage 2
+lies just east of the bank channel at the centre height, so that the color
+crosses the bank block in cycle 4 to 5 and lanes 2 and 3 load it locally.
+Lanes 2 and 3 fill the south and north halves east of the bank channel and
+leave the east strip to the L2 engine. With lane 3 bounded alone, lane 2
+wrapped round its bound to the north.
 
-Region bounds for the issue unit, the tile directory and the east copy wait
-for the next rebuilt database. Release 1.1 is an ECO on the database of
-release 1.0 that adds delay buffers and restores a few flavours but moves no
-placed cell.
+The bounds were chosen on three placements of the revision 2 netlist, timed
+at SS with the memory timing model, placement parasitics and ideal clocks
+(run record "Revision 2, placement with the memory model"). The east bounds
+are the same in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Run
+     - Bound west of centre
+     - Setup WNS, global placement (ps)
+     - Setup WNS, detailed placement (ps)
+   * - ``rev2_place_converter``
+     - Hazard tracker, issue unit, tile directory and the converter apart
+       from its east copy
+     - -97.2
+     - -104.8
+   * - ``rev2_place_open``
+     - None
+     - -56.1
+     - not run
+   * - ``rev2_place``
+     - Hazard tracker, issue unit and tile directory, the strip above
+     - +8.3
+     - +5.4
+
+With the converter inside, the bound filled the middle of the band, and lanes
+0 and 1 were split round it. Without a west bound, the tile directory and the
+issue unit moved east of the banks, as in release 1.1. The strip is 63.2%
+full in ``rev2_place``.
+
+The bounds hold only during placement. Cells that placement repair adds inside
+a bound join it, because the legalizer would otherwise push every one of them
+out of the fence. The bounds are removed before the clock tree is built,
+because the tree buffers and later repair cells belong to no bound, and
+removing them moves no placed cell. The placer also counts every placement
+blockage against the area of each bound, which failed global placement with
+GPL-0301. During global placement the channel blockages are therefore held
+by fixed decap cells, which are replaced by the blockages before detailed
+placement.
+
+The floorplan check holds each bound: a fence clear of the macros and their
+channels, every synthesized cell of its unit in its group and within 1 um of
+its box, at most 85% full, the west bound between the queue macros and the
+bank block, and the others east of the bank block, lane 2 in the south half
+and lane 3 in the north half.
+
+Releases 1.0 and 1.1 were placed without bounds (run ``lanes4_release``,
+whose placement release 1.1 keeps). There the tile directory and most of the
+issue unit lay east of the banks (centroids at x = 109.0 and 100.1 um), and
+the east copy of converter stage 2 lay beside the west copy at x = 39.8 to
+52.7 um, so the color crossed the bank block after the east copy, in cycle 5
+to 6. A fifth of lane 3 reached west along the north edge, above banks 0 and
+1. The risk groups of the leakage-recovery ECO were defined on that placement
+(see Guard slack and risk groups).
 
 Each macro's pin edge has a channel of about 10 um for its hold buffers, with
 placement blockage over the channel mouths. The ``se_*`` pins are on the west
@@ -1077,10 +1218,10 @@ route on M2 to M7, and M1 carries only the follow-pin rails.
 Outline
 ~~~~~~~
 
-The outline is 1.5 times as wide as tall and is sized for 52% starting
-utilization from the cell area that the first synthesis measures, not from the
-estimate. It is fixed at RTL freeze. The estimate (see Sizes and margins) gives
-about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
+The outline is 1.5 times as wide as tall and was sized for 52% starting
+utilization from the cell area that the first synthesis measured, not from
+the estimate. It was fixed at RTL freeze. The estimate (see Sizes and margins)
+gives about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1107,8 +1248,7 @@ about 17,500 um\ :sup:`2` of core, which is 162 x 108 um.
      -
      - 155.79 x 103.14, die 157.95 x 105.30
 
-The outline was computed from the synthesized area up to RTL freeze. It is now
-fixed: the floorplan script takes the die of 157.95 x 105.30 um (1.5:1,
+The floorplan script takes the die of 157.95 x 105.30 um (1.5:1,
 16,632 um\ :sup:`2`) from the flow settings and places the core of 155.79 x
 103.14 um four rows (1.08 um) inside it on every side, so that a rebuild or an
 ECO cannot move the die away from the bump feed points. The outline that 52%
@@ -1116,50 +1256,71 @@ would give from the current synthesis is printed beside it for comparison.
 ``make signoff`` runs the floorplan check, which compares the placed die with
 the frozen figures.
 
+Revision 2 keeps the die, the core, the pin placement, the macro placement
+and the bump array of release 1.1, because the chip tiles 32 slices and abuts
+the L2 slice.
+
 Utilization and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2 keeps the die, core, pin placement, macro placement and bump array
-of release 1.1, because the chip tiles 32 slices and abuts the L2 slice. The
-floorplan check holds the synthesized-area utilization (every cell of the
+The floorplan check holds the synthesized-area utilization (every cell of the
 synthesized netlist at its master's area, macros included, over the core of
-16,068 um\ :sup:`2`) to 52 +/- 1%.
+16,068 um\ :sup:`2`) to 52 +/- 1%. Placed utilization counts every placed
+cell and the macros, but not fill, decap and spare cells, and is reported
+with and without the spare cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.1
-     - Revision 2
+     - Release 1.1, floorplan run ``lanes4_lookup``
+     - Revision 2, placement run ``rev2_place``
    * - Synthesized-area utilization
-     - 51.9% (floorplan run ``lanes4_lookup``)
-     - About 52.6% (estimate)
+     - 51.9%
+     - 52.7%
+   * - Placed utilization
+     -
+     - 55.3%
+   * - Placed utilization with spare cells
+     -
+     - 55.6%
    * - Spare cells
      - None
-     - About 1% of cells, about 40 um\ :sup:`2`
-       (estimate), reported apart
+     - 570 cells in 57 groups, 51.5 um\ :sup:`2`, 1.09% of the cells
 
-The revision adds about 310 flops (the bank read register of 128 bits, the
+Revision 2 adds about 310 flops (the bank read register of 128 bits, the
 prefetch register of 100 bits and its valid, one more beat-register and
 write-back stage and one more scoreboard entry), the bypass multiplexer of
 100 bits and the half-word select of 128 bits ahead of the bank read
 register. At the synthesized flop's 0.29 um\ :sup:`2` and about
-0.09 um\ :sup:`2` a multiplexer bit this is about 110 um\ :sup:`2`, or 0.7
-points of the core. The design review put it at 0.9 points (52.8%),
-which still leaves 0.2 points below the check's ceiling of 53%. The figure
-must be read from the first synthesis of revision 2 before the floorplan is
-run.
+0.09 um\ :sup:`2` a multiplexer bit, this was estimated at about
+110 um\ :sup:`2`, or 0.7 points of the core. The first synthesis of revision 2
+measured 0.8 points.
 
-Spare cells are inserted after the synthesized-area check, so that they do
-not count against it, and are reported apart in the floorplan and Vt reports
-with their count and area. They are groups of tied-off gates (two-input NAND
-and NOR, AND-OR, inverters and buffers of drive 1 and 2) placed on a regular
-grid over the core, one group about every 15 um in each direction, so that a
-later metal-only change finds gates within reach of every region. They come
-to about 1% of the cells (about 500), and about 0.25 points of placed
-utilization (estimate). Scan flops are added to the groups only if the scan
-and structure checks accept them unconnected to any chain.
+Spare cells are inserted after the synthesized-area check, so that they do not
+count against it, and the floorplan check and the placement report give their
+count and area apart. ``flow/spare_cells.tcl`` places groups of ten RVT cells
+on a regular grid over the core, so that a later metal-only change finds gates
+within reach of every region. A group holds one each of ``TIELOx1``,
+``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``,
+``AOI21x1``, ``OAI21x1`` and ``AOI22x1``.
+
+Every input of a group is tied to the group's own ``TIELOx1`` and every
+output is left open. The cells are fixed and held by ``dont_touch``, so that
+repair neither removes the spare buffer nor buffers the tie nets. The grid
+pitch is 15.12 um (280 sites) in x and 12.96 um (48 rows) in y. A grid point
+that falls on a macro or a channel moves along its row to the nearest clear
+place within half a pitch, keeping 2 um from them, and is dropped where there
+is none. A group that lands inside a unit bound joins it. In ``rev2_place``
+this gives 57 groups, and every free point of the core lies within 16.5 um of
+a group. The floorplan check fails where a spare cell is not fixed and held,
+where an input is not tied low, where the spare cells are outside 0.9 to 1.3%
+of the cells, or where a free point lies more than 20 um from a group.
+
+The groups have no scan flops. A spare flop outside the chains fails the
+floorplan check's scan rule, and one held by ``dont_touch`` stops the clock
+tree builder.
 
 Power grid
 ----------
@@ -1315,7 +1476,7 @@ Leakage recovery
 Leakage is recovered by an ECO on the frozen routed database that changes
 only the threshold-voltage flavour of cells. ``make eco`` runs
 ``eco/vt_swap.tcl`` on the routed database after the Vt repair
-(``build/flow/repair/6_final.odb``) with the flow's extracted parasitics, and writes the new database, netlist, DEF and GDS to
+(``build/post_route/6_final.odb``) with the flow's extracted parasitics, and writes the new database, netlist, DEF and GDS to
 ``build/eco``, with copies of the parasitics, constraints and scan chains.
 Each swap replaces a cell by the same cell of the next higher threshold
 voltage. The flavours share footprint and pins, so placement, wires, vias,

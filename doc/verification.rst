@@ -52,7 +52,9 @@ Testbench
 
 The testbench ``banksia_rop_tb`` in ``tb/`` is written from the interface
 specification, independently of the RTL. It instantiates the design as
-``dut`` with ``LANES`` = 4 and reaches nothing inside it. It contains:
+``dut`` with ``LANES`` = 4 and reaches nothing inside it. It is locked for
+revision 2. It stays byte for byte as released, and the revised RTL must pass
+it. It contains:
 
 * a shader-export driver with random gaps in ``se_valid``,
 * an L2 slice model that stores tiles, answers fill requests with clear or
@@ -96,7 +98,9 @@ Runs
        (14 edges at four lanes, 12 at eight). Then 1,024 records offered in
        every cycle, with ``se_ready`` setting the rate. Prints
        ``FIGURE cycles_per_pixel``, ``FIGURE latency_cycles`` and
-       ``FIGURE lanes``, and gives the activity for the power analysis.
+       ``FIGURE lanes``, and gives the activity for the power analysis. On
+       the revision 2 RTL (commit ``213a9bc``) it measured 4 cycles per
+       pixel and a latency of 13.
      - Throughput and latency targets
    * - ``blend_vectors``
      - All cases of the generated vector file, one fully covered pixel each,
@@ -148,8 +152,9 @@ Runs
      - R8, R11, S2, S3
    * - ``reset_sweep``
      - A core reset, a fabric reset and both together, each at its minimum
-       length (17 ``core_clk`` or 8 to 9 ``fabric_clk`` cycles), at 24
-       points of an apply's crossing, from random traffic. Checks the
+       length of 17 ``core_clk`` or 8 ``fabric_clk`` cycles (the bench holds
+       a fabric reset for 8 or 9 ``fabric_clk`` edges, chosen at random), at
+       24 points of an apply's crossing, from random traffic. Checks the
        applied state after a fabric reset, STATUS after the others, and the
        traffic that follows.
      - R8, S3, S4
@@ -159,8 +164,75 @@ Runs
        apply after each group, with two seeds. No reset is applied.
      - R5, S1, L1
 
-A fill beat whose ``last`` flag disagrees with its index is not yet covered
-by any run, because the L2 model always keeps the flag consistent.
+The runs leave two gaps, and the locked bench cannot be changed to close
+them:
+
+* A fill beat whose ``last`` flag disagrees with its index is not covered,
+  because the L2 model always keeps the flag consistent.
+* A fabric reset held for 8 edges of ``fabric_clk`` that asserts between two
+  edges can be as short as about 14 ns, under the 16 ns minimum of the
+  interface specification. The ``reset_sweep`` run therefore does not always
+  apply the minimum length.
+
+Directed queue bench
+--------------------
+
+The input queue's prefetch register, bypass and credit are also driven by a
+directed bench, ``banksia_queue_tb`` in ``tests/bench/``, because the locked
+bench cannot be extended. It uses the locked bench's package, AHB-Lite master
+and L2 slice model from ``tb/``, checks every tile against a reference model
+at a flush after each run, and judges every record that meets no conflict
+against the latency limit of 14 cycles. In every run it checks the credit
+rule: ``se_ready`` is low only while 64 records are held between the port and
+the issue, and no more than 64 are ever held. At every edge it also checks
+that the core ports are idle in reset. ``make queue-bench`` builds it with
+Verilator and runs it in CI, and sign-off counts its runs for coverage and
+mutants as an extra bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Run
+     - What it checks
+     - Review finding or case
+   * - ``empty_stream``
+     - 96 records 4 to 6 cycles apart, each coarse pixel again after four
+       records, so that every record finds the queue empty. ``se_ready``
+       never falls, and all 96 are judged against the latency limit.
+     - R15
+   * - ``back_to_back``
+     - 160 records offered in every cycle on four tiles. Every record is
+       accepted and written, the first within the latency limit.
+       ``se_ready`` must fall before 140 records are accepted, and the block
+       then takes one record every 4 cycles (3.95 to 4.05).
+     - R15, R20
+   * - ``one_apart``
+     - Trains of 2 to 5 records after an idle queue, 0 to 3 idle cycles
+       apart: a new coarse pixel each time, a same-address pair at the
+       front, a chain on one coarse pixel, and two tiles in turn. At least
+       64 records are judged against the latency limit.
+     - R15
+   * - ``queue_reset``
+     - A core reset at 12 points from 0 to 20 cycles into a burst queued
+       behind a chain on one coarse pixel, and at 2 points with the queue
+       full behind a stalled fill request. Records offered during the reset
+       must not be taken, the 8 records offered from the reset on must all
+       be written, and the tile buffer takes no more than one write in
+       reset.
+     - R22
+   * - ``varied_spacing``
+     - 320 records 0 to 9 cycles apart around the block's own rate, mostly
+       to new addresses, so that a new record meets the last queued one in
+       each stage on its way to the head
+     - R20
+
+All five runs pass on the revision 2 RTL, and each measures a latency of 13
+cycles at most (commit ``e1aea09``). A missing credit on a bypass, an
+unreset prefetch valid flop and a bypass past the read stage each fail at
+least one run. The bench also catches the hazard-tracker mutant that
+drops scoreboard entry 2 from the prefetch compare, which no run of the
+locked bench catches.
 
 Protocol models
 ---------------
@@ -181,8 +253,15 @@ Sign-off checks
 The sign-off command runs the bench on the RTL, on the synthesized netlist and
 on the final netlist. Mutants are checked from the first landing whose bench
 passes, and a surviving mutant is answered with a better test. Coverage of
-lines and branches is checked from RTL freeze on. These checks belong to the
-command, and the project adds no copy of them.
+lines and branches is checked from RTL freeze on. The directed queue bench
+counts for both. Each fix of the design review is also undone in a copy of
+the RTL, and the run that the review table names must fail on it. These
+checks belong to the command, and the project adds no copy of them.
+
+Both sign-off configurations, of the routed database and of the
+leakage-recovery ECO, carry the goal ``hold_slack_ns`` of at least 0.010: every
+hold endpoint keeps 10 ps at SS and FF in both modes, the margin that flat
+chip timing needs (see the integration notes, section Hold margin).
 
 Project scripts
 ---------------
@@ -215,7 +294,22 @@ Project scripts
      - Shares of RVT, LVT and SLVT cells, the core utilization and the
        leakage at SS and TT, before and after recovery, against the limits
        of 25% SLVT and 30% RVT.
+   * - Timing models
+     - ``make view-check``: each hand-off model against the routed block's
+       netlist and SPEF at its corner and mode, pin by pin and with kit
+       cells on the ports, and the hand-off SDC against the project's
+       constraints (see the integration notes, section Timing models).
+   * - Slew, capacitance and hold of a stage
+     - ``flow/stage_check.tcl``: every data pin against 95% of its slew and
+       capacitance limits at SS, TT and FF in both modes, and hold of at
+       least 10 ps at SS and FF, on the databases of the hold stage and the
+       ECO. The Vt repair's database is held to the ceilings only.
 
-Each script is shown to fail on a deliberately broken input before it is
-trusted (the record "Own checks" in ``runs/`` gives each input and result). A script that cannot run, or meets a line that it cannot parse,
-fails. Results and figures are kept in the README and in ``runs/``.
+A script is trusted once it has been shown to fail on a deliberately broken
+input. The record "Own checks" in ``runs/`` gives the input and result of
+each of the older scripts. The view check failed on release 1.1's views with
+one arc removed from a model and with one arc 5 ps late (commit
+``63cbdfa``), and the ECO's sign-off configuration runs both as faults. The
+stage check has no recorded failing run yet. A script that cannot run, or
+meets a line that it cannot parse, fails. Results and figures are kept in the
+README and in ``runs/``.

@@ -20,14 +20,26 @@ dict set risk_groups hazard parts {
     u_input_queue/head_valid*/D
     u_input_queue/u_ram_*/u_macro/ren_in
     u_input_queue/u_ram_*/u_macro/raddr_in*
+    u_input_queue/prefetch_valid*/D
+    u_input_queue/u_prefetch_gate/u_icg/ENA
+    u_input_queue/write_pointer*/D
+    u_input_stage/credit_return*/D
+    u_input_queue/u_ram_*/u_macro/wen_in
+    u_input_queue/u_ram_*/u_macro/waddr_in*
   }}
 }
 
-# tile-bank read into the lanes, and lane results back to the banks' write data and mask
-dict set risk_groups read_modify_write share 90.0
+# tile-bank read into the bank read register and the lanes, and lane results and fill beats back to the banks'
+# write pins
+dict set risk_groups read_modify_write share 20.0
 dict set risk_groups read_modify_write parts {
-  {{u_tile_buffer/u_bank*/u_macro/rclk} {gen_lane*/D}}
-  {{gen_lane*/CLK u_write_back/*/CLK} {u_tile_buffer/u_bank*/u_macro/wdata_in* u_tile_buffer/u_bank*/u_macro/wmask_in*}}
+  {{u_tile_buffer/u_bank*/u_macro/rclk} {u_tile_buffer/pipe_read_data*/D gen_lane*/D}}
+  {{gen_lane*/CLK u_write_back/*/CLK u_l2_engine/*/CLK} {
+    u_tile_buffer/u_bank*/u_macro/wdata_in*
+    u_tile_buffer/u_bank*/u_macro/wmask_in*
+    u_tile_buffer/u_bank*/u_macro/waddr_in*
+    u_tile_buffer/u_bank*/u_macro/wen_in
+  }}
 }
 
 # converter stage 2 copies to the lanes
@@ -37,7 +49,8 @@ dict set risk_groups color_broadcast parts {
 }
 
 # registers east of the bank block fed from west of it
-# The issue unit, tile directory, metadata and write-back sit east of the banks in the placed database.
+# The issue unit, tile directory and metadata lie west of the banks in revision 2, and the east color copy east
+# of them.
 dict set risk_groups west_to_east share 25.0
 dict set risk_groups west_to_east parts {
   {{
@@ -46,18 +59,17 @@ dict set risk_groups west_to_east parts {
     u_input_queue/u_ram_*/u_macro/rclk
     u_converter/*/CLK
     u_hazard/*/CLK
+    u_issue/*/CLK
+    u_directory/*/CLK
+    u_metadata/*/CLK
     gen_lane?0?.u_lane/*/CLK
     gen_lane?1?.u_lane/*/CLK
   } {
     gen_lane?2?.u_lane/*/D
     gen_lane?3?.u_lane/*/D
     u_l2_engine/*/D
-    u_issue/*/D
-    u_directory/*/D
-    u_metadata/*/D
-    u_write_back/*/D
-    u_issue/*/ENA
     u_l2_engine/*/ENA
+    u_converter/color_east*/D
   }}
 }
 
