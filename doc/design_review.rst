@@ -529,9 +529,10 @@ check that has not been run on revision 2.
        loads include the queue macros' write enable, the write pointer and
        the credit-return flop, and the hazard-hold group ends at these and
        at the macros' write address.
-     - Directed queue bench ``back_to_back`` (70 records back to back into
-       an empty queue with the head held) and the hazard-hold group figure
-       of the rebuilt database, not yet covered.
+     - Directed queue bench ``back_to_back`` (160 records back to back into
+       an empty queue, with the head held behind each pixel) and
+       ``varied_spacing``. The hazard-hold group figure of the rebuilt
+       database is not yet covered.
    * - R21
      - The credit returns at the queue read while the record waits in the
        read stage. With the head held, the 64th record after it is written
@@ -549,5 +550,116 @@ check that has not been run on revision 2.
      - low
      - Both readies are loaded from the reset synchronizer's third stage,
        so they fall at the edge before the domain reset acts.
-     - ``core_reset``, ``reset_sweep``. Directed queue bench
-       ``queue_reset`` not yet covered.
+     - ``core_reset``, ``reset_sweep``, and the directed queue bench's
+       ``queue_reset``, which checks both readies low from the edge before
+       the domain reset.
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 (commit ``ebaa5c6``) and its constraint patch, stage scripts,
+views, view check and run records were read after its release. Each finding
+is fixed in revision 2. "Not yet covered" marks a run that revision 2 has not
+reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B13
+     - The view check computed its reference figures with the model
+       writer's own path search (80 paths a group, 4 an endpoint, the same
+       filter) on the same netlist, SPEF and SDC, and constrained only pins
+       that had a figure, so a path lost by the search was wrong in both.
+     - high
+     - The reference figures come from per-endpoint reports with no path
+       cap, in code that shares nothing with the writer, each corner and
+       mode in a session of its own. Every model pin must have an arc or a
+       listed reason. A context test times block and model between
+       chip-side cells at several input slews and loads.
+     - ``make view-check``, which fails on a model with one arc removed and
+       on one with an arc 5 ps late (faults of the ECO's configuration).
+       Revision 2 views not yet covered.
+   * - B14
+     - ``scan_en`` got a ``fabric_clk`` input delay with ``-add_delay``, so
+       every SE and clock-gate test pin also fell under the asynchronous
+       crossing's ``set_max_delay`` and ``set_false_path -hold``.
+     - high
+     - In shift mode ``scan_en`` is timed against each domain's own clock,
+       and the other clock's paths through it have exceptions of their own
+       (``-through [get_ports scan_en]``), with their reason. A false path
+       there failed sign-off's ``constrained`` check, so they are bounded
+       to one period of the capturing clock with no hold check. Sign-off
+       counts an endpoint under every exception that reaches it, so the
+       excepted endpoints rose from 12,100 to 23,750 on release 1.1's
+       database and are 24,966 on revision 2's placed database, with 23
+       exceptions.
+     - sign-off ``exceptions`` and ``constrained`` in CI (``--early``)
+   * - B15
+     - The stage checked slew only, and its FF ceiling of 308.8 ps was the
+       database's own worst figure. Release 1.1's worst data slew was
+       higher at FF (307.9 ps) than at SS (301.2 ps).
+     - medium
+     - Slew and capacitance are held to 95% of each pin's limit at SS, TT
+       and FF on every database that sign-off reads, and reported after
+       each stage (``flow/stage_check.tcl``). The FF figure comes from 85
+       loads of one ``BUFx10``, whose pin capacitance is 21% higher at FF.
+     - the stage reports of revision 2, not yet covered on the routed
+       database
+   * - B16
+     - Hold was repaired in shift mode only, although ``test_mode`` at 1
+       makes every path from the reset synchronizers into the synchronous
+       resets constant, and port-side stages had no setup guard.
+     - medium
+     - The Vt repair and the hold stage load both modes at SS and FF and
+       keep a 10 ps setup guard in every mode. The repairs of the flow's own
+       stages read the functional mode only, because scenes added to a
+       flow session crashed OpenROAD 26Q2.
+     - hold of both modes at SS and FF in sign-off, not yet covered
+   * - B17
+     - The DRT-1231 workaround was keyed on the generated net name
+       ``net6524``, and its comment gave a cause that the run record ruled
+       out.
+     - medium
+     - Reroutes are keyed on instance and pin, resolved at run time, and a
+       missing instance or pin fails the step. The comment says the cause
+       was not found.
+     - a misspelt instance and a wrong pin each fail the hold stage
+   * - B18
+     - README figures had no record (port-register window 31.5 ps, 2.36%
+       VSS drop), an edit table lacked a buffer that the run record named,
+       and the reset simulation was said to run on a database.
+     - medium
+     - Each README figure cites its report or run record, and the reset
+       simulation is stated as an RTL run.
+     - README of revision 2
+   * - B19
+     - The hand-off SDC computed periods with ``get_property``, selected
+       ports with ``-filter`` and used the range ``scan_in[0:15]``, which
+       only OpenSTA reads.
+     - low
+     - Literal periods and delays, every port bit by name. A plain Tcl
+       reader that accepts only the commands used reads it and checks each
+       name against the LEF and netlist.
+     - ``make view-check`` (the reader refuses 881 commands of release
+       1.1's hand-off SDC)
+   * - B20
+     - The stage script had five steps chosen by a variable, an unknown
+       step fell through to the destructive repair, and the router's result
+       was read from its log by byte offset.
+     - low
+     - One script per step, each a make target, so a misspelt step is an
+       unknown target. The router's counts come from its report file.
+     - ``make hold-insrt`` stops with no rule
+   * - B21
+     - A second clean build of release 1.1 gave another database checksum,
+       while the netlist, the views and every sign-off figure were equal.
+     - low
+     - Open. The cause has not been looked for. The release notes will
+       state which views repeat byte for byte.
+     - a second clean build of revision 2, not yet covered
