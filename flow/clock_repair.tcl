@@ -325,3 +325,29 @@ proc balance_port_registers {share stage estimate} {
     }
   }
 }
+
+# tree buffers left without a load
+# Moving a port register to another branch can leave the buffer that split_far_registers put in for it with no
+# load. Such a net got no route guide, and the detailed router stopped with DRT-0222 on the buffer's output.
+proc remove_unloaded_clock_buffers {stage} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "clock tree: $stage, $removed unloaded tree buffers removed"
+  return $removed
+}

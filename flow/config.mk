@@ -74,6 +74,11 @@ export SLEW_MARGIN = 15
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(BANKSIA_FLOW)/grt_pre.tcl
+# On the revision 2 database the incremental global route after the flow's repair at this stage ran for over
+# 30 minutes without an end, after GRT-0273 on a clock net of the L2 engine, where release 1.1 took 19 s. The
+# repair is skipped here, and the same repairs run in the hook before the flow's global route, each followed by
+# a whole global route.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 # The technology LEF has no antenna rules, and without a diode cell the repair after global routing spent
 # minutes finding nothing.

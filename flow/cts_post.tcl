@@ -111,6 +111,7 @@ estimate_parasitics -placement
 repair_clock_slew 50 cts {estimate_parasitics -placement}
 
 balance_port_registers 0.4 cts {estimate_parasitics -placement}
+remove_unloaded_clock_buffers cts
 
 # port budgets from the finished tree
 # Input and output delays count from a register near the mean arrival, which the reference pin then follows

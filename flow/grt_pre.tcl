@@ -26,6 +26,9 @@ if {[split_far_registers 40 grt]} {
 # here and 62.8 ps routed), so the tree is held to 45 ps here for 60 ps routed.
 repair_clock_slew 45 grt route_and_estimate
 balance_port_registers 0.6 grt route_and_estimate
+if {[remove_unloaded_clock_buffers grt]} {
+  route_and_estimate
+}
 report_clock_skew
 
 # no buffer removal in the repair that follows
@@ -33,3 +36,12 @@ report_clock_skew
 # BUFx10 drove 106 loads. Its slew passed on the global-route estimate and reached 419 ps routed (run
 # lanes4_tree_fix). Buffer removal does not apply the slew margin that buffering works to.
 set ::env(SKIP_BUFFER_REMOVAL) 1
+
+# repair on global-route parasitics, before the flow's own global route
+# The flow's repair after its global route ends with an incremental route, which on this database ran for over
+# 30 minutes without an end. The same repairs run here instead, each followed by a whole global route, and the
+# flow routes the design again after this hook.
+repair_design_helper
+route_and_estimate
+repair_timing_helper
+route_and_estimate

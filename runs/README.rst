@@ -291,6 +291,51 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 58.7%
      - 55,756
 
+   * - ``rev2_place_converter``
+     - revision 2 (``d107b7a``), memory timing model, converter in the west bound
+     - detailed placement
+     - -104.8
+     - -4.26
+     - not judged
+     - not run
+     - not run
+     - 8,963
+     - 55.0%
+     - 50,182
+   * - ``rev2_place_open``
+     - revision 2, no west bound
+     - global placement
+     - -56.1
+     - -2.12
+     - not judged
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+   * - ``rev2_place``
+     - revision 2, hazard tracker, issue unit and tile directory in a strip west of centre
+     - detailed placement
+     - +5.4
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 8,941
+     - 55.3%
+     - 49,879
+   * - ``rev2_route``
+     - the placement of ``rev2_place``, three routing attempts
+     - global routing; detailed routing stopped (``rev2_route.rst``)
+     - -52.7 (global-route estimate, no repair at that stage)
+     - not read
+     - -34.2 (the same)
+     - 0
+     - not reached
+     - not read
+     - not read
+     - not read
+
 Records
 -------
 
@@ -357,6 +402,12 @@ Records
 - Scan shift simulation: the 17 chains of the routed netlist and the broken
   inputs it failed on.
 - Own checks: the bad input on which each of the project's own checks failed.
+- Revision 2, placement with the memory model (``rev2_place``): the west
+  bound judged in three placements, the macro paths and the utilization with
+  spare cells, and the unit picture.
+- Revision 2, routing attempts (``rev2_route``): the incremental global route
+  that did not end, the clock buffer left without a load, and what the flow
+  does now.
 - Placement check cases: each check of the flow seen to fail on a bad input.
 - Mutants and coverage: survivors and what became of them.
 

@@ -1,8 +1,8 @@
 Revision 2, placement with the memory model
 ===========================================
 
-Three placements of the revision 2 RTL (commit ``d107b7a``, 50,182 placed cells
-with 570 spare cells) were judged at SS with the memory timing model, scan
+Three placements of the revision 2 RTL (commit ``d107b7a``, about 50,000 placed
+cells with 570 spare cells) were judged at SS with the memory timing model, scan
 flops, clock gates, 5% OCV and 28 ps of uncertainty, ideal clocks and
 placement parasitics, before any clock tree. They differ only in the bound
 west of centre. Each ran ``make place-report`` with 5 or 6 threads from the
@@ -85,26 +85,26 @@ in ps of setup slack at SS:
      - queue macros
      - tile banks
    * - read data
-     - 451.4 (into the prefetch register)
-     - 338.4 (into the eviction buffer)
+     - 462.9 (into the prefetch register)
+     - 314.3 (into the eviction buffer)
    * - read address
-     - 603.4
-     - 298.3
+     - 611.0
+     - 329.1
    * - write address
-     - 602.7
-     - 288.6
+     - 615.1
+     - 248.4
    * - write data
-     - 638.6
-     - 259.9
+     - 641.2
+     - 223.9
    * - write mask
      - constant
-     - 204.7
+     - 179.6
    * - enables
-     - 164.2
-     - 300.0
+     - 167.9
+     - 179.8
 
-No macro pin has less than 94 ps, the clock-to-output that the model adds to a
-macro read. The bank reads into the bank read register are not the worst read
+No macro path has less than 94 ps of setup slack, the figure under which every
+macro path is to be listed. The bank reads into the bank read register are not the worst read
 paths of any bank, so the read-modify-write risk of release 1.1 (40.1 ps
 before the model, -64.7 ps with it on release 1.1's database) is gone at
 placement.

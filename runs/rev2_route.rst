@@ -1,0 +1,72 @@
+Revision 2, routing attempts
+============================
+
+The clock trees and routing of revision 2 started from the placement of
+``rev2_place`` with ``make routed`` at 7 or 8 threads. Three attempts stopped
+before a routed database, each on a fault of the flow, and none reached
+sign-off.
+
+First attempt: the incremental global route did not end
+-------------------------------------------------------
+
+The clock-tree stage passed. Its stage report (``4_cts_limits.rpt``, placement
+estimates) read:
+
+::
+
+  scene           setup       hold
+  func_SS        -26.45      34.65
+  func_FF        233.52      12.77
+  shift_SS      5993.86     -25.58
+  shift_FF      6920.27     -15.05
+
+The flow's repair after global routing then ended at +0.455 ps of hold and
+inserted 29 hold buffers, and the incremental global route that follows it
+(``global_route -end_incremental``) printed one line and ran for over 30
+minutes at two to three threads:
+
+::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_l2_engine\/evict_port_clk
+
+On release 1.1 the same step took 19 s. The run was stopped. A second try of
+the same stage, from the same clock-tree database in a folder of its own, ran
+the same step for over five minutes without an end before it was stopped.
+
+Second attempt: a clock buffer with no load
+-------------------------------------------
+
+With the flow's repair after global routing skipped
+(``SKIP_INCREMENTAL_REPAIR``), global routing ended with no overflow, and the
+stage report read -52.7 ps of setup at SS and -34.2 ps of hold at FF on the
+global-route estimate, since nothing repaired the stage. The detailed router
+then stopped at once:
+
+::
+
+  [ERROR DRT-0222] Pin clkbuf_split_grt_14/Y is not visited by any guide
+
+``clkbuf_split_grt_14`` is a tree buffer that ``split_far_registers`` added at
+global routing for a far port register. The balancing of the port registers
+then moved that register to another branch, so the buffer drove no load, and
+its net had no route guide. ``remove_unloaded_clock_buffers``
+(``flow/clock_repair.tcl``) now removes such buffers after the balancing of
+each stage. The clock-tree database of these runs had none.
+
+Third attempt: the repair before the global route
+-------------------------------------------------
+
+The repairs that the flow ran after its global route now run in the hook
+before it (``flow/grt_pre.tcl``): ``repair_design``, then setup and hold
+repair, each followed by a whole global route, after which the flow routes
+the design once more. On the global-route estimate the setup repair ended at
++5.1 ps and the hold repair at +10.4 ps in the functional mode. This attempt was still in global routing when
+this record was written, and its detailed route, the Vt repair, the hold
+stage and sign-off have not run.
+
+Not checked
+-----------
+
+Why the incremental global route did not end was not found. Whether the
+hook's whole global routes leave the same congestion as an incremental one was
+not compared.

@@ -4,12 +4,42 @@ Banksia-ROP is the multisample output merger of one render-backend slice of a de
 pixels from the shader export, converts their FP16 color to RGBA8, blends it into four resident 8x8 tiles of
 4x samples held in six register-file macros, keeps per-tile clear state and per-pixel all-samples-equal bits,
 and moves whole tiles to and from the L2 slice. It is implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C)
-with four blend lanes, and handed off after leakage recovery at 97.5% RVT with hold margin for flat chip timing.
+with four blend lanes, and handed off after leakage recovery with hold margin for flat chip timing.
 
 ![routed layout](runs/lanes4_release/routed.png)
 
 The picture is the layout of release 1.0 from run `lanes4_release` (queue macros west, tile banks in the
-centre, M8 and M9 straps hatched). Release 1.1 adds 104 buffers to it and moves no cell.
+centre, M8 and M9 straps hatched), which release 1.1 keeps. Revision 2 keeps its outline, pins, macro placement
+and grid; its placement by unit is in runs/rev2_place.rst.
+
+## Revision 2 (release 2.0, not signed off)
+
+Revision 2 closes the block against a slow-corner model of the register-file macros in place of their typical
+view derated by 10%. Every arc of both macro types is scaled by the kit's RVT scan-flop ratio from TT to its
+tightest corner with the 5% OCV multiplied in, 1.581 late and 0.673 early, so a macro read takes 344.7 ps from
+the clock at SS and its setup and hold checks are 79.1 ps (the specification, Memory timing model). On release
+1.1's database that model leaves the read-modify-write group at -64.7 ps. Revision 2 therefore registers the
+tile banks' read data beside the banks before lane stage 1, moving converter stage 2, the beat register and the
+write-back one edge later, and fills a prefetch register at the queue head from the port register when the
+queue is empty, so that no macro output feeds the hazard compare or the tile lookup and the latency stays at 13
+cycles. It also places the hazard tracker, issue unit and tile directory west of the banks and the east color
+copy east of them by unit bounds, adds 570 tied-off spare cells on a regular grid, repairs hold with both modes
+loaded, holds slew and capacitance to 95% of their limits at every corner, and hands off views checked by code
+that shares nothing with their writer (doc/design_review.rst, Findings on release 1.1).
+
+Revision 2 has not reached a routed database yet, so it has no sign-off, and the figures below are those of its
+placement (runs/rev2_place.rst, placement of commit `d107b7a` with the unit bounds of `2f61ce1`) and of its
+bench (commit `213a9bc`). The Release 1.1 section and the targets table give the signed-off release.
+
+| target | limit | revision 2 so far | release 1.1 |
+|---|---|---|---|
+| fixed latency, cycles | 14 at four lanes | 13 (bench `workload` and the directed queue bench) | 13 |
+| throughput, cycles per coarse pixel | 4 | 4 (bench `workload`) | 4 |
+| read-modify-write group at SS, memory timing model | 20 ps share | bank read into the bank read register above 94 ps at placement; routed figure open | -64.7 ps under the model (release 1.1's database, the specification, Macro paths under the model); 40.1 ps signed off with the 10% derate |
+| setup WNS at SS, func, with the model | met | +5.4 ps placed, ideal clocks (`3_place_report_func.log`) | -64.7 ps, the read-modify-write group (release 1.1's database) |
+| macro pin groups at placement | none under 94 ps | none; worst 167.9 ps (queue enables, `3_place_macro_paths_func.rpt`) | not judged at placement |
+| synthesized and placed utilization | 52 +/- 1% synthesized | 52.7%, 55.3%, 55.6% with 570 spare cells (floorplan check) | 51.9%, 58.7% routed |
+| excepted endpoints, shift mode | stated before and after | 24,966 with 23 exceptions (`--early`, placed database) | 12,100 with 19 |
 
 ## Release 1.1
 
@@ -21,7 +51,8 @@ hand-off views hold SS and FF models of both modes and a hand-off SDC that reads
 installation (doc/integration.rst). The frozen flow and the leakage-recovery ECO are unchanged, and the stage is
 `make eco-integration` (eco/, runs/lanes4_integration.rst).
 
-Release 1.1 is commit `ebaa5c6`, and later commits change only documents and run records. `make signoff` with
+Release 1.1 is commit `ebaa5c6`. It is rebuilt from that commit (`git checkout ebaa5c6`, then `make signoff`);
+revision 2 on the main line replaces its stage with the flow's own hold stage. `make signoff` with
 its defaults in a clean clone of that commit, with an empty home folder and 8 threads, rebuilt the block, signed off the routed database, applied the leakage-recovery
 ECO and signed it off, ran the release 1.1 stage, wrote and checked the hand-off views, signed off the release 1.1
 configuration with the release bars and ran the own checks of each database (run `lanes4_integration_release`,
@@ -81,7 +112,7 @@ one scan hop and the worst data slew rose to 316.5 ps (runs/lanes4_release.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit `3b3b7b7`. It holds the flow and RTL of run `lanes4_release` (commit `38b41a5`, RTL of
+Release 1.0 is commit `3b3b7b7`, and is rebuilt from that commit the same way. It holds the flow and RTL of run `lanes4_release` (commit `38b41a5`, RTL of
 `e8b9296`), that run's record in `runs/signoff.csv` and, at that commit, its LEF, Liberty and SDC views in
 `views/`. `make
 signoff` with its defaults in a clean clone of `3b3b7b7`, with an empty home folder, rebuilt the block, applied
@@ -111,30 +142,39 @@ grid).
 
 ## What is closed and what is open
 
-Closed: the specification, the Python reference model, two Murphi protocol models, the RTL of every unit at full
-size (frozen), the testbench, coverage, mutants and the review faults, constraints for both modes with the 60 ps
-clock-path limit, the flow from synthesis to GDS with the frozen outline and a Vt repair of the routed database,
-the leakage-recovery ECO (release 1.0, signed off from a clean checkout), the release 1.1 stage with its
-constraint patch, its sign-off configuration and its own checks (release 1.1, signed off by one `make signoff`
-from a clean checkout), the hand-off views of both modes and their check, and the integration notes.
-`signoff/pending` is empty.
+Release 1.1 is the signed-off release. Revision 2 is the main line and is not signed off.
 
-Open or not done:
+Closed for revision 2: the specification of the new stages and of the memory timing model, with its review
+(R14 to R22) and the findings on release 1.1 (B13 to B21) in doc/design_review.rst; the reference model and the
+Murphi pipeline model of the new stages (`make model`, with the new faults R14 and R15 found); the RTL, on which
+the released testbench passes unchanged (latency 13, 4 cycles a pixel), with coverage of 99.70% of lines and
+99.34% of branches, 28 of 30 and 19 of 20 mutants and the seven review faults caught (runs/mutants.rst); the
+directed queue bench (five runs, in CI); both modes' constraints with the memory timing model and `scan_en`
+timed against each domain's own clock; the placement with unit bounds and spare cells, at +5.4 ps of setup at SS
+with the model and every macro pin group above 94 ps (runs/rev2_place.rst); the view check and the second SDC
+reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `67410a6` with an empty
+home folder.
 
-- The read-modify-write group has 40.1 ps of setup at SS with the macros' typical view derated by 10%. The
-  specification's own estimate puts a macro that slows like the kit's flops 78 ps later at SS, so the group would
-  miss by about 38 ps against a real slow-corner macro. A structural fix waits for a rebuilt database.
-- The issue unit and tile directory are placed east of the banks and the east color copy west of them, as the
-  specification's floorplan table now records; region bounds wait for a rebuilt database.
-- Sign-off's DRC reads 36 of the die's 176 windows a draw. Its default draw and 25 more (`--seed` 1 to 25) passed
-  on release 1.0's and on release 1.1's GDS and reached the same 146 windows; 30 were never drawn, 16 of them
-  mostly over a macro (runs/lanes4_release_check.rst, runs/lanes4_integration.rst).
-- 167 of the clock tree's 596 dummy loads are LVT and SLVT inverters (6.1 uW of leakage at SS), which neither ECO
-  swaps.
-- The leakage ECO's batches halve after a miss and grow again one doubling at a time, so 1,722 of its 2,955 s of
-  batches went to batches of one to 32 cells in `lanes4_release`.
-- The router stopped with DRT-1231 on one untouched scan-enable net in every trial of the stage, so that net is
-  rerouted from the start. The cause of the missing access point was not found.
+Open or not done for revision 2:
+
+- No routed database of revision 2 is built yet, so nothing of it is signed off: no routed timing, hold, slew or
+  capacitance figure, leakage recovery, hand-off views or clean-checkout `make signoff`. `signoff/pending` says
+  so. The first routing attempts met two faults of the flow, both fixed in the scripts: the flow's incremental
+  global route after its own repair ran for over 30 minutes without an end (the repair now runs in the hook
+  before the global route), and a clock buffer left without a load stopped the detailed router with DRT-0222
+  (such buffers are now removed).
+- The repairs of the flow's own stages after the clock tree and at global routing read the functional mode
+  alone, because scenes added to a flow session crashed OpenROAD 26Q2. Both modes are loaded in the Vt repair
+  and the hold stage on the routed database only.
+- The risk groups and their shares for revision 2 are estimates until a routed database exists (the
+  specification, Guard slack and risk groups), and the leakage targets of the ECO are release 1.1's.
+- The view check's context test shows the scalar setup arcs of the models up to 44 ps optimistic at slow input
+  slews; its bounds are release 1.1's measured error, not an accuracy claim (doc/integration.rst).
+- A second clean build for byte repeatability (B21) is not done.
+- Known weaknesses of the locked testbench: a fabric reset held for 8 edges that asserts between edges can be
+  about 14 ns, under the 16 ns minimum (doc/verification.rst).
+- Carried from release 1.1: DRC reads 36 of the die's 176 windows a draw, and 30 windows were never drawn over
+  26 draws; 167 of the clock tree's dummy loads are LVT and SLVT; the leakage ECO's small batches are slow.
 
 Hand-off views of release 1.1 from run `lanes4_integration_release` (`build/views/`, SHA-256). The netlist was
 the same in the development run `lanes4_integration` and the SPEF differed only in its date; the GDS carries dates,
@@ -157,29 +197,27 @@ The test command, which CI runs:
 
     make -j3 check
 
-It runs `signoff run signoff/banksia_rop.toml --only lock,design,bench,coverage,mutants`, the reference model's
+It runs `signoff run signoff/banksia_rop.toml --only lock,design,bench,coverage,mutants` (the directed queue
+bench counts for coverage and mutants), the directed queue bench (`make queue-bench`), the reference model's
 tests, the flow through global placement with its placement and floorplan checks, and `signoff run --early` on
 the globally placed database. Other targets:
 
 | target | does |
 |---|---|
-| `make` (`make views`) | synthesis to the routed database, the Vt repair, the leakage-recovery ECO and the release 1.1 stage, then the hand-off views from the stage's database in `build/views/`: database, GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF and the hand-off SDC of both modes |
-| `make signoff` | all of the above from a clean checkout, then side by side the whole `signoff run --record` of the routed database with the own checks below, the ECO's sign-off with the release bars and its own checks, and the release 1.1 sign-off with the release bars (`INTEGRATION_SIGNOFF_FLAGS=--record` writes its record instead) with `make view-check` and the stage's own checks |
-| `make eco-integration` | the release 1.1 stage on the ECO's database, into `build/eco_integration/`: constraint patch, flavours for slew, delay buffers for hold, incremental route, extraction, setup recovery, the stage's check at SS and FF in both modes, and the GDS |
-| `make integration-checks` | the own checks below on the release 1.1 database |
-| `make repair` | swaps cells on setup misses and over-limit drivers of the routed database to a faster flavour, into `build/flow/repair/` |
-| `make eco` | Vt swaps by slack on the repaired database, into `build/eco/` |
-| `make post-route` | repair with an incremental route and its own extraction, for misses that a flavour change cannot mend, into `build/post_route/` |
-| `make place`, `make cts`, `make route` | the flow up to a stage |
-| `make reset-xcheck` | four-state Icarus simulation: no control output unknown after either reset |
+| `make` (`make views`) | synthesis to the routed database, the Vt repair, the hold stage and the leakage-recovery ECO, then the hand-off views from the ECO's database in `build/views/`: database, GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF and the hand-off SDC of both modes |
+| `make signoff` | all of the above from a clean checkout, then side by side the whole `signoff run --record` of the routed database with the own checks below, and the ECO's sign-off with the release bars with `make view-check` and its own checks |
+| `make routed` | the flow, the Vt repair of the routed database (`make repair`, into `build/flow/repair/`) and the hold stage (`make post-route`: `hold-plan`, `hold-insert`, `hold-extract`, `hold-check`, `hold-gds`, into `build/post_route/`), which sign-off reads |
+| `make eco` | Vt swaps by slack on the routed database with floors in both modes, its check and GDS, into `build/eco/` |
+| `make place`, `make cts`, `make route` | the flow up to a stage; each stage after placement writes its slew and capacitance report (`NAME_limits.rpt`) |
+| `make place-report` | placed timing at SS in both modes with every macro pin group, utilization and the spare cells |
+| `make queue-bench` | the directed queue bench with Verilator, five runs |
+| `make reset-xcheck` | four-state Icarus simulation of the RTL: no control output unknown after either reset |
 | `make scan-shift` | shifts a pattern through the 17 scan chains of the routed netlist |
 | `make vt-report` | Vt shares, core utilization and leakage at SS and TT (`VT_ODB` selects the database) |
 | `make clock-report` | clock slew at every tree pin, skew and insertion delay at TT, SS and FF in both modes (`CLOCK_ODB`, `CLOCK_SPEF`); fails on any pin over 60 ps |
-| `make view-check` | times each boundary arc of the four timing models against the routed netlist and SPEF (fails over 0.1 ps), and the port paths with the hand-off SDC against the project's constraints (fails over 2 ps) |
+| `make view-check` | times the block and each of the four timing models at its corner and mode from per-endpoint reports, and both with chip-side cells at several slews and loads, and reads the hand-off SDC with a second, plain-Tcl reader |
 | `make views-commit` | copies the checked LEF, Liberty and hand-off SDC views into `views/` |
 | `make unit-picture` | cells by unit with each unit's centroid, and a picture colored by unit (`UNIT_ODB`) |
-| `make stage-report` | timing and Vt of one stage's database (`REPORT_STAGE`) |
-| `make place-picture`, `make gds-picture` | placed and routed layout pictures |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates `tests/cases/blend_cases.hex` from the reference model |
 
@@ -189,15 +227,16 @@ the globally placed database. Other targets:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `banksia_rop` |
 | `macros/` | models of the two register-file macros with the pins of their LEF |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, as released |
+| `tests/bench/` | the directed queue bench |
 | `tests/cases/` | blend vectors, benches of the own checks (reset simulation, scan shift) and the mutant proofs |
-| `tests/faults/` | design-review fixes undone, for the sign-off faults check |
+| `tests/faults/` | design-review fixes undone and bad timing models, for the sign-off faults check |
 | `model/` | Python reference model and vector generator; `model/murphi/` protocol models |
-| `constraints/` | SDC for the modes `func` and `shift` of the frozen flow |
-| `eco/` | the leakage-recovery ECO of release 1.0, and the release 1.1 stage with its constraint patch |
+| `constraints/` | SDC for the modes `func` and `shift`, with the register-file timing model |
+| `eco/` | the leakage-recovery ECO and its risk groups |
 | `views/` | LEF, Liberty and hand-off SDC of the released database, written by `make views-commit` |
-| `flow/` | ORFS configuration, the floorplan, macro, pin, grid, scan, clock-tree and view scripts |
-| `scripts/` | the floorplan and scan check and the own checks |
-| `signoff/` | sign-off configurations (the routed database, release 1.0's ECO, release 1.1), the specification's limits and the pending list |
+| `flow/` | ORFS configuration, the floorplan, bound, spare-cell, macro, pin, grid, scan, clock-tree, repair, hold-stage and view scripts |
+| `scripts/` | the floorplan and scan check, the own checks, the view check and the second SDC reader |
+| `signoff/` | sign-off configurations (the routed database and the ECO's), the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, verification plan, protocol models |
 | `runs/` | run table, run records and layout pictures |
