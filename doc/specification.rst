@@ -958,10 +958,13 @@ and the leakage-recovery ECO all read its database
      - Placement estimates
      - Functional mode: slew and capacitance, setup with 5 ps of margin, then
        hold with 15 ps of margin
-   * - After global routing
-     - ``flow/grt_pre.tcl`` and the flow's own repair
+   * - At global routing
+     - ``flow/grt_pre.tcl``, before the flow's own global route
      - Global-route estimates
-     - Functional mode: the same
+     - Functional mode: the same, each repair followed by a whole global
+       route. The flow's own repair after its global route is skipped,
+       because its incremental route did not end on this database
+       (runs/rev2_route.rst).
    * - Vt repair
      - ``flow/vt_repair.tcl``
      - The flow's extraction
