@@ -964,7 +964,7 @@ and the leakage-recovery ECO all read its database
      - Functional mode: the same, each repair followed by a whole global
        route. The flow's own repair after its global route is skipped,
        because its incremental route did not end on this database
-       (runs/rev2_route.rst).
+       (run record Revision 2, routing attempts).
    * - Vt repair
      - ``flow/vt_repair.tcl``
      - The flow's extraction

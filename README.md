@@ -10,7 +10,7 @@ with four blend lanes, and handed off after leakage recovery with hold margin fo
 
 The picture is the layout of release 1.0 from run `lanes4_release` (queue macros west, tile banks in the
 centre, M8 and M9 straps hatched), which release 1.1 keeps. Revision 2 keeps its outline, pins, macro placement
-and grid; its placement by unit is in runs/rev2_place.rst.
+and grid; its placement by unit is in the run record Revision 2, placement with the memory model.
 
 ## Revision 2 (release 2.0, not signed off)
 
@@ -25,10 +25,10 @@ queue is empty, so that no macro output feeds the hazard compare or the tile loo
 cycles. It also places the hazard tracker, issue unit and tile directory west of the banks and the east color
 copy east of them by unit bounds, adds 570 tied-off spare cells on a regular grid, repairs hold with both modes
 loaded, holds slew and capacitance to 95% of their limits at every corner, and hands off views checked by code
-that shares nothing with their writer (doc/design_review.rst, Findings on release 1.1).
+that shares nothing with their writer (Banksia-ROP design review, Findings on release 1.1).
 
 Revision 2 has not reached a routed database yet, so it has no sign-off, and the figures below are those of its
-placement (runs/rev2_place.rst, placement of commit `d107b7a` with the unit bounds of `2f61ce1`) and of its
+placement (run record Revision 2, placement with the memory model; placement of commit `d107b7a` with the unit bounds of `2f61ce1`) and of its
 bench (commit `213a9bc`). The Release 1.1 section and the targets table give the signed-off release.
 
 | target | limit | revision 2 so far | release 1.1 |
@@ -145,13 +145,13 @@ grid).
 Release 1.1 is the signed-off release. Revision 2 is the main line and is not signed off.
 
 Closed for revision 2: the specification of the new stages and of the memory timing model, with its review
-(R14 to R22) and the findings on release 1.1 (B13 to B21) in doc/design_review.rst; the reference model and the
+(R14 to R22) and the findings on release 1.1 (B13 to B21) in the design review; the reference model and the
 Murphi pipeline model of the new stages (`make model`, with the new faults R14 and R15 found); the RTL, on which
 the released testbench passes unchanged (latency 13, 4 cycles a pixel), with coverage of 99.70% of lines and
-99.34% of branches, 28 of 30 and 19 of 20 mutants and the seven review faults caught (runs/mutants.rst); the
+99.34% of branches, 28 of 30 and 19 of 20 mutants and the seven review faults caught (run record Mutants and coverage); the
 directed queue bench (five runs, in CI); both modes' constraints with the memory timing model and `scan_en`
 timed against each domain's own clock; the placement with unit bounds and spare cells, at +5.4 ps of setup at SS
-with the model and every macro pin group above 94 ps (runs/rev2_place.rst); the view check and the second SDC
+with the model and every macro pin group above 94 ps; the view check and the second SDC
 reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `67410a6` with an empty
 home folder.
 
@@ -169,10 +169,10 @@ Open or not done for revision 2:
 - The risk groups and their shares for revision 2 are estimates until a routed database exists (the
   specification, Guard slack and risk groups), and the leakage targets of the ECO are release 1.1's.
 - The view check's context test shows the scalar setup arcs of the models up to 44 ps optimistic at slow input
-  slews; its bounds are release 1.1's measured error, not an accuracy claim (doc/integration.rst).
+  slews; its bounds are release 1.1's measured error, not an accuracy claim (integration notes, Timing models).
 - A second clean build for byte repeatability (B21) is not done.
 - Known weaknesses of the locked testbench: a fabric reset held for 8 edges that asserts between edges can be
-  about 14 ns, under the 16 ns minimum (doc/verification.rst).
+  about 14 ns, under the 16 ns minimum (verification plan).
 - Carried from release 1.1: DRC reads 36 of the die's 176 windows a draw, and 30 windows were never drawn over
   26 draws; 167 of the clock tree's dummy loads are LVT and SLVT; the leakage ECO's small batches are slow.
 
