@@ -1127,10 +1127,10 @@ away from their data flow in release 1.1.
      - Bound ``converter_east``, x = 99.47 to 105.46, y = 51.03 to 54.27
    * - East of the banks, south
      - Lane 2, which serves banks 1 and 3 and takes the east color copy
-     - Bound ``lane2``, x = 99.47 to 139.70, y = 1.08 to 50.76
+     - Bound ``lane2``, x = 99.47 to 133.00, y = 1.08 to 50.76
    * - East of the banks, north
      - Lane 3, likewise
-     - Bound ``lane3``, x = 99.47 to 139.70, y = 54.54 to 104.22
+     - Bound ``lane3``, x = 99.47 to 133.00, y = 54.54 to 104.22
    * - East strip
      - L2 engine and its registers, next to the ``l2_*`` pins
      - No bound
@@ -1153,7 +1153,12 @@ lies just east of the bank channel at the centre height, so that the color
 crosses the bank block in cycle 4 to 5 and lanes 2 and 3 load it locally.
 Lanes 2 and 3 fill the south and north halves east of the bank channel and
 leave the east strip to the L2 engine. With lane 3 bounded alone, lane 2
-wrapped round its bound to the north.
+wrapped round its bound to the north. The lane bounds are sized at 72%, not
+60%. At 60% they reached x = 139.70 um, the L2 engine's registers were packed
+into the 16 um beside its pins, and after the repairs at global routing the
+router left 1,712 overflowing edges around the eviction clock gate (run
+record "Revision 2, routing attempts"). At 72% they end at x = 133.00 um and
+global routing ends with no overflow.
 
 The bounds were chosen on three placements of the revision 2 netlist, timed
 at SS with the memory timing model, placement parasitics and ideal clocks

@@ -151,15 +151,19 @@ set converter_top $top
 # lanes 2 and 3, south-east and north-east of the banks
 # In release 1.1 a fifth of lane 3 reached west over banks 0 and 1, and with lane 3 alone bounded lane 2 wrapped
 # round its bound to the north. Both stay east of the bank channel and leave the east strip to the L2 engine.
+# Their bounds are sized at 72%, because at 60% the engine's registers were packed into 16 um beside its pins,
+# and global routing could not clear the overflow around its eviction clock gate after the repairs (run
+# rev2_route).
+set lane_density 0.72
 set left [snap [expr {$bank_east + $channel + $clearance}] $core_left $site_step]
 set cells [unit_cells $block {gen_lane[2].u_lane/}]
 set top [expr {$converter_bottom - $row_height}]
-set width [snap [expr {[cell_area $cells $micron] / $density / ($top - $core_bottom)}] 0.0 $site_step]
+set width [snap [expr {[cell_area $cells $micron] / $lane_density / ($top - $core_bottom)}] 0.0 $site_step]
 make_bound $block lane2 $cells [list $left $core_bottom [expr {$left + $width}] $top]
 
 set cells [unit_cells $block {gen_lane[3].u_lane/}]
 set bottom [expr {$converter_top + $row_height}]
-set width [snap [expr {[cell_area $cells $micron] / $density / ($core_top - $bottom)}] 0.0 $site_step]
+set width [snap [expr {[cell_area $cells $micron] / $lane_density / ($core_top - $bottom)}] 0.0 $site_step]
 make_bound $block lane3 $cells [list $left $bottom [expr {$left + $width}] $core_top]
 
 # spare cells after the bounds, so that those inside a bound join it

@@ -326,10 +326,21 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 49,879
    * - ``rev2_route``
      - the placement of ``rev2_place``, three routing attempts
-     - global routing; detailed routing stopped (``rev2_route.rst``)
+     - global routing: an incremental route that did not end, DRT-0222, then 1,712 overflowing edges
      - -52.7 (global-route estimate, no repair at that stage)
      - not read
      - -34.2 (the same)
+     - 1,712
+     - not reached
+     - not read
+     - not read
+     - not read
+   * - ``rev2_dev``
+     - revision 2, lane bounds at 72%, repairs before the global route
+     - global routing (detailed routing running)
+     - -8.4 (global-route estimate)
+     - not read
+     - -4.7 (the same)
      - 0
      - not reached
      - not read

@@ -48,7 +48,12 @@ Results
 
 All three keep the east copy of converter stage 2 at x 99.47 to 105.46 um and
 lanes 2 and 3 east of the bank block (lane 2 south, lane 3 north, x 99.47 to
-139.70 um).
+139.70 um, their cells' area at 60%). After the routing attempts the lane
+bounds were narrowed to x 99.47 to 133.00 um (72%), so that the L2 engine has
+room beside its pins (run record Revision 2, routing attempts). That
+placement, ``rev2_dev``, read -108.9 ps after global placement, again on the
+applied blend state's paths into the multipliers of lane 1, and +6.7 ps at SS
+after the clock tree's repair.
 
 With the converter in the west bound, the bound filled the middle of the band
 between the queue macros and the banks. Lanes 0 and 1 were split round it:

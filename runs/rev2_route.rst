@@ -2,9 +2,10 @@ Revision 2, routing attempts
 ============================
 
 The clock trees and routing of revision 2 started from the placement of
-``rev2_place`` with ``make routed`` at 7 or 8 threads. Three attempts stopped
-before a routed database, each on a fault of the flow, and none reached
-sign-off.
+``rev2_place`` with ``make routed`` at 6 to 8 threads. Three attempts stopped
+before a routed database, each on a fault of the flow or of the floorplan,
+and a fourth, on a new placement, was routing when this record was written.
+None has reached sign-off.
 
 First attempt: the incremental global route did not end
 -------------------------------------------------------
@@ -60,9 +61,52 @@ The repairs that the flow ran after its global route now run in the hook
 before it (``flow/grt_pre.tcl``): ``repair_design``, then setup and hold
 repair, each followed by a whole global route, after which the flow routes
 the design once more. On the global-route estimate the setup repair ended at
-+5.1 ps and the hold repair at +10.4 ps in the functional mode. This attempt was still in global routing when
-this record was written, and its detailed route, the Vt repair, the hold
-stage and sign-off have not run.
++5.1 ps and the hold repair at +10.4 ps in the functional mode. The whole
+global route after the repairs then ran 30 extra iterations, gave up the
+non-default rule of the same clock net and ran 30 more, and stopped after 24
+minutes with congestion:
+
+::
+
+  Total          2231103        599851           26.89%            27 / 14 / 1712
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The net, ``clknet_0_u_l2_engine/evict_port_clk``, is the root of the L2
+engine's eviction clock gate at x = 148.5 um, y = 31.6 um. The lane bounds
+reached x = 139.70 um, so the engine's registers were packed into the 16 um
+between them and the ``l2_*`` pins,
+and the repairs' new cells there took the last tracks. This is also the
+likely cause of the incremental route that did not end, although that was
+not shown.
+
+Fourth attempt: room for the L2 engine (``rev2_dev``)
+-----------------------------------------------------
+
+The lane bounds are now sized at 72% of their area, not 60%, and end at
+x = 133.00 um. The placement was run again from the same floorplan. After
+global placement the worst path had -108.9 ps, from the applied blend state in
+the command control into lane 1's multipliers, and after the clock tree's
+repair +6.7 ps of setup at SS and +12.4 ps of hold at FF in the functional
+mode (``4_cts_limits.rpt``). Global routing after the hook's repairs ended
+with no overflow:
+
+::
+
+  Total          2231295        556563           24.94%             0 /  0 /  0
+
+Its stage report (``5_1_grt_limits.rpt``, global-route estimate) read:
+
+::
+
+  scene           setup       hold
+  func_SS         -8.43      23.35
+  func_FF        256.11      -4.73
+  shift_SS      5984.53     -31.78
+  shift_FF      6884.52     -19.70
+  FAIL func SS max_slew: 6 data pins above 95%, worst u_directory/_3178_/A 311.2 of 320.0 (97.2%)
+
+The stage only reports there. The detailed route, the Vt repair and the hold
+stage were running when this record was written.
 
 Not checked
 -----------

@@ -159,10 +159,16 @@ Open or not done for revision 2:
 
 - No routed database of revision 2 is built yet, so nothing of it is signed off: no routed timing, hold, slew or
   capacitance figure, leakage recovery, hand-off views or clean-checkout `make signoff`. `signoff/pending` says
-  so. The first routing attempts met two faults of the flow, both fixed in the scripts: the flow's incremental
-  global route after its own repair ran for over 30 minutes without an end (the repair now runs in the hook
-  before the global route), and a clock buffer left without a load stopped the detailed router with DRT-0222
-  (such buffers are now removed).
+  so. The routing attempts met three faults, each now fixed in the scripts or the floorplan: the flow's
+  incremental global route after its own repair did not end (the repairs now run in the hook before the global
+  route), a clock buffer left without a load stopped the detailed router with DRT-0222 (such buffers are now
+  removed), and lane bounds sized at 60% packed the L2 engine beside its pins so that global routing ended with
+  1,712 overflowing edges (they are now sized at 72%). The fourth attempt, `rev2_dev`, ends global routing with
+  no overflow and -8.4 ps of setup at SS on the global-route estimate (run record Revision 2, routing attempts).
+- The worst placed paths run from the applied blend state in the command control into the lanes' multipliers,
+  which the clock tree's repair mends by buffering (-108.9 ps after global placement, +6.7 ps after the tree in
+  `rev2_dev`). The blend state changes only while no pixel is in flight, so a lane-local copy or a multicycle
+  exception with an assertion would take it off the critical paths; neither is done.
 - The repairs of the flow's own stages after the clock tree and at global routing read the functional mode
   alone, because scenes added to a flow session crashed OpenROAD 26Q2. Both modes are loaded in the Vt repair
   and the hold stage on the routed database only.
