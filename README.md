@@ -152,7 +152,7 @@ the released testbench passes unchanged (latency 13, 4 cycles a pixel), with cov
 directed queue bench (five runs, in CI); both modes' constraints with the memory timing model and `scan_en`
 timed against each domain's own clock; the placement with unit bounds and spare cells, at +5.4 ps of setup at SS
 with the model and every macro pin group above 94 ps; the view check and the second SDC
-reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `67410a6` with an empty
+reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `3f2df56` with an empty
 home folder.
 
 Open or not done for revision 2:
