@@ -337,12 +337,12 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - not read
    * - ``rev2_dev``
      - revision 2, lane bounds at 72%, repairs before the global route
-     - global routing (detailed routing running)
-     - -8.4 (global-route estimate)
+     - detailed routing and finishing (the Vt repair and the hold stage running)
+     - -24.4 (extracted)
      - not read
-     - -4.7 (the same)
+     - -9.9 func, -38.5 shift (extracted)
      - 0
-     - not reached
+     - 0
      - not read
      - not read
      - not read

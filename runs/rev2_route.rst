@@ -4,8 +4,8 @@ Revision 2, routing attempts
 The clock trees and routing of revision 2 started from the placement of
 ``rev2_place`` with ``make routed`` at 6 to 8 threads. Three attempts stopped
 before a routed database, each on a fault of the flow or of the floorplan,
-and a fourth, on a new placement, was routing when this record was written.
-None has reached sign-off.
+and a fourth, on a new placement, routed with no violation. None has reached
+sign-off.
 
 First attempt: the incremental global route did not end
 -------------------------------------------------------
@@ -105,8 +105,28 @@ Its stage report (``5_1_grt_limits.rpt``, global-route estimate) read:
   shift_FF      6884.52     -19.70
   FAIL func SS max_slew: 6 data pins above 95%, worst u_directory/_3178_/A 311.2 of 320.0 (97.2%)
 
-The stage only reports there. The detailed route, the Vt repair and the hold
-stage were running when this record was written.
+The stage only reports there. The detailed router then ended with no
+violation after 44 minutes at 7 threads:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+
+The flow's finishing stage extracted the routed database, and its stage
+report (``6_final_limits.rpt``) read:
+
+::
+
+  scene           setup       hold
+  func_SS        -24.35      12.99
+  func_FF        260.34      -9.94
+  shift_SS      6054.99     -38.47
+  shift_FF      6918.92     -24.83
+  FAIL func SS max_slew: 4 data pins above 95%, worst u_directory/_3616_/A 311.3 of 320.0 (97.3%)
+
+These are the misses that the Vt repair (setup at SS and the four slew pins)
+and the hold stage (hold in both modes) are there to mend. Both were running
+when this record was written, and sign-off has not run.
 
 Not checked
 -----------
