@@ -27,9 +27,10 @@ copy east of them by unit bounds, adds 570 tied-off spare cells on a regular gri
 loaded, holds slew and capacitance to 95% of their limits at every corner, and hands off views checked by code
 that shares nothing with their writer (Banksia-ROP design review, Findings on release 1.1).
 
-Revision 2 has not reached a routed database yet, so it has no sign-off, and the figures below are those of its
-placement (run record Revision 2, placement with the memory model; placement of commit `d107b7a` with the unit bounds of `2f61ce1`) and of its
-bench (commit `213a9bc`). The Release 1.1 section and the targets table give the signed-off release.
+Revision 2 has no signed-off database yet. Its development run `rev2_dev` (RTL of `d107b7a`, flow of `3f2df56`)
+has routed with no violation but has not finished its repairs, and the figures below are those of its placement
+(run record Revision 2, placement with the memory model), its routing (run record Revision 2, routing attempts)
+and its bench (commit `213a9bc`). The Release 1.1 section and the targets table give the signed-off release.
 
 | target | limit | revision 2 so far | release 1.1 |
 |---|---|---|---|
@@ -157,9 +158,8 @@ home folder.
 
 Open or not done for revision 2:
 
-- No routed database of revision 2 is built yet, so nothing of it is signed off: no routed timing, hold, slew or
-  capacitance figure, leakage recovery, hand-off views or clean-checkout `make signoff`. `signoff/pending` says
-  so. The routing attempts met three faults, each now fixed in the scripts or the floorplan: the flow's
+- Nothing of revision 2 is signed off: its repaired routed database, leakage recovery, hand-off views and a
+  clean-checkout `make signoff` are not done. `signoff/pending` says so. The routing attempts met three faults, each now fixed in the scripts or the floorplan: the flow's
   incremental global route after its own repair did not end (the repairs now run in the hook before the global
   route), a clock buffer left without a load stopped the detailed router with DRT-0222 (such buffers are now
   removed), and lane bounds sized at 60% packed the L2 engine beside its pins so that global routing ended with
