@@ -124,7 +124,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set bterm [$block findBTerm $port]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set name hold_[string map {[ _ ] {}} $port]_$round
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_ports $port]] \
+    insert_buffer -buffer_cell $delay_cell -net [get_nets [[$bterm getNet] getName]] \
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 1.0}]] \
       -buffer_name $name -net_name ${name}_net
     dict set stages $port [expr {[dict exists $stages $port] ? [dict get $stages $port] + 1 : 1}]
