@@ -128,6 +128,26 @@ These are the misses that the Vt repair (setup at SS and the four slew pins)
 and the hold stage (hold in both modes) are there to mend. Both were running
 when this record was written, and sign-off has not run.
 
+Pictures
+--------
+
+The layout after the Vt repair, drawn from its GDS by ``make gds-picture``:
+
+.. image:: rev2_dev/routed.png
+   :width: 100%
+
+Its cells by unit (``make unit-picture`` on the same database):
+
+.. image:: rev2_dev/units.png
+   :width: 100%
+
+The hazard tracker, tile directory and issue unit lie in their strip west of
+centre, the east color copy and lanes 2 and 3 east of the banks, and the L2
+engine along the east edge and under lane 2. Lanes 0 and 1 have no bound.
+Most of lane 0 lies west of the banks, but a part of it lies at the east edge
+beside lane 2's bound, and lane 1 runs along the whole north edge to the east
+of lane 3. That is open.
+
 Not checked
 -----------
 
