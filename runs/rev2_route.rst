@@ -125,8 +125,31 @@ report (``6_final_limits.rpt``) read:
   FAIL func SS max_slew: 4 data pins above 95%, worst u_directory/_3616_/A 311.3 of 320.0 (97.3%)
 
 These are the misses that the Vt repair (setup at SS and the four slew pins)
-and the hold stage (hold in both modes) are there to mend. Both were running
-when this record was written, and sign-off has not run.
+and the hold stage (hold in both modes) are there to mend. The Vt repair
+swapped 31 cells to faster flavours in 576 s and left no setup endpoint below
+the 10 ps guard and no pin above a ceiling (``vt_repair_limits.rpt``):
+
+::
+
+  SS     max_slew          299.30  320.00                     93.5%  gen_lane[0].u_lane/_2504_/B (func)
+  scene           setup       hold
+  func_SS         10.63      12.99
+  func_FF        260.34      -9.94
+  shift_SS      6054.99     -38.47
+
+The hold stage's first run stopped on its first port-side stage:
+
+::
+
+  [ERROR STA-0100] unsupported object type Port.
+
+``get_nets -of_objects`` does not take a port, so the stage now takes the
+port's net from the database. Its second run found 162 endpoints below the
+13 ps target (99 in both modes, 63 in shift mode alone), staged 100 endpoints
+or ports in four rounds with every endpoint at 13 ps or more on the start's
+parasitics and the functional setup at SS unchanged at 10.63 ps, and was
+routing its new cells when this record was written. Its extraction, check
+and sign-off have not run.
 
 Pictures
 --------
