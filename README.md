@@ -37,7 +37,7 @@ and its bench (commit `213a9bc`). The Release 1.1 section and the targets table 
 | fixed latency, cycles | 14 at four lanes | 13 (bench `workload` and the directed queue bench) | 13 |
 | throughput, cycles per coarse pixel | 4 | 4 (bench `workload`) | 4 |
 | read-modify-write group at SS, memory timing model | 20 ps share | bank read into the bank read register above 94 ps at placement; routed figure open | -64.7 ps under the model (release 1.1's database, the specification, Macro paths under the model); 40.1 ps signed off with the 10% derate |
-| setup WNS at SS, func, with the model | met | +5.4 ps placed, ideal clocks (`rev2_place`, `3_place_report_func.log`); -24.4 ps routed before the Vt repair (`rev2_dev`, `6_final_limits.rpt`) | -64.7 ps, the read-modify-write group (release 1.1's database) |
+| setup WNS at SS, func, with the model | met | +5.4 ps placed, ideal clocks (`rev2_place`, `3_place_report_func.log`); -24.4 ps routed before the Vt repair (`rev2_dev`, `6_final_limits.rpt`), +10.6 ps after it (`vt_repair_limits.rpt`) | -64.7 ps, the read-modify-write group (release 1.1's database) |
 | macro pin groups at placement | none under 94 ps | none; worst 167.9 ps (queue enables, `3_place_macro_paths_func.rpt`) | not judged at placement |
 | synthesized and placed utilization | 52 +/- 1% synthesized | 52.7%, 55.3%, 55.6% with 570 spare cells (floorplan check) | 51.9%, 58.7% routed |
 | excepted endpoints, shift mode | stated before and after | 24,966 with 23 exceptions (`--early`, placed database) | 12,100 with 19 |
@@ -166,8 +166,9 @@ Open or not done for revision 2:
   1,712 overflowing edges (they are now sized at 72%). The fourth attempt, `rev2_dev`, routed with no
   violation. Its extracted database before the Vt repair and the hold stage reads -24.4 ps of setup at SS in the
   functional mode, -9.9 ps of hold at FF (functional) and -38.5 ps at SS (shift), and four data pins at up to
-  97.3% of the slew limit at SS (`6_final_limits.rpt`, run record Revision 2, routing attempts). Those two
-  stages were running at this commit.
+  97.3% of the slew limit at SS (`6_final_limits.rpt`, run record Revision 2, routing attempts). The Vt repair
+  then reached +10.6 ps of setup at SS with 31 swaps and no pin above a ceiling (`vt_repair_limits.rpt`); the
+  hold stage, with 100 endpoints or ports staged, was routing at this commit.
 - The worst placed paths run from the applied blend state in the command control into the lanes' multipliers,
   which the clock tree's repair mends by buffering (-108.9 ps after global placement, +6.7 ps after the tree in
   `rev2_dev`). The blend state changes only while no pixel is in flight, so a lane-local copy or a multicycle
