@@ -147,9 +147,19 @@ The hold stage's first run stopped on its first port-side stage:
 port's net from the database. Its second run found 162 endpoints below the
 13 ps target (99 in both modes, 63 in shift mode alone), staged 100 endpoints
 or ports in four rounds with every endpoint at 13 ps or more on the start's
-parasitics and the functional setup at SS unchanged at 10.63 ps, and was
-routing its new cells when this record was written. Its extraction, check
-and sign-off have not run.
+parasitics and the functional setup at SS unchanged at 10.63 ps, added 114
+cells and rerouted 214 nets. The router's first pass then stopped as it did in
+release 1.1's stage, on scan inputs whose nets had kept their wires:
+
+::
+
+  [ERROR DRT-1231] Pin gen_lane\[0\].u_lane/combine_destination\[11\]$_DFF_P_/SI does not have access point
+  [ERROR DRT-1231] Pin gen_lane\[3\].u_lane/multiply_extreme\[17\]$_DFF_P_/SI does not have access point
+  [ERROR FLW-0977] detailed route stopped with DRT-1231, 2 pins without access point written to .../reroute_pins.txt
+
+The stage wrote both pins by instance and pin, and its second attempt, which
+reroutes their nets from the start, was running when this record was written.
+Its extraction, check and sign-off have not run.
 
 Pictures
 --------
