@@ -157,9 +157,24 @@ release 1.1's stage, on scan inputs whose nets had kept their wires:
   [ERROR DRT-1231] Pin gen_lane\[3\].u_lane/multiply_extreme\[17\]$_DFF_P_/SI does not have access point
   [ERROR FLW-0977] detailed route stopped with DRT-1231, 2 pins without access point written to .../reroute_pins.txt
 
-The stage wrote both pins by instance and pin, and its second attempt, which
-reroutes their nets from the start, was running when this record was written.
-Its extraction, check and sign-off have not run.
+The stage wrote both pins by instance and pin, and its second attempt
+rerouted their nets from the start:
+
+::
+
+  hold insert: gen_lane\[0\].u_lane/combine_destination\[11\]$_DFF_P_/SI is on gen_lane\[0\].u_lane/_0049_, rerouted from the start
+
+It then stopped on a third scan input of lane 0:
+
+::
+
+  [ERROR DRT-1231] Pin gen_lane\[0\].u_lane/multiply_destination\[10\]$_DFF_P_/SI does not have access point
+
+The third and last attempt, with all three nets rerouted from the start, was
+running when this record was written. Its extraction, check and sign-off have
+not run. Each DRT-1231 so far has been on the scan input of a lane flop whose
+net the stage did not touch, so the workaround keeps finding new pins; why the
+router loses their access points is still not known.
 
 Pictures
 --------
