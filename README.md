@@ -168,7 +168,9 @@ Open or not done for revision 2:
   functional mode, -9.9 ps of hold at FF (functional) and -38.5 ps at SS (shift), and four data pins at up to
   97.3% of the slew limit at SS (`6_final_limits.rpt`, run record Revision 2, routing attempts). The Vt repair
   then reached +10.6 ps of setup at SS with 31 swaps and no pin above a ceiling (`vt_repair_limits.rpt`); the
-  hold stage, with 100 endpoints or ports staged, was routing at this commit.
+  hold stage staged 100 endpoints or ports, and its incremental route stopped twice with DRT-1231 on lane scan
+  inputs whose nets it had not touched; its third and last attempt was running at this commit. The cause of
+  DRT-1231 is still not known.
 - The worst placed paths run from the applied blend state in the command control into the lanes' multipliers,
   which the clock tree's repair mends by buffering (-108.9 ps after global placement, +6.7 ps after the tree in
   `rev2_dev`). The blend state changes only while no pixel is in flight, so a lane-local copy or a multicycle
@@ -183,6 +185,8 @@ Open or not done for revision 2:
 - A second clean build for byte repeatability (B21) is not done.
 - Known weaknesses of the locked testbench: a fabric reset held for 8 edges that asserts between edges can be
   about 14 ns, under the 16 ns minimum (verification plan).
+- Lanes 0 and 1 have no bound. In `rev2_dev` part of lane 0 lies at the east edge beside lane 2's bound, and
+  lane 1 runs along the whole north edge.
 - Carried from release 1.1: DRC reads 36 of the die's 176 windows a draw, and 30 windows were never drawn over
   26 draws; 167 of the clock tree's dummy loads are LVT and SLVT; the leakage ECO's small batches are slow.
 
