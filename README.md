@@ -27,7 +27,7 @@ copy east of them by unit bounds, adds 570 tied-off spare cells on a regular gri
 loaded, holds slew and capacitance to 95% of their limits at every corner, and hands off views checked by code
 that shares nothing with their writer (Banksia-ROP design review, Findings on release 1.1).
 
-Revision 2 has no signed-off database yet. Its development run `rev2_dev` (RTL of `d107b7a`, flow of `3f2df56`)
+Revision 2 has no signed-off database yet. Its development run `rev2_dev` (RTL of `d107b7a`, flow of `c70b18a`)
 has routed with no violation but has not finished its repairs, and the figures below are those of its placement
 (run record Revision 2, placement with the memory model), its routing (run record Revision 2, routing attempts)
 and its bench (commit `213a9bc`). The Release 1.1 section and the targets table give the signed-off release.
