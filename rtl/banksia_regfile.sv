@@ -55,6 +55,9 @@ module banksia_regfile
   blend_state_t write_blend;
   logic [31:0]  blend_word;
   logic [31:0]  status_word;
+  logic [3:0]   shown_resident;
+  logic [7:0]   shown_dropped;
+  logic         shown_state_lost;
 
   assign unused_byte_address = ahb_haddr[1:0];
   assign unused_size = ahb_hsize;
@@ -173,7 +176,13 @@ module banksia_regfile
                        shadow_blend.alpha_dst_factor, shadow_blend.alpha_src_factor, 1'b0,
                        shadow_blend.color_equation, shadow_blend.color_dst_factor,
                        shadow_blend.color_src_factor};
-  assign status_word = {24'd0, resident, 1'b0, core_in_reset, state_lost, busy};
+
+  // The copies clear and state_lost sets one edge after the synchronizer shows a core
+  // reset, so the read path applies the reset to them in that cycle already.
+  assign shown_resident = core_in_reset ? 4'd0 : resident;
+  assign shown_dropped = core_in_reset ? 8'd0 : dropped;
+  assign shown_state_lost = state_lost | core_in_reset;
+  assign status_word = {24'd0, shown_resident, 1'b0, core_in_reset, shown_state_lost, busy};
 
   always_comb begin
     case (data_address)
@@ -181,7 +190,7 @@ module banksia_regfile
       RegConstant[7:2]: ahb_hrdata = shadow_constant;
       RegClearColor[7:2]: ahb_hrdata = shadow_clear_color;
       RegStatus[7:2]: ahb_hrdata = status_word;
-      RegDropped[7:2]: ahb_hrdata = {24'd0, dropped};
+      RegDropped[7:2]: ahb_hrdata = {24'd0, shown_dropped};
       default: ahb_hrdata = '0;
     endcase
   end
