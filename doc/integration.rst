@@ -35,9 +35,11 @@ Clocks and resets
      - Active low, the AHB HRESETn. It may assert at any time but must
        release synchronously to ``fabric_clk``, as AHB requires.
 
-Both clocks must run while either reset is asserted. Each reset must stay low
-for at least 16 ns (17 ``core_clk`` cycles, 8 ``fabric_clk`` cycles), as
-derived in the interface specification, section Resets. Either domain can be
+Both clocks must run while either reset is asserted. Outside reset either
+clock may stop. The other domain keeps working, and busy, a held write and
+the STATUS copies wait until the stopped clock runs again. Each reset must
+stay low for at least 16 ns (17 ``core_clk`` cycles, 8 ``fabric_clk``
+cycles), as derived in the interface specification, section Resets. Either domain can be
 reset alone, and the resets may be released in either order. The AHB master
 must drive IDLE, with ``ahb_hready`` high, while ``fabric_rst_n`` is low.
 
@@ -489,7 +491,7 @@ What the block needs from its neighbours
 * The L2 slice answers each fill request with either one clear beat or 32
   beats in index order with ``last`` on beat 31, accepts eviction beats as
   valid/ready, and uses ``core_rst_n`` as its channel reset. It must not send
-  a fill beat before the request has been accepted. Beats that break these
+  a fill beat before the edge at which the request is accepted. Beats that break these
   rules, a wrong ``last`` flag included, are dropped and counted in the
   DROPPED register.
 * The AHB fabric routes one 256-byte region to the slave (``ahb_haddr[7:0]``)

@@ -18,6 +18,8 @@ Ports
 Each output is driven from flops of its domain. No input reaches an
 output within a cycle. The column "in reset" gives the value while the port's
 domain is in reset (see Resets).
+The cycle figures of this document hold with both clocks at the periods
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +325,9 @@ The tile buffer holds four resident tiles, one per slot. Each slot has a tile
 address, a valid bit, a dirty bit, a clear color, one clear bit per word
 and one equal bit per fine pixel. The content of a word whose clear bit is set
 is the slot's clear color in all eight samples, with both equal bits set. This
-content is what a pixel reads and what an eviction sends.
+content is what a pixel reads and what an eviction sends. A pixel that writes
+a word makes its slot dirty. A pixel that writes nothing leaves the dirty bit
+as it was.
 
 The records are processed one at a time in the order in which they were
 accepted. The tile contents after any sequence of records are those of this
@@ -480,8 +484,8 @@ captures the pixel's last word write. For a conflict-free pixel it is at most
 and 11 for a record that arrives while the input queue is empty, because
 such a record bypasses the queue macros. A pixel is conflict-free when its
 tile is resident, no tile fill,
-eviction or command is in progress, all earlier records have issued or issue
-at the full rate ahead of it, and no earlier pixel to the same tile and coarse
+eviction or command is in progress, all earlier records have issued by the
+edge at which it is accepted, and no earlier pixel to the same tile and coarse
 pixel is still being written.
 
 A sustained stream of conflict-free records is accepted at one record every
@@ -512,6 +516,7 @@ must accept any slot and check data through its model of the L2.
 
 The block has at most one fill outstanding. A fill is outstanding from the
 edge at which ``l2_req`` is accepted until its last expected beat is taken.
+A beat taken at that edge belongs to the fill.
 
 .. list-table:: Beat format (fill and eviction)
    :header-rows: 1
@@ -671,7 +676,7 @@ Bits not listed read 0.
      - state_lost
      - The applied state in the core may differ from what was last applied.
        Set by fabric reset and by a core reset, cleared when an apply
-       completes in the core.
+       written since the last fabric reset completes in the core.
    * - [2]
      - core_in_reset
      - The core domain is in reset, as seen through a synchronizer
@@ -729,7 +734,7 @@ While a command is in flight, any write to BLEND, CONSTANT, CLEAR_COLOR or
 COMMAND is held with ``ahb_hreadyout`` low until the command completes, and
 then takes effect. A command is in flight from the COMMAND write until busy
 reads 0 and the handshake that carries it has returned to idle, so a write
-just after busy reads 0 can still meet a few wait states. Writes to
+just after busy reads 0 can still meet up to three wait states. Writes to
 other offsets and all reads complete at once. Note that a flush can hold a
 waiting write for the whole eviction traffic, so software should read busy
 before writing.
@@ -850,6 +855,8 @@ Fabric reset alone
   HRESETn, and no transfer is recorded. The address-phase flops have no
   reset, and they clear at the first edge after the pin falls, because the
   master then drives IDLE with ``ahb_hready`` high.
+* A write whose data phase ends at edge 1 after the fall takes effect with
+  the data then on ``ahb_hwdata``. A write still held at edge 1 is dropped.
 * STATUS.resident and DROPPED read 0 until the first copy from the core
   arrives after the release.
 * An apply cut by the reset is either completed from the state held for it, if
@@ -859,7 +866,8 @@ Fabric reset alone
 * STATUS.busy reads 1 from the reset until the fabric domain sees, through its
   synchronizers, that the core has no command active and its acknowledge is
   low. No new command starts before that, so the completion of an old command
-  cannot be taken for a new one.
+  cannot be taken for a new one. With no command active in the core, busy
+  falls at the fabric domain's first running edge (edge 5).
 
 Both resets
 ~~~~~~~~~~~
@@ -868,6 +876,8 @@ Each domain behaves as when reset alone. The two resets may assert and release
 in either order and at any distance. After both, the block is in its reset
 state: no valid slot, the applied state and all registers at their reset
 values, state_lost = 1, and busy = 1 until the fabric sees the core idle.
+With no command active in the core, busy falls at the fabric domain's first
+running edge (edge 5).
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -958,7 +968,8 @@ First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``core_rst_n`` rises, ``se_ready`` and ``l2_fill_ready`` stay low until
-the core domain runs, and rise after its first running edge (edge 5 or 6). A
+the core domain runs, and rise at its first running edge (edge 5 or 6), so
+the first record or beat is taken at edge 6 or 7. A
 record or fill beat offered in the first cycle after the release therefore
 waits, and is taken at the first edge with ready high, and once only. A fill
 beat taken then is stray and is dropped and counted. ``l2_req_valid`` and
