@@ -21,7 +21,7 @@ GLOBAL_PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: synth floorplan global-place place place-report place-picture check-floorplan flow-ci \
-	cts clock-report global-route route finish repair repair-only stage-report gds-picture unit-picture
+	cts cts-hold clock-report global-route route finish repair repair-only stage-report gds-picture unit-picture
 
 synth:
 	$(ORFS) synth DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
@@ -55,9 +55,17 @@ flow-ci: global-place
 # flow's do- targets (for example do-cts), which skip the checks of earlier files.
 ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
 
+# The hold stage rewrites the flow's clock-tree database, so a stamp newer than that database marks it done.
 cts: place
 	$(ORFS) cts
+	test $(FLOW_RESULTS)/4_cts_hold.done -nt $(FLOW_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory cts-hold
 	$(MAKE) --no-print-directory stage-check-cts
+
+cts-hold:
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts_tree.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_cts_hold \
+	  CTS_HOLD_ODB=$(FLOW_RESULTS)/4_cts_tree.odb CTS_HOLD_OUT=$(FLOW_RESULTS)/4_cts.odb
+	touch $(FLOW_RESULTS)/4_cts_hold.done
 
 # clock slew, skew and latency at each corner in both modes, on the tree as built or, with CLOCK_SPEF, as routed
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
