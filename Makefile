@@ -14,7 +14,7 @@ function-check:
 # The bench check of sign-off runs the design's own bench alone, so the directed queue bench is built and run
 # here the way that check runs a bench. Its runs count for coverage and mutants through [[extra_bench]].
 QUEUE_BENCH_WORK ?= build/queue_bench
-QUEUE_BENCH_RUNS ?= empty_stream back_to_back one_apart queue_reset varied_spacing
+QUEUE_BENCH_RUNS ?= empty_stream back_to_back one_apart queue_reset varied_spacing status_core_reset
 
 queue-bench:
 	mkdir -p $(QUEUE_BENCH_WORK)

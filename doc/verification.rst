@@ -226,9 +226,27 @@ mutants as an extra bench.
        to new addresses, so that a new record meets the last queued one in
        each stage on its way to the head
      - R20
+   * - ``status_core_reset``
+     - Four resident tiles, an applied state and a nonzero DROPPED count,
+       then STATUS and DROPPED read in turn in every fabric cycle across the
+       fall of ``core_rst_n`` (low for 17 core cycles), at 16 phases of the
+       fall, idle and with an apply written just before it. A STATUS read
+       with core_in_reset = 1 must show resident = 0 and state_lost = 1, and
+       DROPPED reads 0 from then until the core runs. Each phase runs twice,
+       1.886 us apart so that both clocks meet the fall at the same phase,
+       once with STATUS and once with DROPPED in the even cycles, and the
+       DROPPED read in the cycle where the other run shows core_in_reset = 1
+       must be 0. The fault ``status_core_reset_shown_early`` undoes the
+       read-path fix and fails this run.
+     - Core reset seen in STATUS
 
-All five runs pass on the revision 2 RTL, and each measures a latency of 13
-cycles at most (commit ``e1aea09``). A missing credit on a bypass, an
+The ``status_core_reset`` run checks no value in the cycles between the fall
+and the first read with core_in_reset = 1, cuts only an apply, and covers
+neither a fabric reset nor a reset longer than the minimum. The simulation has
+no metastability, so the synchronizer's late case is not reached.
+
+All five earlier runs pass on the revision 2 RTL, and each measures a latency
+of 13 cycles at most (commit ``e1aea09``). A missing credit on a bypass, an
 unreset prefetch valid flop and a bypass past the read stage each fail at
 least one run. The bench also catches the hazard-tracker mutant that
 drops scoreboard entry 2 from the prefetch compare, which no run of the

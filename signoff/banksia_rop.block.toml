@@ -40,7 +40,8 @@ sources.VSS = [
 top = "banksia_queue_tb"
 files = ["tb/banksia_tb_pkg.sv", "tb/banksia_ahb_master.sv", "tb/banksia_l2_slice.sv", "tests/bench/banksia_queue_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=empty_stream", "+test=back_to_back", "+test=one_apart", "+test=queue_reset", "+test=varied_spacing"]
+plusargs = ["+test=empty_stream", "+test=back_to_back", "+test=one_apart", "+test=queue_reset", "+test=varied_spacing",
+            "+test=status_core_reset"]
 
 # scan, added after synthesis
 [[inserted]]

@@ -56,6 +56,13 @@ name = "s3_idle_before_acknowledge"
 patch = "tests/faults/s3_idle_before_acknowledge.patch"
 fails = "bench:run/test=fabric_reset"
 
+# the directed queue bench's run for reads across a core reset, with the read-path fix undone
+[[fault]]
+name = "status_core_reset_shown_early"
+patch = "tests/faults/status_core_reset_shown_early.patch"
+command = "make queue-bench QUEUE_BENCH_RUNS=status_core_reset QUEUE_BENCH_WORK=build/fault_queue_bench"
+says = "FAIL queue bench status_core_reset"
+
 # hold margin left for flat chip timing, which has read in-block hold 4 to 6 ps worse than the block alone
 [[goal]]
 figure = "hold_slack_ns"

@@ -479,8 +479,7 @@ module banksia_queue_tb;
       take_events();
 
       if ((ready_held_low() && (se_ready || l2_fill_ready)) || (in_reset() && (l2_req_valid || l2_evict_valid))) begin
-        fail($sformatf({"core ports not idle after edge %0d from the %s of core_rst_n: se_ready %b ",
-                        "l2_fill_ready %b l2_req_valid %b l2_evict_valid %b"},
+        fail($sformatf("core ports not idle after edge %0d from the %s of core_rst_n: se_ready %b l2_fill_ready %b l2_req_valid %b l2_evict_valid %b",
                        core_pin ? release_edges : fall_edges, core_pin ? "rise" : "fall", se_ready, l2_fill_ready,
                        l2_req_valid, l2_evict_valid));
       end
@@ -914,6 +913,409 @@ module banksia_queue_tb;
     if (reset_writes > 1) fail($sformatf("%0d tile-buffer writes in core reset", reset_writes));
   endtask
 
+  // STATUS and DROPPED in every fabric cycle across a core reset
+  typedef enum int {
+    ProbeStatus,
+    ProbeDropped,
+    ProbeCommand
+  } probe_kind_t;
+
+  localparam int ProbesBefore = 5;
+  localparam int ProbesAfter = 26;
+  localparam int Probes = ProbesBefore + 1 + ProbesAfter;
+  localparam int FallPhases = 16;
+  localparam int StrayBeats = 3;
+  localparam longint FirstFallLead = 1200000;
+  localparam longint ShortestSpacing = 1800000;
+
+  class reset_episode;
+    string name;
+    logic cut;
+    int unsigned parity;
+    longint fall_ps;
+    longint edge_gap [4];
+    longint run_ps;
+    longint run_late_ps;
+    logic [7:0] old_dropped;
+    probe_kind_t kind [Probes];
+    logic [31:0] value [Probes];
+    longint edge_ps [Probes];
+    longint edge_number [Probes];
+    logic aligned;
+    logic seen;
+    int first_seen;
+  endclass
+
+  longint core_period_ps;
+  longint fabric_period_ps;
+  longint core_edge_ps = 0;
+  longint fabric_edge_ps = 0;
+  longint fabric_edges = 0;
+  reset_episode probing = null;
+  int unsigned probes_taken;
+  int unsigned probes_completed;
+
+  // the simulator drops the fraction of $realtime inside a cast, so it is taken into a real first
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic wait_until(input longint target_ps);
+    if (target_ps > now_ps()) #(real'(target_ps - now_ps()) / 1000.0);
+  endtask
+
+  always @(posedge core_clk) core_edge_ps = now_ps();
+
+  always @(posedge fabric_clk) begin
+    fabric_edges++;
+    fabric_edge_ps = now_ps();
+  end
+
+  // each transfer of an episode with the fabric edge that ends its data phase
+  initial begin
+    forever begin
+      @(posedge fabric_clk);
+      #(DriveDelay / 2);
+      if (probing != null && u_ahb.completed != probes_completed) begin
+        probes_completed = u_ahb.completed;
+        probing.edge_ps[probes_taken] = fabric_edge_ps;
+        probing.edge_number[probes_taken] = fabric_edges;
+        if (probing.kind[probes_taken] != ProbeCommand) begin
+          if (u_ahb.read_data.size() == 0) fail($sformatf("%s: transfer %0d ended without read data", probing.name,
+                                                        probes_taken));
+          else probing.value[probes_taken] = u_ahb.read_data.pop_front();
+        end
+        probes_taken++;
+        if (probes_taken == Probes) probing = null;
+      end
+    end
+  end
+
+  task automatic rebuild_state(input logic [15:0] tiles [$], output logic [7:0] dropped);
+    int unsigned fills;
+    int unsigned cycles;
+    logic [31:0] status;
+    logic [31:0] count;
+    fills = u_l2.fills_done;
+    foreach (tiles[index]) send_pixel(tiles[index], 4'(pick(16)), small_color(), some_coverage(), 0);
+    wait_sent();
+    cycles = 0;
+    while (u_l2.fills_done < fills + tiles.size() && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+    wait_core(24);
+    apply_state(BlendAdditive, 32'(next_random()), 32'(next_random()));
+
+    // beats that match no fill
+    u_l2.strays_wanted = StrayBeats;
+    cycles = 0;
+    while ((u_l2.strays_wanted > 0 || u_l2.fill_valid) && cycles < 2000) begin
+      wait_core(1);
+      cycles++;
+    end
+
+    repeat (40) @(posedge fabric_clk);
+    u_ahb.read(RegStatus, status);
+    u_ahb.read(RegDropped, count);
+    dropped = count[7:0];
+    if (status != 32'h0000_00f0) fail($sformatf("STATUS reads %08h before the core reset, 000000f0 expected", status));
+    if (count == 0 || count != 32'(u_l2.strays_accepted)) begin
+      fail($sformatf("DROPPED reads %08h after %0d stray beats", count, u_l2.strays_accepted));
+    end
+  endtask
+
+  task automatic probe_core_reset(input reset_episode episode);
+    longint edge_zero;
+    longint start;
+    longint fall_edge;
+    longint next_core;
+    longint next_fabric;
+    int unsigned edges;
+    logic [31:0] status;
+    logic [31:0] count;
+    episode.aligned = 1'b0;
+
+    edge_zero = episode.fall_ps - (episode.fall_ps - fabric_edge_ps) % fabric_period_ps;
+    start = edge_zero - (ProbesBefore + 2) * fabric_period_ps + 50;
+    if (now_ps() > start - fabric_period_ps || !u_ahb.idle()) begin
+      fail($sformatf("%s: state not ready when the reads were due", episode.name));
+      return;
+    end
+    wait_until(start);
+
+    // the command write, if any, ends its data phase at the last fabric edge before the fall
+    for (int probe = 0; probe < Probes; probe++) begin
+      if (episode.cut && probe == ProbesBefore) episode.kind[probe] = ProbeCommand;
+      else if ((probe + ProbesBefore + episode.parity) % 2 == 0) episode.kind[probe] = ProbeStatus;
+      else episode.kind[probe] = ProbeDropped;
+    end
+    u_ahb.read_data.delete();
+    probes_completed = u_ahb.completed;
+    probes_taken = 0;
+    probing = episode;
+    for (int probe = 0; probe < Probes; probe++) begin
+      case (episode.kind[probe])
+        ProbeStatus: u_ahb.push_read(RegStatus);
+        ProbeDropped: u_ahb.push_read(RegDropped);
+        default: begin
+          u_ahb.push_write(RegCommand, 32'(CommandApply));
+          note_write(RegCommand, 32'(CommandApply));
+        end
+      endcase
+    end
+
+    wait_until(episode.fall_ps);
+    core_rst_n = 1'b0;
+    fall_edge = fabric_edges;
+    episode.edge_gap[0] = now_ps() - core_edge_ps;
+    episode.edge_gap[2] = now_ps() - fabric_edge_ps;
+    fork
+      begin
+        @(posedge core_clk);
+        next_core = now_ps();
+      end
+      begin
+        @(posedge fabric_clk);
+        next_fabric = now_ps();
+      end
+    join
+    episode.edge_gap[1] = next_core - episode.fall_ps;
+    episode.edge_gap[3] = next_fabric - episode.fall_ps;
+
+    // the rise meets the core clock at the phase of the fall
+    wait_until(episode.fall_ps + CoreResetCycles * core_period_ps);
+    if (fall_edges != CoreResetCycles) fail($sformatf("%s: core_rst_n low for %0d core edges", episode.name,
+                                                      fall_edges));
+    core_rst_n = 1'b1;
+    repeat (5) @(posedge core_clk);
+    episode.run_ps = now_ps();
+    @(posedge core_clk);
+    episode.run_late_ps = now_ps();
+
+    edges = 0;
+    while (probing != null && edges < 2 * Probes) begin
+      @(posedge fabric_clk);
+      #(DriveDelay);
+      edges++;
+    end
+    if (probing != null) begin
+      fail($sformatf("%s: %0d of %0d transfers ended", episode.name, probes_taken, Probes));
+      probing = null;
+      return;
+    end
+    episode.aligned = 1'b1;
+    for (int probe = 0; probe < Probes; probe++) begin
+      if (episode.edge_number[probe] != fall_edge + probe - ProbesBefore) begin
+        fail($sformatf("%s: transfer %0d ended at fabric edge %0d from the fall, planned for %0d", episode.name, probe,
+                       episode.edge_number[probe] - fall_edge, probe - ProbesBefore));
+        episode.aligned = 1'b0;
+        break;
+      end
+    end
+
+    // the copies follow the core within 32 fabric cycles of the end of the reset
+    wait_until(episode.run_late_ps + 33 * fabric_period_ps);
+    u_ahb.read(RegStatus, status);
+    u_ahb.read(RegDropped, count);
+    if (status != 32'h0000_0002 || count != 0) begin
+      fail($sformatf("%s: STATUS %08h and DROPPED %08h after the copies follow the reset, 00000002 and 0 expected",
+                     episode.name, status, count));
+    end
+  endtask
+
+  function automatic int unsigned check_episode(input reset_episode episode);
+    int unsigned reads;
+    int offset;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic in_reset;
+    longint after_run;
+    string register;
+    string where;
+    reads = 0;
+    episode.seen = 1'b0;
+    episode.first_seen = 0;
+    if (!episode.aligned) return 0;
+
+    for (int probe = 0; probe < Probes; probe++) begin
+      if (episode.kind[probe] == ProbeCommand) continue;
+      reads++;
+      offset = probe - ProbesBefore;
+      value = episode.value[probe];
+      in_reset = episode.seen && episode.edge_ps[probe] < episode.run_ps;
+      register = "STATUS";
+      if (episode.kind[probe] == ProbeDropped) register = "DROPPED";
+      where = $sformatf("%s: %s read at fabric edge %0d from the fall returned %08h", episode.name, register, offset,
+                        value);
+
+      if (episode.kind[probe] == ProbeDropped) begin
+        if (offset <= 1) begin
+          if (value != 32'(episode.old_dropped)) fail({where, $sformatf(", %08h expected", 32'(episode.old_dropped))});
+        end else if (in_reset) begin
+          if (value != 0) fail({where, " after STATUS showed core_in_reset = 1, 0 expected"});
+        end else if (!episode.seen && value != 32'(episode.old_dropped) && value != 0) begin
+          fail({where, ", neither the count before the reset nor 0"});
+        end
+        continue;
+      end
+
+      if (value[2] && !episode.seen) begin
+        episode.seen = 1'b1;
+        episode.first_seen = offset;
+      end
+      expected = {24'd0, 4'hf, 3'b000, episode.cut && offset == 1};
+      if (offset <= 1) begin
+        if (value != expected) fail({where, $sformatf(", %08h expected", expected)});
+        continue;
+      end
+      after_run = 0;
+      if (episode.edge_ps[probe] > episode.run_late_ps) begin
+        after_run = (episode.edge_ps[probe] - episode.run_late_ps + fabric_period_ps - 1) / fabric_period_ps;
+      end
+      if (value[31:8] != 0 || value[3]) fail({where, ", with bits set that are not listed"});
+      if (value[2] && (value[7:4] != 0 || !value[1])) fail({where, ", core_in_reset with resident or state_lost kept"});
+      if (!value[2] && !episode.seen && value[7:4] != 4'hf && value[7:4] != 0) fail({where, ", resident not old or 0"});
+      if (!value[2] && episode.seen && !value[1]) fail({where, ", state_lost clear after the core reset"});
+      if (in_reset && !value[2]) fail({where, ", core_in_reset clear before the core runs"});
+      if (value[2] && after_run >= 5) fail({where, ", core_in_reset set 4 fabric cycles after the core runs"});
+      if (value[0] && !episode.cut) fail({where, ", busy set with no command written"});
+      if (value[0] && episode.cut && offset > 8) fail({where, ", busy set 8 fabric cycles after the fall"});
+    end
+
+    if (!episode.seen) fail($sformatf("%s: no STATUS read showed core_in_reset = 1", episode.name));
+    return reads;
+  endfunction
+
+  // both episodes of a phase must meet the same edges, so that their reads can be set side by side
+  function automatic void compare_pair(input reset_episode first, input reset_episode second);
+    reset_episode status_side;
+    reset_episode dropped_side;
+    for (int gap = 0; gap < 4; gap++) begin
+      if (first.edge_gap[gap] != second.edge_gap[gap]) begin
+        fail({$sformatf("%s and %s meet different edges: ", first.name, second.name),
+              $sformatf("the fall lies %0d ps after and %0d ps before core edges ", first.edge_gap[0],
+                        first.edge_gap[1]),
+              $sformatf("and %0d ps after and %0d ps before fabric edges in the first, ", first.edge_gap[2],
+                        first.edge_gap[3]),
+              $sformatf("%0d, %0d, %0d and %0d ps in the second", second.edge_gap[0], second.edge_gap[1],
+                        second.edge_gap[2], second.edge_gap[3])});
+        return;
+      end
+    end
+    if (!first.aligned || !second.aligned) return;
+    if (first.seen && second.seen && first.first_seen - second.first_seen != 1
+        && second.first_seen - first.first_seen != 1) begin
+      fail($sformatf("%s and %s: core_in_reset first read at fabric edges %0d and %0d, more than one apart",
+                     first.name, second.name, first.first_seen, second.first_seen));
+    end
+    for (int side = 0; side < 2; side++) begin
+      status_side = side == 0 ? first : second;
+      dropped_side = side == 0 ? second : first;
+      for (int probe = 0; probe < Probes; probe++) begin
+        if (status_side.kind[probe] == ProbeStatus && status_side.value[probe][2]
+            && dropped_side.kind[probe] == ProbeDropped && dropped_side.value[probe] != 0) begin
+          fail({$sformatf("%s: DROPPED read at fabric edge %0d from the fall returned %08h, ", dropped_side.name,
+                          probe - ProbesBefore, dropped_side.value[probe]),
+                $sformatf("while STATUS in that cycle of %s shows core_in_reset = 1", status_side.name)});
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_status_core_reset();
+    logic [15:0] tiles [$];
+    logic [7:0] dropped;
+    reset_episode pair [2];
+    longint first_ps;
+    longint divisor;
+    longint remainder;
+    longint step;
+    longint repeat_ps;
+    longint spacing_ps;
+    longint origin_ps;
+    longint fall_ps;
+    longint fall_offset;
+    string traffic;
+    string cycles;
+    int unsigned episodes;
+    int unsigned reads;
+    int first_seen;
+    for (int index = 0; index < 4; index++) begin
+      tiles.push_back(16'h1600 + 16'(index));
+      preload_tile(tiles[index], index % 2 == 0 ? data_image(tiles[index]) : clear_image(32'(next_random())));
+    end
+
+    // both clocks return to the same phase after the least common multiple of their periods as simulated
+    @(posedge core_clk);
+    first_ps = now_ps();
+    @(posedge core_clk);
+    core_period_ps = now_ps() - first_ps;
+    @(posedge fabric_clk);
+    first_ps = now_ps();
+    @(posedge fabric_clk);
+    fabric_period_ps = now_ps() - first_ps;
+    divisor = core_period_ps;
+    remainder = fabric_period_ps;
+    while (remainder != 0) begin
+      step = divisor % remainder;
+      divisor = remainder;
+      remainder = step;
+    end
+    repeat_ps = core_period_ps / divisor * fabric_period_ps;
+    spacing_ps = repeat_ps * ((ShortestSpacing + repeat_ps - 1) / repeat_ps);
+    $display("core %0d ps, fabric %0d ps, same phase every %0d ps, one episode each %0d ps", core_period_ps,
+             fabric_period_ps, repeat_ps, spacing_ps);
+    watchdog_cycles = core_cycle + longint'(4 * FallPhases + 4) * spacing_ps / core_period_ps;
+
+    @(posedge fabric_clk);
+    origin_ps = now_ps();
+    episodes = 0;
+    reads = 0;
+    for (int cut = 0; cut < 2; cut++) begin
+      traffic = "idle";
+      if (cut != 0) traffic = "command";
+      for (int phase = 0; phase < FallPhases; phase++) begin
+        fall_offset = 37 + phase * fabric_period_ps / FallPhases;
+        for (int parity = 0; parity < 2; parity++) begin
+          // each phase also falls one fabric cycle later, so that the core edges meet the fabric edges at a new phase
+          fall_ps = origin_ps + episodes * spacing_ps + FirstFallLead + phase * fabric_period_ps + fall_offset;
+
+          // the simulator may take a fall and a core edge of the same picosecond in either order
+          if ((fall_ps - core_edge_ps) % core_period_ps == 0) fall_ps += 10;
+
+          pair[parity] = new();
+          pair[parity].fall_ps = fall_ps;
+          pair[parity].cut = cut != 0;
+          pair[parity].parity = parity;
+          cycles = "even";
+          if (parity != 0) cycles = "odd";
+          pair[parity].name = $sformatf("%s, fall %0d ps after a fabric edge, STATUS in %s cycles", traffic,
+                                        fall_offset, cycles);
+          rebuild_state(tiles, dropped);
+          pair[parity].old_dropped = dropped;
+          probe_core_reset(pair[parity]);
+          reads += check_episode(pair[parity]);
+          episodes++;
+        end
+        compare_pair(pair[0], pair[1]);
+        first_seen = Probes;
+        for (int parity = 0; parity < 2; parity++) begin
+          if (pair[parity].seen && pair[parity].first_seen < first_seen) first_seen = pair[parity].first_seen;
+        end
+        $display("%s, fall %0d ps after a fabric edge and %0d ps before a core edge: core_in_reset at fabric edge %0d",
+                 traffic, pair[0].edge_gap[2], pair[0].edge_gap[1], first_seen);
+      end
+    end
+    if (reads == 0) fail("no register read was checked");
+    $display("%0d reads checked in %0d episodes", reads, episodes);
+
+    // dirty tiles for the closing flush
+    rebuild_state(tiles, dropped);
+  endtask
+
   // main
   initial begin
     int unsigned seed;
@@ -962,6 +1364,7 @@ module banksia_queue_tb;
       "one_apart": test_one_apart();
       "queue_reset": test_queue_reset();
       "varied_spacing": test_varied_spacing();
+      "status_core_reset": test_status_core_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     flush_and_check("end of run");
