@@ -232,7 +232,8 @@ mutants as an extra bench.
        fall of ``core_rst_n`` (low for 17 core cycles), at 16 phases of the
        fall, idle and with an apply written just before it. A STATUS read
        with core_in_reset = 1 must show resident = 0 and state_lost = 1, and
-       DROPPED reads 0 from then until the core runs. Each phase runs twice,
+       resident and DROPPED read 0 from then to the end of the run, also
+       after core_in_reset falls and before the first copy arrives. Each phase runs twice,
        1.886 us apart so that both clocks meet the fall at the same phase,
        once with STATUS and once with DROPPED in the even cycles, and the
        DROPPED read in the cycle where the other run shows core_in_reset = 1

@@ -1154,7 +1154,8 @@ module banksia_queue_tb;
       if (episode.kind[probe] == ProbeDropped) begin
         if (offset <= 1) begin
           if (value != 32'(episode.old_dropped)) fail({where, $sformatf(", %08h expected", 32'(episode.old_dropped))});
-        end else if (in_reset) begin
+        end else if (episode.seen) begin
+          // the core's count is 0 from its reset on and no beat follows, so the copy stays 0
           if (value != 0) fail({where, " after STATUS showed core_in_reset = 1, 0 expected"});
         end else if (!episode.seen && value != 32'(episode.old_dropped) && value != 0) begin
           fail({where, ", neither the count before the reset nor 0"});
@@ -1179,6 +1180,7 @@ module banksia_queue_tb;
       if (value[2] && (value[7:4] != 0 || !value[1])) fail({where, ", core_in_reset with resident or state_lost kept"});
       if (!value[2] && !episode.seen && value[7:4] != 4'hf && value[7:4] != 0) fail({where, ", resident not old or 0"});
       if (!value[2] && episode.seen && !value[1]) fail({where, ", state_lost clear after the core reset"});
+      if (!value[2] && episode.seen && value[7:4] != 0) fail({where, ", resident set after the core reset"});
       if (in_reset && !value[2]) fail({where, ", core_in_reset clear before the core runs"});
       if (value[2] && after_run >= 5) fail({where, ", core_in_reset set 4 fabric cycles after the core runs"});
       if (value[0] && !episode.cut) fail({where, ", busy set with no command written"});
