@@ -83,6 +83,64 @@ foreach inst [$block getInsts] {
 set edits [open $out/reports/hold_edits.tsv w]
 puts $edits "round\tinstance\tcell\tendpoint\thold_ps\tmodes"
 
+# load split on nets with a pin above 95% of its slew or capacitance limit
+# A faster flavour of the driver does not mend a net that carries too much load: in the revision 2 release run
+# one BUFx24 drove 76 multiplier inputs at 103.8% of the slew limit at FF after the Vt repair. The driver gets a
+# twin of its own cell on the same inputs, and the twin takes the half of the loads on the far side of the
+# loads' longer axis, placed at their centre.
+set split_nets [dict create]
+dict for {pin fields} [pins_over_ceiling 0.95 [scene_names]] {
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+  dict set split_nets [$net getName] $net
+}
+set split 0
+dict for {name net} $split_nets {
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV)} [$master getName]]} {
+    utl::error FLW 980 "net $name is above the slew or capacitance ceiling and its driver [$inst getName] is no buffer"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set middle [lindex $sorted $half $axis]
+  set moved [expr {$driver_position < $middle ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
+
+  set twin [odb::dbInst_create $block $master split_[incr split]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set twin_net [odb::dbNet_create $block split_${split}_net]
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts $edits [join [list 0 [$twin getName] [$master getName] "split of $name" [llength $moved] ""] \t]
+  puts "hold insert: $name split, [llength $moved] of [llength $loads] loads on [$twin getName] ([$master getName])"
+}
+
 # delay stages, the plan's first, then again wherever the target is still missed
 # A miss from a port gets its stage at the port, ahead of every load, and a miss from a register a stage ahead
 # of its endpoint alone.
