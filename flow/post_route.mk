@@ -77,8 +77,8 @@ hold-gds:
 	rm -f $(POST_ROUTE_DIR)/6_1_merged.gds $(POST_ROUTE_DIR)/6_final.gds
 	$(ORFS) $(POST_ROUTE_DIRS) do-gds
 
-# the same check after the flow's own stages, on the estimate or extraction that each stage leaves, reported
-# without failing the stage
+# the same check after the flow's own stages and the Vt repair, on the estimate or extraction that each stage
+# leaves, reported without failing the stage, since the hold stage mends what is left
 stage-check-cts:
 	$(STAGE_CHECK) RUN_LOG_NAME_STEM=4_cts_limits STAGE_CHECK_NAME=4_cts STAGE_CHECK_REPORT_ONLY=1 \
 	  STAGE_CHECK_ODB=$(FLOW_RESULTS)/4_cts.odb STAGE_CHECK_PARASITICS=placement
@@ -93,5 +93,5 @@ stage-check-finish:
 
 stage-check-repair:
 	$(STAGE_CHECK) RESULTS_DIR=$(FINAL_RESULTS) LOG_DIR=$(FINAL_RESULTS)/logs REPORTS_DIR=$(FINAL_RESULTS)/reports \
-	  RUN_LOG_NAME_STEM=vt_repair_limits STAGE_CHECK_NAME=vt_repair \
+	  RUN_LOG_NAME_STEM=vt_repair_limits STAGE_CHECK_NAME=vt_repair STAGE_CHECK_REPORT_ONLY=1 \
 	  STAGE_CHECK_ODB=$(FINAL_RESULTS)/6_final.odb STAGE_CHECK_PARASITICS=$(FINAL_RESULTS)/6_final.spef
