@@ -1,4 +1,5 @@
 source $::env(BANKSIA_FLOW)/scenes.tcl
+source $::env(BANKSIA_FLOW)/clock_repair.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 set out $::env(HOLD_DIR)
@@ -87,11 +88,20 @@ puts $edits "round\tinstance\tcell\tendpoint\thold_ps\tmodes"
 # A faster flavour of the driver does not mend a net that carries too much load: in the revision 2 release run
 # one BUFx24 drove 76 multiplier inputs at 103.8% of the slew limit at FF after the Vt repair. The driver gets a
 # twin of its own cell on the same inputs, and the twin takes the half of the loads on the far side of the
-# loads' longer axis, placed at their centre.
+# loads' longer axis, placed at their centre. A clock-tree net whose loads see more than 95% of the tree's 60 ps
+# is split the same way: in the same run a leaf of the L2 engine's eviction clock drove 35 port registers at
+# 61.4 ps of slew at TT, and its far registers arrived 53.3 ps after the port registers' mean at SS, against
+# 47.2 ps. Its twin hangs on the leaf's input net, so the registers keep their number of stages.
 set split_nets [dict create]
 dict for {pin fields} [pins_over_ceiling 0.95 [scene_names]] {
   set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
   dict set split_nets [$net getName] $net
+}
+foreach entry [clock_tree_drivers] {
+  lassign $entry inst output
+  if {[load_slew $output] > 0.95 * 60} {
+    dict set split_nets [[$output getNet] getName] [$output getNet]
+  }
 }
 set split 0
 dict for {name net} $split_nets {
@@ -118,13 +128,15 @@ dict for {name net} $split_nets {
   set middle [lindex $sorted $half $axis]
   set moved [expr {$driver_position < $middle ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
 
-  set twin [odb::dbInst_create $block $master split_[incr split]]
+  set prefix [expr {[$net getSigType] eq "CLOCK" ? "clkbuf_split_post_" : "split_"}]
+  set twin [odb::dbInst_create $block $master $prefix[incr split]]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
-  set twin_net [odb::dbNet_create $block split_${split}_net]
+  set twin_net [odb::dbNet_create $block $prefix${split}_net]
+  $twin_net setSigType [$net getSigType]
   [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
   set sum_x 0
   set sum_y 0
