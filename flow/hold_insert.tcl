@@ -230,7 +230,9 @@ if {[llength $failures]} {
 # only the new cells move, each with a free site on either side
 # A new cell abutting a scan flop once left its SE pin without an access point (DRT-1231).
 set added [lmap inst [$block getInsts] {expr {[dict exists $placed_before [$inst getName]] ? [continue] : $inst}}]
-set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before [$inst getName]]} {

@@ -24,19 +24,27 @@ HOLD_RUN = $(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) $(POST_ROUTE_DIRS) run HOLD_D
 # scene's worst setup and hold, written to REPORTS_DIR/NAME_limits.rpt
 STAGE_CHECK = $(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/stage_check.tcl
 
-.PHONY: routed post-route hold-plan hold-insert hold-extract hold-check hold-gds \
+.PHONY: routed post-route hold-pass hold-plan hold-insert hold-extract hold-check hold-gds \
 	stage-check-cts stage-check-grt stage-check-finish stage-check-repair
 
 # the routed database that sign-off reads: the flow, its Vt repair and the hold stage
 routed: repair
 	$(MAKE) --no-print-directory post-route
 
+# The first pass's splits of clock-tree nets move clock arrivals that its delay stages were planned on, so a
+# second pass on its database stages what they left below the target. The first pass's check only reports.
+HOLD_CHECK_REPORT_ONLY ?= 0
+
 post-route:
+	$(MAKE) --no-print-directory hold-pass POST_ROUTE_DIR=$(POST_ROUTE_DIR)_first HOLD_CHECK_REPORT_ONLY=1
+	$(MAKE) --no-print-directory hold-pass POST_ROUTE_START=$(POST_ROUTE_DIR)_first
+	$(MAKE) --no-print-directory hold-gds
+
+hold-pass:
 	$(MAKE) --no-print-directory hold-plan
 	$(MAKE) --no-print-directory hold-insert
 	$(MAKE) --no-print-directory hold-extract
 	$(MAKE) --no-print-directory hold-check
-	$(MAKE) --no-print-directory hold-gds
 
 # endpoints below the target in any scene of either mode, and the setup room for a stage in each mode
 hold-plan:
@@ -70,7 +78,7 @@ hold-extract:
 hold-check:
 	$(STAGE_CHECK) $(POST_ROUTE_DIRS) RUN_LOG_NAME_STEM=hold_check STAGE_CHECK_NAME=hold \
 	  STAGE_CHECK_ODB=$(POST_ROUTE_DIR)/6_final.odb STAGE_CHECK_PARASITICS=$(POST_ROUTE_DIR)/6_final.spef \
-	  STAGE_CHECK_HOLD_FLOOR_PS=$(HOLD_FLOOR_PS)
+	  STAGE_CHECK_HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) STAGE_CHECK_REPORT_ONLY=$(HOLD_CHECK_REPORT_ONLY)
 
 # layout streamed from the new DEF as the flow's finishing stage does it
 hold-gds:
