@@ -129,7 +129,11 @@ dict for {name net} $split_nets {
   set moved [expr {$driver_position < $middle ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
 
   set prefix [expr {[$net getSigType] eq "CLOCK" ? "clkbuf_split_post_" : "split_"}]
-  set twin [odb::dbInst_create $block $master $prefix[incr split]]
+  incr split
+  while {[$block findInst $prefix$split] ne "NULL" || [$block findNet $prefix${split}_net] ne "NULL"} {
+    incr split
+  }
+  set twin [odb::dbInst_create $block $master $prefix$split]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
