@@ -91,13 +91,15 @@ puts $edits "round\tinstance\tcell\tendpoint\thold_ps\tmodes"
 # loads' longer axis, placed at their centre. A clock-tree net whose loads see more than 95% of the tree's 60 ps
 # is split the same way: in the same run a leaf of the L2 engine's eviction clock drove 35 port registers at
 # 61.4 ps of slew at TT, and its far registers arrived 53.3 ps after the port registers' mean at SS, against
-# 47.2 ps. Its twin hangs on the leaf's input net, so the registers keep their number of stages.
+# 47.2 ps. Its twin hangs on the leaf's input net, so the registers keep their number of stages. Clock nets
+# are split in the first pass only: a split in the second pass of that run moved arrivals after its delay stages
+# had been planned, and its extraction read 3.11 ps of hold at FF.
 set split_nets [dict create]
 dict for {pin fields} [pins_over_ceiling 0.95 [scene_names]] {
   set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
   dict set split_nets [$net getName] $net
 }
-foreach entry [clock_tree_drivers] {
+foreach entry [expr {$::env(HOLD_SPLIT_CLOCKS) ? [clock_tree_drivers] : {}}] {
   lassign $entry inst output
   if {[load_slew $output] > 0.95 * 60} {
     dict set split_nets [[$output getNet] getName] [$output getNet]

@@ -13,12 +13,14 @@ HOLD_STAGE_DELAY_PS ?= 25
 # hold that one stage gained at FF on the register-file write data (7.0 ps on bank 3's wmask_in[23])
 HOLD_STAGE_GAIN_PS ?= 7
 HOLD_REROUTE_PINS ?=
+HOLD_SPLIT_CLOCKS ?= 1
 
 POST_ROUTE_DIRS = RESULTS_DIR=$(POST_ROUTE_DIR) LOG_DIR=$(POST_ROUTE_DIR)/logs OBJECTS_DIR=$(POST_ROUTE_DIR)/objects \
 	REPORTS_DIR=$(POST_ROUTE_DIR)/reports
 HOLD_RUN = $(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) $(POST_ROUTE_DIRS) run HOLD_DIR=$(POST_ROUTE_DIR) \
 	HOLD_TARGET_PS=$(HOLD_TARGET_PS) SETUP_GUARD_PS=$(SETUP_GUARD_PS) HOLD_STAGE_CELL=$(HOLD_STAGE_CELL) \
-	HOLD_STAGE_DELAY_PS=$(HOLD_STAGE_DELAY_PS) HOLD_STAGE_GAIN_PS=$(HOLD_STAGE_GAIN_PS) HOLD_REROUTE_PINS=$(HOLD_REROUTE_PINS)
+	HOLD_STAGE_DELAY_PS=$(HOLD_STAGE_DELAY_PS) HOLD_STAGE_GAIN_PS=$(HOLD_STAGE_GAIN_PS) HOLD_REROUTE_PINS=$(HOLD_REROUTE_PINS) \
+	HOLD_SPLIT_CLOCKS=$(HOLD_SPLIT_CLOCKS)
 
 # slew and capacitance of data pins against 95% of their limits at SS, TT and FF in both modes, with each
 # scene's worst setup and hold, written to REPORTS_DIR/NAME_limits.rpt
@@ -36,8 +38,8 @@ routed: repair
 HOLD_CHECK_REPORT_ONLY ?= 0
 
 post-route:
-	$(MAKE) --no-print-directory hold-pass POST_ROUTE_DIR=$(POST_ROUTE_DIR)_first HOLD_CHECK_REPORT_ONLY=1
-	$(MAKE) --no-print-directory hold-pass POST_ROUTE_START=$(POST_ROUTE_DIR)_first
+	$(MAKE) --no-print-directory hold-pass POST_ROUTE_DIR=$(POST_ROUTE_DIR)_first HOLD_CHECK_REPORT_ONLY=1 HOLD_SPLIT_CLOCKS=1
+	$(MAKE) --no-print-directory hold-pass POST_ROUTE_START=$(POST_ROUTE_DIR)_first HOLD_SPLIT_CLOCKS=0
 	$(MAKE) --no-print-directory hold-gds
 
 hold-pass:
