@@ -26,7 +26,7 @@ HOLD_RUN = $(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) $(POST_ROUTE_DIRS) run HOLD_D
 # scene's worst setup and hold, written to REPORTS_DIR/NAME_limits.rpt
 STAGE_CHECK = $(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/stage_check.tcl
 
-.PHONY: routed post-route hold-pass hold-plan hold-insert hold-extract hold-check hold-gds \
+.PHONY: routed post-route hold-pass port-clock hold-plan hold-insert hold-extract hold-check hold-gds \
 	stage-check-cts stage-check-grt stage-check-finish stage-check-repair
 
 # the routed database that sign-off reads: the flow, its Vt repair and the hold stage
@@ -40,6 +40,7 @@ HOLD_CHECK_REPORT_ONLY ?= 0
 post-route:
 	$(MAKE) --no-print-directory hold-pass POST_ROUTE_DIR=$(POST_ROUTE_DIR)_first HOLD_CHECK_REPORT_ONLY=1 HOLD_SPLIT_CLOCKS=1
 	$(MAKE) --no-print-directory hold-pass POST_ROUTE_START=$(POST_ROUTE_DIR)_first HOLD_SPLIT_CLOCKS=0
+	$(MAKE) --no-print-directory port-clock
 	$(MAKE) --no-print-directory hold-gds
 
 hold-pass:
@@ -81,6 +82,12 @@ hold-check:
 	$(STAGE_CHECK) $(POST_ROUTE_DIRS) RUN_LOG_NAME_STEM=hold_check STAGE_CHECK_NAME=hold \
 	  STAGE_CHECK_ODB=$(POST_ROUTE_DIR)/6_final.odb STAGE_CHECK_PARASITICS=$(POST_ROUTE_DIR)/6_final.spef \
 	  STAGE_CHECK_HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) STAGE_CHECK_REPORT_ONLY=$(HOLD_CHECK_REPORT_ONLY)
+
+# faster flavours for the leaf buffers of late port registers, in place, with both modes' guards
+port-clock:
+	$(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) $(POST_ROUTE_DIRS) run RUN_SCRIPT=$(CURDIR)/flow/port_clock.tcl \
+	  RUN_LOG_NAME_STEM=port_clock PORT_CLOCK_DIR=$(POST_ROUTE_DIR) PORT_CLOCK_ODB=$(POST_ROUTE_DIR)/6_final.odb \
+	  PORT_CLOCK_SPEF=$(POST_ROUTE_DIR)/6_final.spef HOLD_FLOOR_PS=$(HOLD_FLOOR_PS)
 
 # layout streamed from the new DEF as the flow's finishing stage does it
 hold-gds:
