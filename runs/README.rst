@@ -347,6 +347,18 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - not read
      - not read
 
+   * - ``rev2_release``
+     - revision 2 with the STATUS read-path fix, hold of both modes after the tree, a two-pass hold stage with load splits
+     - routed, Vt repair, two-pass hold stage and port-clock step; SIGNOFF PASS with 28 checks
+     - +5.4 (extracted)
+     - 0
+     - +11.9 (extracted, both modes)
+     - 0
+     - 0
+     - 8,214
+     - not read
+     - 50,531 synthesized
+
 Records
 -------
 
@@ -419,6 +431,10 @@ Records
 - Revision 2, routing attempts (``rev2_route``): the incremental global route
   that did not end, the clock buffer left without a load, and what the flow
   does now.
+- Revision 2, release run (``rev2_release``): the hold of both modes after the
+  clock tree, the slew at FF that only a load split mends, the clock leaf that
+  failed sign-off's clocks check, the two-pass hold stage, and the figures by
+  stage.
 - Placement check cases: each check of the flow seen to fail on a bad input.
 - Mutants and coverage: survivors and what became of them.
 

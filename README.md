@@ -6,13 +6,13 @@ pixels from the shader export, converts their FP16 color to RGBA8, blends it int
 and moves whole tiles to and from the L2 slice. It is implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C)
 with four blend lanes, and handed off after leakage recovery with hold margin for flat chip timing.
 
-![routed layout](runs/lanes4_release/routed.png)
+![routed layout](runs/rev2_release/routed.png)
 
-The picture is the layout of release 1.0 from run `lanes4_release` (queue macros west, tile banks in the
-centre, M8 and M9 straps hatched), which release 1.1 keeps. Revision 2 keeps its outline, pins, macro placement
-and grid; its placement by unit is in the run record Revision 2, placement with the memory model.
+The picture is the routed layout of revision 2 from run `rev2_release`, drawn from its GDS by
+`flow/routed_picture.py` (queue macros west, tile banks in the centre, M8 and M9 straps hatched). Revision 2 keeps
+release 1.0's outline, pins, macro placement and grid.
 
-## Revision 2 (release 2.0, not signed off)
+## Revision 2 (release 2.0, not released)
 
 Revision 2 closes the block against a slow-corner model of the register-file macros in place of their typical
 view derated by 10%. Every arc of both macro types is scaled by the kit's RVT scan-flop ratio from TT to its
@@ -27,20 +27,36 @@ copy east of them by unit bounds, adds 570 tied-off spare cells on a regular gri
 loaded, holds slew and capacitance to 95% of their limits at every corner, and hands off views checked by code
 that shares nothing with their writer (Banksia-ROP design review, Findings on release 1.1).
 
-Revision 2 has no signed-off database yet. Its development run `rev2_dev` (RTL of `d107b7a`, flow of `c70b18a`)
-has routed with no violation but has not finished its repairs, and the figures below are those of its placement
-(run record Revision 2, placement with the memory model), its routing (run record Revision 2, routing attempts)
-and its bench (commit `213a9bc`). The Release 1.1 section and the targets table give the signed-off release.
+Revision 2 also carries the read-path fix of STATUS and DROPPED (commit `af9cfcc`): a read in the fabric cycle
+in which the synchronizer first shows a core reset now returns resident = 0, DROPPED = 0 and state_lost = 1,
+where it returned the old resident bits and count. The directed queue bench's run `status_core_reset` fails
+without the fix. The layout below is the first to carry it.
 
-| target | limit | revision 2 so far | release 1.1 |
+The routed database of revision 2 signs off; its leakage recovery and release do not yet. The release run
+`rev2_release` started as `make signoff` in a clean clone of `af9cfcc` on an empty build folder and was
+continued in place after each of six flow fixes, the last `f288a0e` (run record Revision 2, release run). Its
+routed database after the Vt repair, the two-pass hold stage and the port-clock step gave (`signoff run
+signoff/banksia_rop.toml --record`, in the clone at `f288a0e`):
+
+    SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The leakage-recovery ECO of that database, the hand-off views of revision 2 and the release sign-off did not
+finish before this commit, so `views/` still holds release 1.1's views. The figures below are those of that
+sign-off (`runs/signoff.csv`) and of the hold stage's extraction (`hold_limits.rpt`, `port_clock.log`); its
+bench, coverage, mutant and fault checks ran on the RTL of `af9cfcc` with the benches of `f288a0e`.
+
+| target | limit | revision 2, `rev2_release` routed database | release 1.1 |
 |---|---|---|---|
 | fixed latency, cycles | 14 at four lanes | 13 (bench `workload` and the directed queue bench) | 13 |
 | throughput, cycles per coarse pixel | 4 | 4 (bench `workload`) | 4 |
-| read-modify-write group at SS, memory timing model | 20 ps share | bank read into the bank read register above 94 ps at placement; routed figure open | -64.7 ps under the model (release 1.1's database, the specification, Macro paths under the model); 40.1 ps signed off with the 10% derate |
-| setup WNS at SS, func, with the model | met | +5.4 ps placed, ideal clocks (`rev2_place`, `3_place_report_func.log`); -24.4 ps routed before the Vt repair (`rev2_dev`, `6_final_limits.rpt`), +10.6 ps after it (`vt_repair_limits.rpt`) | -64.7 ps, the read-modify-write group (release 1.1's database) |
-| macro pin groups at placement | none under 94 ps | none; worst 167.9 ps (queue enables, `3_place_macro_paths_func.rpt`) | not judged at placement |
-| synthesized and placed utilization | 52 +/- 1% synthesized | 52.7%, 55.3%, 55.6% with 570 spare cells (floorplan check) | 51.9%, 58.7% routed |
-| excepted endpoints, shift mode | stated before and after | 24,966 with 23 exceptions (`--early`, placed database) | 12,100 with 19 |
+| setup WNS at SS, func / shift, with the memory timing model | met | +5.4 / +5,636.8 ps | -64.7 ps under the model, the read-modify-write group (release 1.1's database) |
+| hold WNS at SS and FF, both modes | met, and 10 ps at SS and FF | +27.9 and +11.9 ps | +36.2 and +11.9 ps |
+| slew and capacitance, data pins | 95% of the limits at SS, TT, FF | worst 92.2% (slew at SS) | 301.2 ps at SS |
+| clock tree and port registers | 60 ps slew; 47.15 ps from the mean at SS | sign-off `clocks` passes (16 of 16) | 49.1 ps; 31.5 ps |
+| cells, synthesized | about 50,000 | 50,531 | 48,944 at first synthesis |
+| cell area, power | | 8,213.7 um2; 77.0 mW (estimate) | 7,753.0 um2; 75.4 mW (estimate) |
+| sign-off of the routed database | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC, LVS, IR drop among them) | SIGNOFF PASS |
+| leakage recovery, views, release | SIGNOFF PASS with the release bars | not finished | SIGNOFF PASS |
 
 ## Release 1.1
 
@@ -143,50 +159,51 @@ grid).
 
 ## What is closed and what is open
 
-Release 1.1 is the signed-off release. Revision 2 is the main line and is not signed off.
+Release 1.1 is the released version. Revision 2 is the main line: its routed database signs off, and it is not released.
 
 Closed for revision 2: the specification of the new stages and of the memory timing model, with its review
-(R14 to R22) and the findings on release 1.1 (B13 to B21) in the design review; the reference model and the
-Murphi pipeline model of the new stages (`make model`, with the new faults R14 and R15 found); the RTL, on which
-the released testbench passes unchanged (latency 13, 4 cycles a pixel), with coverage of 99.70% of lines and
-99.34% of branches, 28 of 30 and 19 of 20 mutants and the seven review faults caught (run record Mutants and coverage); the
-directed queue bench (five runs, in CI); both modes' constraints with the memory timing model and `scan_en`
-timed against each domain's own clock; the placement with unit bounds and spare cells, at +5.4 ps of setup at SS
-with the model and every macro pin group above 94 ps; the view check and the second SDC
-reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `3f2df56` with an empty
-home folder.
+(R14 to R22) and the findings on release 1.1 (B13 to B21) in the design review; the interface specification's
+nine added or corrected statements (conflict-free pixels, dirty slots, ready rise, fill beats, state_lost,
+wait states, busy after a fabric reset, writes at a fabric reset's fall, clock periods and stopped clocks);
+the reference model and the Murphi pipeline model of the new stages (`make model`, with the new faults R14 and
+R15 found); the RTL with the STATUS read-path fix, on which the released testbench passes unchanged (latency
+13, 4 cycles a pixel), with coverage of 99.70% of lines and 99.34% of branches and every fault of the sign-off
+configuration caught, among them the read-path fix undone (run record Mutants and coverage); the directed
+queue bench (six runs, in CI); both modes' constraints with the memory timing model and `scan_en` timed against
+each domain's own clock; the placement with unit bounds and spare cells; the routed database of `rev2_release`
+signed off (SIGNOFF PASS, 28 checks); the view check and the second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of
+commit `9acf948` with an empty home folder.
 
 Open or not done for revision 2:
 
-- Nothing of revision 2 is signed off: its repaired routed database, leakage recovery, hand-off views and a
-  clean-checkout `make signoff` are not done. `signoff/pending` says so. The routing attempts met three faults, each now fixed in the scripts or the floorplan: the flow's
-  incremental global route after its own repair did not end (the repairs now run in the hook before the global
-  route), a clock buffer left without a load stopped the detailed router with DRT-0222 (such buffers are now
-  removed), and lane bounds sized at 60% packed the L2 engine beside its pins so that global routing ended with
-  1,712 overflowing edges (they are now sized at 72%). The fourth attempt, `rev2_dev`, routed with no
-  violation. Its extracted database before the Vt repair and the hold stage reads -24.4 ps of setup at SS in the
-  functional mode, -9.9 ps of hold at FF (functional) and -38.5 ps at SS (shift), and four data pins at up to
-  97.3% of the slew limit at SS (`6_final_limits.rpt`, run record Revision 2, routing attempts). The Vt repair
-  then reached +10.6 ps of setup at SS with 31 swaps and no pin above a ceiling (`vt_repair_limits.rpt`); the
-  hold stage staged 100 endpoints or ports, and its incremental route stopped twice with DRT-1231 on lane scan
-  inputs whose nets it had not touched; its third and last attempt was running at this commit. The cause of
-  DRT-1231 is still not known.
+- Revision 2 is not released. Its routed database signs off (SIGNOFF PASS with 28 checks), but the
+  leakage-recovery ECO of that database, its sign-off with the release bars, the views of revision 2 in `views/`,
+  the risk-group figures and the ECO's rows of `runs/signoff.csv` are not done. `signoff/pending` says so.
+- `rev2_release` was not one uninterrupted `make signoff`: it was continued in place after each of six flow
+  fixes (run record Revision 2, release run). A clean rebuild of the last flow commit has not been run, and the
+  project's own checks of the signed-off database (floorplan, reset, scan shift, Vt report, clock report) were
+  still running at this commit.
+- The hold stage's clock-tree splits move clock arrivals after its delay stages are planned, which is why it
+  runs in two passes and splits clock nets in the first only. A split late in the flow is a repair, not a
+  tree built to its limit: the tree builder's estimate put the routed slew of these nets too low.
+- Routed slew came out 31% above global routing's estimate on a lane-2 multiplier operand net of 76 loads at FF;
+  the cause was not found.
 - The worst placed paths run from the applied blend state in the command control into the lanes' multipliers,
-  which the clock tree's repair mends by buffering (-108.9 ps after global placement, +6.7 ps after the tree in
-  `rev2_dev`). The blend state changes only while no pixel is in flight, so a lane-local copy or a multicycle
-  exception with an assertion would take it off the critical paths; neither is done.
+  which the clock tree's repair mends by buffering. The blend state changes only while no pixel is in flight,
+  so a lane-local copy or a multicycle exception with an assertion would take it off the critical paths;
+  neither is done.
 - The repairs of the flow's own stages after the clock tree and at global routing read the functional mode
-  alone, because scenes added to a flow session crashed OpenROAD 26Q2. Both modes are loaded in the Vt repair
-  and the hold stage on the routed database only.
-- The risk groups and their shares for revision 2 are estimates until a routed database exists (the
-  specification, Guard slack and risk groups), and the leakage targets of the ECO are release 1.1's.
+  alone, because scenes added to a flow session crashed OpenROAD 26Q2. Both modes are loaded in a session of
+  their own after the clock tree (hold only), in the Vt repair and in the hold stage.
+- Why the router lost access points with DRT-1231 in `rev2_dev`'s hold stage was not found; the incremental
+  routes of `rev2_release` did not meet it.
 - The view check's context test shows the scalar setup arcs of the models up to 44 ps optimistic at slow input
   slews; its bounds are release 1.1's measured error, not an accuracy claim (integration notes, Timing models).
 - A second clean build for byte repeatability (B21) is not done.
 - Known weaknesses of the locked testbench: a fabric reset held for 8 edges that asserts between edges can be
-  about 14 ns, under the 16 ns minimum (verification plan).
-- Lanes 0 and 1 have no bound. In `rev2_dev` part of lane 0 lies at the east edge beside lane 2's bound, and
-  lane 1 runs along the whole north edge.
+  about 14 ns, under the 16 ns minimum (verification plan). The `status_core_reset` run's limits are listed in
+  the verification plan.
+- Lanes 0 and 1 have no bound.
 - Carried from release 1.1: DRC reads 36 of the die's 176 windows a draw, and 30 windows were never drawn over
   26 draws; 167 of the clock tree's dummy loads are LVT and SLVT; the leakage ECO's small batches are slow.
 
@@ -220,11 +237,11 @@ the globally placed database. Other targets:
 |---|---|
 | `make` (`make views`) | synthesis to the routed database, the Vt repair, the hold stage and the leakage-recovery ECO, then the hand-off views from the ECO's database in `build/views/`: database, GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF and the hand-off SDC of both modes |
 | `make signoff` | all of the above from a clean checkout, then side by side the whole `signoff run --record` of the routed database with the own checks below, and the ECO's sign-off with the release bars with `make view-check` and its own checks |
-| `make routed` | the flow, the Vt repair of the routed database (`make repair`, into `build/flow/repair/`) and the hold stage (`make post-route`: `hold-plan`, `hold-insert`, `hold-extract`, `hold-check`, `hold-gds`, into `build/post_route/`), which sign-off reads |
+| `make routed` | the flow, the Vt repair of the routed database (`make repair`, into `build/flow/repair/`) and the hold stage (`make post-route`: two passes of `hold-plan`, `hold-insert` with its load splits, `hold-extract` and `hold-check`, into `build/post_route_first/` and `build/post_route/`, then `hold-gds`), which sign-off reads |
 | `make eco` | Vt swaps by slack on the routed database with floors in both modes, its check and GDS, into `build/eco/` |
-| `make place`, `make cts`, `make route` | the flow up to a stage; each stage after placement writes its slew and capacitance report (`NAME_limits.rpt`) |
+| `make place`, `make cts`, `make route` | the flow up to a stage; `make cts` includes the hold repair of both modes after the tree (`cts-hold`); each stage after placement writes its slew and capacitance report (`NAME_limits.rpt`) |
 | `make place-report` | placed timing at SS in both modes with every macro pin group, utilization and the spare cells |
-| `make queue-bench` | the directed queue bench with Verilator, five runs |
+| `make queue-bench` | the directed queue bench with Verilator, six runs |
 | `make reset-xcheck` | four-state Icarus simulation of the RTL: no control output unknown after either reset |
 | `make scan-shift` | shifts a pattern through the 17 scan chains of the routed netlist |
 | `make vt-report` | Vt shares, core utilization and leakage at SS and TT (`VT_ODB` selects the database) |
