@@ -349,7 +349,7 @@ is global routing's, and DRC is the detailed router's own count of violations.
 
    * - ``rev2_release``
      - revision 2 with the STATUS read-path fix, hold of both modes after the tree, a two-pass hold stage with load splits
-     - routed, Vt repair, two-pass hold stage and port-clock step; SIGNOFF PASS with 28 checks
+     - routed, Vt repair, two-pass hold stage and port-clock step; SIGNOFF PASS with 28 checks, own clock report fails on one tree pin
      - +5.4 (extracted)
      - 0
      - +11.9 (extracted, both modes)

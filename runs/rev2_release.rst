@@ -190,9 +190,25 @@ Sign-off of the database after the port-clock step, in the clone at
   figures: ... synth_cells=50531 ... cell_area_um2=8213.7 wire_length_um=3.1187e+05 power_mw=76.96 period_ns=0.943 setup_slack_ns=0.005395 hold_slack_ns=0.011886 ...
   SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-Its figures are in ``runs/signoff.csv``. The leakage-recovery ECO and its
-sign-off were started on this database beside the project's own checks, and
-had not finished when this record was written.
+Its figures are in ``runs/signoff.csv``. The project's own checks that
+``make signoff-frozen`` runs after it gave:
+
+::
+
+  RESET XCHECK PASS
+  SCAN SHIFT PASS: 17 chains, 6092 flops in the order of the chain file at 32 edges
+  Vt report of .../build/post_route/6_final.odb passed
+  clock slew at TT in func: 8739 pins, worst 73.0 ps at clkbuf_split_post_2/A, 1 over 60 ps
+  clock slew at SS in func: 8739 pins, worst 77.3 ps at clkbuf_split_post_2/A, 1 over 60 ps
+
+``clkbuf_split_post_2`` is the BUFx24 twin that the first pass added for
+``clknet_split_cts_3``. It sits at the centre of the two loads it took, so its
+input hangs on a long wire from the driver's net, and the report, which reads
+every pin of the tree, fails there. Sign-off's ``clocks`` check reads the
+registers' clock pins and passes. A clock twin belongs beside the buffer that
+it copies; that change and a new hold stage were not run. The leakage-recovery
+ECO and its sign-off were started on this database and had not finished when
+this record was written.
 
 Figures by stage
 ----------------

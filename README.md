@@ -12,7 +12,7 @@ The picture is the routed layout of revision 2 from run `rev2_release`, drawn fr
 `flow/routed_picture.py` (queue macros west, tile banks in the centre, M8 and M9 straps hatched). Revision 2 keeps
 release 1.0's outline, pins, macro placement and grid.
 
-## Revision 2 (release 2.0, not released)
+## Revision 2 (release 2.0, not signed off)
 
 Revision 2 closes the block against a slow-corner model of the register-file macros in place of their typical
 view derated by 10%. Every arc of both macro types is scaled by the kit's RVT scan-flop ratio from TT to its
@@ -32,7 +32,7 @@ in which the synchronizer first shows a core reset now returns resident = 0, DRO
 where it returned the old resident bits and count. The directed queue bench's run `status_core_reset` fails
 without the fix. The layout below is the first to carry it.
 
-The routed database of revision 2 signs off; its leakage recovery and release do not yet. The release run
+The release run
 `rev2_release` started as `make signoff` in a clean clone of `af9cfcc` on an empty build folder and was
 continued in place after each of six flow fixes, the last `f288a0e` (run record Revision 2, release run). Its
 routed database after the Vt repair, the two-pass hold stage and the port-clock step gave (`signoff run
@@ -40,8 +40,13 @@ signoff/banksia_rop.toml --record`, in the clone at `f288a0e`):
 
     SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-The leakage-recovery ECO of that database, the hand-off views of revision 2 and the release sign-off did not
-finish before this commit, so `views/` still holds release 1.1's views. The figures below are those of that
+The project's own checks on that database give a mixed result: the four-state reset simulation, the scan shift
+through the 17 chains (6,092 flops) and the Vt report pass, but the clock report fails on one tree pin, the
+input of `clkbuf_split_post_2`, at 73.0 ps at TT and 77.3 ps at SS against 60 ps. That buffer is a twin that
+the hold stage's first pass added beside a clock net's far loads, so its input wire runs from the original
+driver; sign-off's `clocks` check reads the registers' clock pins and passes. The design is therefore not
+signed off. The leakage-recovery ECO of that database, the hand-off views of revision 2 and the release
+sign-off did not finish before this commit, so `views/` still holds release 1.1's views. The figures below are those of that
 sign-off (`runs/signoff.csv`) and of the hold stage's extraction (`hold_limits.rpt`, `port_clock.log`); its
 bench, coverage, mutant and fault checks ran on the RTL of `af9cfcc` with the benches of `f288a0e`.
 
@@ -55,7 +60,7 @@ bench, coverage, mutant and fault checks ran on the RTL of `af9cfcc` with the be
 | clock tree and port registers | 60 ps slew; 47.15 ps from the mean at SS | sign-off `clocks` passes (16 of 16) | 49.1 ps; 31.5 ps |
 | cells, synthesized | about 50,000 | 50,531 | 48,944 at first synthesis |
 | cell area, power | | 8,213.7 um2; 77.0 mW (estimate) | 7,753.0 um2; 75.4 mW (estimate) |
-| sign-off of the routed database | SIGNOFF PASS | SIGNOFF PASS, 28 checks (DRC, LVS, IR drop among them) | SIGNOFF PASS |
+| sign-off of the routed database | SIGNOFF PASS and the own checks | SIGNOFF PASS, 28 checks (DRC, LVS, IR drop among them); own clock report fails on one tree pin (77.3 ps at SS) | SIGNOFF PASS, own checks pass |
 | leakage recovery, views, release | SIGNOFF PASS with the release bars | not finished | SIGNOFF PASS |
 
 ## Release 1.1
@@ -159,7 +164,7 @@ grid).
 
 ## What is closed and what is open
 
-Release 1.1 is the released version. Revision 2 is the main line: its routed database signs off, and it is not released.
+Release 1.1 is the released version. Revision 2 is the main line and is not signed off: its routed database gives SIGNOFF PASS, but one of the project's own checks fails.
 
 Closed for revision 2: the specification of the new stages and of the memory timing model, with its review
 (R14 to R22) and the findings on release 1.1 (B13 to B21) in the design review; the interface specification's
@@ -171,18 +176,20 @@ R15 found); the RTL with the STATUS read-path fix, on which the released testben
 configuration caught, among them the read-path fix undone (run record Mutants and coverage); the directed
 queue bench (six runs, in CI); both modes' constraints with the memory timing model and `scan_en` timed against
 each domain's own clock; the placement with unit bounds and spare cells; the routed database of `rev2_release`
-signed off (SIGNOFF PASS, 28 checks); the view check and the second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of
+SIGNOFF PASS with 28 checks on the routed database; the view check and the second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of
 commit `9acf948` with an empty home folder.
 
 Open or not done for revision 2:
 
-- Revision 2 is not released. Its routed database signs off (SIGNOFF PASS with 28 checks), but the
-  leakage-recovery ECO of that database, its sign-off with the release bars, the views of revision 2 in `views/`,
-  the risk-group figures and the ECO's rows of `runs/signoff.csv` are not done. `signoff/pending` says so.
+- Revision 2 is not signed off and not released. Its routed database gives SIGNOFF PASS with 28 checks, but
+  the project's clock report fails on the input of the clock twin `clkbuf_split_post_2` (73.0 ps at TT, 77.3 ps
+  at SS, limit 60 ps). The twin should sit beside the driver it copies, not at its loads' centre; that change
+  and a new hold stage are the next step. The leakage-recovery ECO of that database, its sign-off with the
+  release bars, the views of revision 2 in `views/`, the risk-group figures and the ECO's rows of
+  `runs/signoff.csv` are not done. `signoff/pending` says so.
 - `rev2_release` was not one uninterrupted `make signoff`: it was continued in place after each of six flow
-  fixes (run record Revision 2, release run). A clean rebuild of the last flow commit has not been run, and the
-  project's own checks of the signed-off database (floorplan, reset, scan shift, Vt report, clock report) were
-  still running at this commit.
+  fixes (run record Revision 2, release run). A clean rebuild of the last flow commit has not been run. The
+  floorplan check of `make signoff` on that database had not reported when this was written.
 - The hold stage's clock-tree splits move clock arrivals after its delay stages are planned, which is why it
   runs in two passes and splits clock nets in the first only. A split late in the flow is a repair, not a
   tree built to its limit: the tree builder's estimate put the routed slew of these nets too low.
