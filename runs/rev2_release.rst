@@ -195,6 +195,7 @@ Its figures are in ``runs/signoff.csv``. The project's own checks that
 
 ::
 
+  floorplan check of .../3_place.odb passed
   RESET XCHECK PASS
   SCAN SHIFT PASS: 17 chains, 6092 flops in the order of the chain file at 32 edges
   Vt report of .../build/post_route/6_final.odb passed

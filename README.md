@@ -40,8 +40,8 @@ signoff/banksia_rop.toml --record`, in the clone at `f288a0e`):
 
     SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-The project's own checks on that database give a mixed result: the four-state reset simulation, the scan shift
-through the 17 chains (6,092 flops) and the Vt report pass, but the clock report fails on one tree pin, the
+The project's own checks on that database give a mixed result: the floorplan check, the four-state reset
+simulation, the scan shift through the 17 chains (6,092 flops) and the Vt report pass, but the clock report fails on one tree pin, the
 input of `clkbuf_split_post_2`, at 73.0 ps at TT and 77.3 ps at SS against 60 ps. That buffer is a twin that
 the hold stage's first pass added beside a clock net's far loads, so its input wire runs from the original
 driver; sign-off's `clocks` check reads the registers' clock pins and passes. The design is therefore not
@@ -176,8 +176,7 @@ R15 found); the RTL with the STATUS read-path fix, on which the released testben
 configuration caught, among them the read-path fix undone (run record Mutants and coverage); the directed
 queue bench (six runs, in CI); both modes' constraints with the memory timing model and `scan_en` timed against
 each domain's own clock; the placement with unit bounds and spare cells; the routed database of `rev2_release`
-SIGNOFF PASS with 28 checks on the routed database; the view check and the second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of
-commit `9acf948` with an empty home folder.
+SIGNOFF PASS with 28 checks on the routed database; the view check and the second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `20ad3b1` with an empty home folder.
 
 Open or not done for revision 2:
 
@@ -188,8 +187,7 @@ Open or not done for revision 2:
   release bars, the views of revision 2 in `views/`, the risk-group figures and the ECO's rows of
   `runs/signoff.csv` are not done. `signoff/pending` says so.
 - `rev2_release` was not one uninterrupted `make signoff`: it was continued in place after each of six flow
-  fixes (run record Revision 2, release run). A clean rebuild of the last flow commit has not been run. The
-  floorplan check of `make signoff` on that database had not reported when this was written.
+  fixes (run record Revision 2, release run). A clean rebuild of the last flow commit has not been run.
 - The hold stage's clock-tree splits move clock arrivals after its delay stages are planned, which is why it
   runs in two passes and splits clock nets in the first only. A split late in the flow is a repair, not a
   tree built to its limit: the tree builder's estimate put the routed slew of these nets too low.
