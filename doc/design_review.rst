@@ -663,3 +663,28 @@ reached.
      - Open. The cause has not been looked for. The release notes will
        state which views repeat byte for byte.
      - a second clean build of revision 2, not yet covered
+
+Findings on revision 2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B22
+     - Four slots resident and DROPPED nonzero, then ``core_rst_n`` falls
+       while the master reads STATUS and DROPPED in turn. The read in the
+       first fabric cycle in which the synchronizer shows the core reset
+       returns core_in_reset = 1 with resident = 0xF and state_lost = 0
+       (0x000000F4), and a DROPPED read in that cycle the old count, because
+       the fabric copies clear and state_lost sets one edge later.
+     - medium
+     - The read path shows resident and DROPPED as 0 and state_lost as 1
+       while core_in_reset is 1.
+     - directed queue bench ``status_core_reset``; sign-off fault
+       ``status_core_reset_shown_early``
