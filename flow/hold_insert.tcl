@@ -85,15 +85,13 @@ set edits [open $out/reports/hold_edits.tsv w]
 puts $edits "round\tinstance\tcell\tendpoint\thold_ps\tmodes"
 
 # load split on nets with a pin above 95% of its slew or capacitance limit
-# A faster flavour of the driver does not mend a net that carries too much load: in the revision 2 release run
-# one BUFx24 drove 76 multiplier inputs at 103.8% of the slew limit at FF after the Vt repair. The driver gets a
-# twin of its own cell on the same inputs, and the twin takes the half of the loads on the far side of the
-# loads' longer axis, placed at their centre. A clock-tree net whose loads see more than 95% of the tree's 60 ps
-# is split the same way: in the same run a leaf of the L2 engine's eviction clock drove 35 port registers at
-# 61.4 ps of slew at TT, and its far registers arrived 53.3 ps after the port registers' mean at SS, against
-# 47.2 ps. Its twin hangs on the leaf's input net, so the registers keep their number of stages. Clock nets
-# are split in the first pass only: a split in the second pass of that run moved arrivals after its delay stages
-# had been planned, and its extraction read 3.11 ps of hold at FF.
+# A faster flavour of the driver does not mend a net that carries too much load. The driver gets a twin of its
+# own cell on the same inputs, and the twin takes the half of the loads on the far side of the loads' longer
+# axis. A data twin is placed at its loads' centre. A clock-tree net whose loads see more than 95% of the tree's
+# 60 ps is split the same way, with its twin on the leaf's input net so that the registers keep their number of
+# stages; a clock twin is placed beside the leaf it copies, so that the tree net feeding both gains one input
+# pin and no wire, and the tree's 60 ps holds on that net as well as on the two halves. Clock nets are split in
+# the first pass only, so that the second pass plans its delay stages on the arrivals that the route keeps.
 set split_nets [dict create]
 dict for {pin fields} [pins_over_ceiling 0.95 [scene_names]] {
   set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
@@ -153,7 +151,13 @@ dict for {name net} $split_nets {
     incr sum_x $x
     incr sum_y $y
   }
-  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  if {[$net getSigType] eq "CLOCK"} {
+    lassign [$inst getLocation] twin_x twin_y
+  } else {
+    set twin_x [expr {$sum_x / [llength $moved]}]
+    set twin_y [expr {$sum_y / [llength $moved]}]
+  }
+  $twin setLocation $twin_x $twin_y
   $twin setPlacementStatus PLACED
   puts $edits [join [list 0 [$twin getName] [$master getName] "split of $name" [llength $moved] ""] \t]
   puts "hold insert: $name split, [llength $moved] of [llength $loads] loads on [$twin getName] ([$master getName])"
