@@ -1050,13 +1050,27 @@ the modes that reach it and the setup slack at SS in each mode. One stage is
 a ``BUFx2_ASAP7_75t_R`` on a short net, counted as 7 ps of hold gained at FF
 and 25 ps of setup lost at SS (settings of ``flow/post_route.mk``). The plan
 gives each endpoint one stage for every 7 ps that it misses, and fails where
-any mode would keep less than the 10 ps setup guard after them.
+any mode would keep less than the 10 ps setup guard after them. An endpoint
+that already meets the 10 ps floor is left without a stage in that case, and
+the check after extraction holds it to the floor.
+
+Before any stage, a net with a data pin above 95% of its slew or capacitance
+limit is split. Its buffer gets a copy of the same cell on the same input net,
+and the copy drives the half of the loads on the far side of their longer
+axis, from the centre of those loads. The stage runs in two passes. The first
+pass also splits every clock-tree net whose loads read more than 57 ps (95% of
+the tree's 60 ps) in the same way, with the copy placed beside the leaf buffer
+that it copies. The net that feeds both then gains one input pin and no wire,
+so the 60 ps holds on it as well as on the two halves, and the registers keep
+their number of stages. The second pass splits no clock net, so that its
+stages are planned on the arrivals that the route keeps.
 
 The stages are then inserted in up to six rounds, each on the endpoints that
 still miss. A miss from a register gets a stage beside its endpoint that
 drives that pin alone. A miss from a port gets its stage at the port, ahead of
-every load. A stage ahead of a register is refused, and the step fails, where
-it would leave that endpoint's setup below the guard in either mode. The step
+every load. A stage ahead of a register is refused where it would leave that
+endpoint's setup below the guard in either mode, and the step fails unless the
+endpoint already meets the floor. The step
 also fails when an endpoint still misses after six rounds, or when any setup
 endpoint has gone below the guard or lost more than 0.5 ps below it. The
 edits are written to ``hold_edits.tsv``.

@@ -3,6 +3,7 @@ source $::env(BANKSIA_FLOW)/clock_repair.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 set out $::env(HOLD_DIR)
+set floor $::env(HOLD_FLOOR_PS)
 set target $::env(HOLD_TARGET_PS)
 set guard $::env(SETUP_GUARD_PS)
 set stage_delay $::env(HOLD_STAGE_DELAY_PS)
@@ -166,10 +167,14 @@ dict for {name net} $split_nets {
 # delay stages, the plan's first, then again wherever the target is still missed
 # A miss from a port gets its stage at the port, ahead of every load, and a miss from a register a stage ahead
 # of its endpoint alone.
+# An endpoint that already meets the floor and has no setup room for a stage is kept as it is.
 set stages [dict create]
+set kept [dict create]
 set inserted 0
 for {set round 1} {$round <= 6} {incr round} {
-  set misses [endpoints_below $target min [scene_names]]
+  set misses [dict filter [endpoints_below $target min [scene_names]] script {pin fields} {
+    expr {![dict exists $kept $pin]}
+  }]
   puts [format "hold round %d: %d endpoints below %.1f ps" $round [dict size $misses] $target]
   if {![dict size $misses]} {
     break
@@ -183,13 +188,23 @@ for {set round 1} {$round <= 6} {incr round} {
       continue
     }
     set endpoint [sta::find_pin $pin]
+    set room 1
     foreach scene {func_SS shift_SS} {
       foreach end [find_timing_paths -path_delay max -scenes $scene -to $endpoint -group_path_count 1] {
         if {[get_property $end slack] - $stage_delay < $guard} {
-          utl::error FLW 979 [format "%s: hold %.2f ps, and another stage would leave %.2f ps of setup in %s" $pin \
+          set room 0
+          set line [format "%s: hold %.2f ps, and another stage would leave %.2f ps of setup in %s" $pin \
             [dict get $fields slack] [expr {[get_property $end slack] - $stage_delay}] $scene]
         }
       }
+    }
+    if {!$room && [dict get $fields slack] >= $floor} {
+      dict set kept $pin $line
+      puts "hold insert: kept above the floor, $line"
+      continue
+    }
+    if {!$room} {
+      utl::error FLW 979 $line
     }
     lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
     set name hold_[incr inserted]
@@ -212,7 +227,9 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 close $edits
-set left [endpoints_below $target min [scene_names]]
+set left [dict filter [endpoints_below $target min [scene_names]] script {pin fields} {
+  expr {![dict exists $kept $pin] || [dict get $fields slack] < $floor}
+}]
 if {[dict size $left]} {
   utl::error FLW 974 "[dict size $left] endpoints stay below $target ps after six rounds"
 }

@@ -1,6 +1,7 @@
 source $::env(BANKSIA_FLOW)/scenes.tcl
 set out $::env(HOLD_DIR)
 file mkdir $out/reports
+set floor $::env(HOLD_FLOOR_PS)
 set target $::env(HOLD_TARGET_PS)
 set guard $::env(SETUP_GUARD_PS)
 set stage_delay $::env(HOLD_STAGE_DELAY_PS)
@@ -31,6 +32,7 @@ set plan [open $out/reports/hold_plan.tsv w]
 puts $plan "endpoint\thold_ps\tmodes\tscenes\tstartpoint\tsetup_func_ps\tsetup_shift_ps\tstage\tstages"
 set counts [dict create]
 set blocked {}
+set kept {}
 dict for {pin fields} $misses {
   set scenes [dict get $fields scenes]
   set modes [join [lsort -unique [lmap scene $scenes {lindex [split $scene _] 0}]] +]
@@ -42,9 +44,14 @@ dict for {pin fields} $misses {
   }
   set count [expr {int(ceil(($target - [dict get $fields slack]) / $stage_gain))}]
   dict for {mode slack} $setup {
-    if {$slack ne "none" && $slack - $count * $stage_delay < $guard} {
-      lappend blocked [format "%s: hold %.2f ps (%s) needs %d stages, setup in %s %.2f ps" $pin \
+    if {$stage ne "none" && $slack ne "none" && $slack - $count * $stage_delay < $guard} {
+      set line [format "%s: hold %.2f ps (%s) needs %d stages, setup in %s %.2f ps" $pin \
         [dict get $fields slack] $modes $count $mode $slack]
+      if {[dict get $fields slack] >= $floor} {
+        lappend kept $line
+      } else {
+        lappend blocked $line
+      }
       set stage none
     }
   }
@@ -54,6 +61,9 @@ dict for {pin fields} $misses {
 close $plan
 
 puts "hold plan: [dict size $misses] endpoints below $target ps, by mode: $counts"
+foreach line $kept {
+  puts "  kept above the floor: $line"
+}
 foreach line [lrange $blocked 0 19] {
   puts "  no room: $line"
 }

@@ -3,7 +3,9 @@ POST_ROUTE_START ?= $(FINAL_RESULTS)
 POST_ROUTE_THREADS ?= $(FLOW_THREADS)
 
 # Hold is repaired to the 10 ps floor plus 3 ps, since the new nets have no parasitics until the extraction
-# after the route, and setup may not drop below 10 ps in either mode for a delay stage. A stage costs up to
+# after the route, and setup may not drop below 10 ps in either mode for a delay stage. An endpoint between the
+# floor and the target whose stage would break that guard is left as it is, and the check after extraction
+# holds it to the floor. A stage costs up to
 # 25 ps at SS, one BUFx2 with a short net.
 HOLD_FLOOR_PS = 10
 HOLD_TARGET_PS ?= 13
@@ -18,7 +20,7 @@ HOLD_SPLIT_CLOCKS ?= 1
 POST_ROUTE_DIRS = RESULTS_DIR=$(POST_ROUTE_DIR) LOG_DIR=$(POST_ROUTE_DIR)/logs OBJECTS_DIR=$(POST_ROUTE_DIR)/objects \
 	REPORTS_DIR=$(POST_ROUTE_DIR)/reports
 HOLD_RUN = $(ORFS) NUM_CORES=$(POST_ROUTE_THREADS) $(POST_ROUTE_DIRS) run HOLD_DIR=$(POST_ROUTE_DIR) \
-	HOLD_TARGET_PS=$(HOLD_TARGET_PS) SETUP_GUARD_PS=$(SETUP_GUARD_PS) HOLD_STAGE_CELL=$(HOLD_STAGE_CELL) \
+	HOLD_FLOOR_PS=$(HOLD_FLOOR_PS) HOLD_TARGET_PS=$(HOLD_TARGET_PS) SETUP_GUARD_PS=$(SETUP_GUARD_PS) HOLD_STAGE_CELL=$(HOLD_STAGE_CELL) \
 	HOLD_STAGE_DELAY_PS=$(HOLD_STAGE_DELAY_PS) HOLD_STAGE_GAIN_PS=$(HOLD_STAGE_GAIN_PS) HOLD_REROUTE_PINS=$(HOLD_REROUTE_PINS) \
 	HOLD_SPLIT_CLOCKS=$(HOLD_SPLIT_CLOCKS)
 
