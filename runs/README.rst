@@ -358,6 +358,17 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 8,214
      - not read
      - 50,531 synthesized
+   * - ``rev2_signoff``
+     - ``rev2_release`` with the clock twin beside its leaf and endpoints above the hold floor kept
+     - first hold pass; the second pass and sign-off running at this commit
+     - +7.8 (extracted, first pass)
+     - 0
+     - -1.0 (extracted, first pass, which only reports)
+     - 0
+     - 0
+     - not read
+     - not read
+     - not read
 
 Records
 -------
@@ -435,6 +446,9 @@ Records
   clock tree, the slew at FF that only a load split mends, the clock leaf that
   failed sign-off's clocks check, the two-pass hold stage, and the figures by
   stage.
+- Revision 2, clock twin beside its leaf (``rev2_signoff``): the clock
+  twin's placement, the endpoint between the hold floor and the target, and
+  the clock slew of the rebuilt database.
 - Placement check cases: each check of the flow seen to fail on a bad input.
 - Mutants and coverage: survivors and what became of them.
 

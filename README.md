@@ -27,28 +27,15 @@ copy east of them by unit bounds, adds 570 tied-off spare cells on a regular gri
 loaded, holds slew and capacitance to 95% of their limits at every corner, and hands off views checked by code
 that shares nothing with their writer (Banksia-ROP design review, Findings on release 1.1).
 
-Revision 2 also carries the read-path fix of STATUS and DROPPED (commit `af9cfcc`): a read in the fabric cycle
-in which the synchronizer first shows a core reset now returns resident = 0, DROPPED = 0 and state_lost = 1,
-where it returned the old resident bits and count. The directed queue bench's run `status_core_reset` fails
-without the fix. The layout below is the first to carry it.
+A STATUS read in the fabric cycle in which the synchronizer first shows a core reset returns resident = 0,
+DROPPED = 0 and state_lost = 1 (commit `af9cfcc`), and the directed queue bench's run `status_core_reset`
+checks it.
 
-The release run
-`rev2_release` started as `make signoff` in a clean clone of `af9cfcc` on an empty build folder and was
-continued in place after each of six flow fixes, the last `f288a0e` (run record Revision 2, release run). Its
-routed database after the Vt repair, the two-pass hold stage and the port-clock step gave (`signoff run
-signoff/banksia_rop.toml --record`, in the clone at `f288a0e`):
-
-    SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-
-The project's own checks on that database give a mixed result: the floorplan check, the four-state reset
-simulation, the scan shift through the 17 chains (6,092 flops) and the Vt report pass, but the clock report fails on one tree pin, the
-input of `clkbuf_split_post_2`, at 73.0 ps at TT and 77.3 ps at SS against 60 ps. That buffer is a twin that
-the hold stage's first pass added beside a clock net's far loads, so its input wire runs from the original
-driver; sign-off's `clocks` check reads the registers' clock pins and passes. The design is therefore not
-signed off. The leakage-recovery ECO of that database, the hand-off views of revision 2 and the release
-sign-off did not finish before this commit, so `views/` still holds release 1.1's views. The figures below are those of that
-sign-off (`runs/signoff.csv`) and of the hold stage's extraction (`hold_limits.rpt`, `port_clock.log`); its
-bench, coverage, mutant and fault checks ran on the RTL of `af9cfcc` with the benches of `f288a0e`.
+The layout run `rev2_signoff` is `make signoff` in a clean clone of `ad3b531` on an empty build folder,
+continued in place with the hold stage of `786ac17` from the first hold pass's database (run record Revision 2,
+clock twin beside its leaf). Its figures are not yet in this README. The figures below are those of the earlier
+run `rev2_release`, whose routed database gave SIGNOFF PASS with 28 checks (`signoff run
+signoff/banksia_rop.toml --record`, in its clone at `f288a0e`) and whose clock tree had one pin over 60 ps.
 
 | target | limit | revision 2, `rev2_release` routed database | release 1.1 |
 |---|---|---|---|
@@ -180,14 +167,16 @@ SIGNOFF PASS with 28 checks on the routed database; the view check and the secon
 
 Open or not done for revision 2:
 
-- Revision 2 is not signed off and not released. Its routed database gives SIGNOFF PASS with 28 checks, but
-  the project's clock report fails on the input of the clock twin `clkbuf_split_post_2` (73.0 ps at TT, 77.3 ps
-  at SS, limit 60 ps). The twin should sit beside the driver it copies, not at its loads' centre; that change
-  and a new hold stage are the next step. The leakage-recovery ECO of that database, its sign-off with the
-  release bars, the views of revision 2 in `views/`, the risk-group figures and the ECO's rows of
-  `runs/signoff.csv` are not done. `signoff/pending` says so.
-- `rev2_release` was not one uninterrupted `make signoff`: it was continued in place after each of six flow
-  fixes (run record Revision 2, release run). A clean rebuild of the last flow commit has not been run.
+- Revision 2 is not signed off and not released. The routed database of `rev2_release` gives SIGNOFF PASS
+  with 28 checks, but the project's clock report reads one tree pin over 60 ps there. The hold stage now
+  places a clock twin beside the leaf it copies; in `rev2_signoff` the first hold pass's database reads at
+  most 55.1 ps at SS on every tree pin in both modes, and that run's routed database was not finished at
+  this commit. The leakage-recovery ECO, its sign-off with the release bars, the views of revision 2 in
+  `views/`, the risk-group figures and the ECO's rows of `runs/signoff.csv` are not done. `signoff/pending`
+  says so.
+- Neither `rev2_release` nor `rev2_signoff` is one uninterrupted `make signoff`: each was continued in place
+  after a flow fix (run records Revision 2, release run, and Revision 2, clock twin beside its leaf).
+
 - The hold stage's clock-tree splits move clock arrivals after its delay stages are planned, which is why it
   runs in two passes and splits clock nets in the first only. A split late in the flow is a repair, not a
   tree built to its limit: the tree builder's estimate put the routed slew of these nets too low.
