@@ -360,15 +360,15 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 50,531 synthesized
    * - ``rev2_signoff``
      - ``rev2_release`` with the clock twin beside its leaf and endpoints above the hold floor kept
-     - first hold pass; the second pass and sign-off running at this commit
-     - +7.8 (extracted, first pass)
+     - routed, Vt repair, two-pass hold stage and port-clock step; SIGNOFF PASS with 28 checks, own checks pass; ECO not run
+     - +7.9 (extracted)
      - 0
-     - -1.0 (extracted, first pass, which only reports)
+     - +11.9 (extracted, both modes)
      - 0
      - 0
+     - 8,213
      - not read
-     - not read
-     - not read
+     - 50,531 synthesized
 
 Records
 -------

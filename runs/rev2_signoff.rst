@@ -45,8 +45,9 @@ stage report up to ``vt_repair_limits.rpt`` are equal to that run's (setup
   hold insert: clknet_2_2_0_gen_lane\[0\].u_lane\/combine_clk split, 2 of 4 loads on clkbuf_split_post_3 (BUFx24_ASAP7_75t_R)
   hold insert: clknet_leaf_3_u_l2_engine\/evict_port_clk split, 18 of 35 loads on clkbuf_split_post_4 (BUFx8_ASAP7_75t_R)
 
-The first pass's incremental route took 64 minutes (``rev2_release``: 23
-minutes) and ended with no violation.
+The first pass's incremental route of 344 nets took 64 minutes and ended with
+no violation (23 minutes for 316 nets in ``rev2_release``'s one-pass hold
+stage).
 
 Clock slew after the first pass
 -------------------------------
@@ -84,3 +85,79 @@ floor. The continued plan read:
 
   hold plan: 16 endpoints below 13 ps, by mode: func+shift 16
     kept above the floor: gen_lane[0].u_lane/combine_result[52]$_DFF_P_/D: hold 12.28 ps (func+shift) needs 1 stages, setup in func 33.11 ps
+
+The second pass then staged 15 endpoints in two rounds, 17 cells and 32
+rerouted nets. Its incremental route took 63 minutes and ended with no
+violation. The port-clock step swapped one leaf buffer
+(``clkbuf_leaf_127_core_clk_regs``, ``BUFx8`` from R to L, port registers
+48.2 ps after the mean before it).
+
+Sign-off and own checks
+-----------------------
+
+Sign-off of the database after the port-clock step, in the clone at
+``786ac17`` (``signoff run signoff/banksia_rop.toml --record``):
+
+::
+
+  PASS  clocks       16 of 16 items passed, 974 s
+  PASS  electrical   13 of 13 items passed, 214 s
+  PASS  faults       8 of 8 items passed, 403 s
+  figures: ... synth_cells=50531 ... cell_area_um2=8213.2 wire_length_um=3.118e+05 power_mw=76.957 period_ns=0.943 setup_slack_ns=0.007862 hold_slack_ns=0.011934 ...
+  SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Its figures are in ``runs/signoff.csv``. The project's own checks on the same
+database:
+
+::
+
+  floorplan check of .../3_place.odb passed
+  clock slew at TT in func: 8739 pins, worst 52.3 ps at u_input_queue/prefetch_record\[31\]$_DFF_P_/CLK, 0 over 60 ps
+  clock slew at SS in func: 8739 pins, worst 55.1 ps at u_input_queue/prefetch_record\[31\]$_DFF_P_/CLK, 0 over 60 ps
+  clock slew at FF in func: 8739 pins, worst 52.4 ps at u_input_queue/prefetch_record\[31\]$_DFF_P_/CLK, 0 over 60 ps
+  Vt report of .../build/post_route/6_final.odb passed
+  SCAN SHIFT PASS: 17 chains, 6092 flops in the order of the chain file at 32 edges
+  RESET XCHECK PASS
+
+The shift mode's clock report read the same three figures.
+
+Figures by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS, func (ps)
+     - hold at FF, both modes (ps)
+     - worst data slew share
+     - report
+   * - Vt repair (equal to ``rev2_release``)
+     - +10.20
+     - -0.15
+     - 103.3% (FF)
+     - ``vt_repair_limits.rpt``
+   * - hold stage, first pass
+     - +7.84
+     - -0.96 (the first pass only reports)
+     - 92.2% (SS)
+     - ``post_route_first/reports/hold_limits.rpt``
+   * - hold stage, second pass
+     - +7.86
+     - +12.30
+     - 92.2% (SS)
+     - ``post_route/reports/hold_limits.rpt``
+   * - port-clock step
+     - +7.86
+     - +11.93
+     - not read
+     - ``port_clock.log``
+
+Not run
+-------
+
+The leakage-recovery ECO of this database, its sign-off with the release bars
+(``signoff/banksia_rop_eco.toml``), its own checks, among them the clock
+report on the ECO's database, and the hand-off views were not run. The
+first pass's hold of -0.96 ps against ``rev2_release``'s +8.62 ps was not
+traced to a path; the second pass stages what the first leaves.

@@ -2,22 +2,22 @@ name,figure,value
 banksia_rop,bench_cycles_per_pixel,4
 banksia_rop,bench_lanes,4
 banksia_rop,bench_latency_cycles,13
-banksia_rop,cell_area_um2,8213.69
+banksia_rop,cell_area_um2,8213.25
 banksia_rop,core_area_um2,16068.2
 banksia_rop,die_area_um2,16632.1
 banksia_rop,die_aspect_ratio,1.5
 banksia_rop,excepted_endpoints,24966
 banksia_rop,exceptions,23
-banksia_rop,hold_slack_ns,0.011886
+banksia_rop,hold_slack_ns,0.011934
 banksia_rop,latency_excess_cycles,9
 banksia_rop,max_delays_ns,12.943
 banksia_rop,period_ns,0.943
-banksia_rop,power_mw,76.9597
-banksia_rop,setup_slack_ns,0.005395
+banksia_rop,power_mw,76.9573
+banksia_rop,setup_slack_ns,0.007862
 banksia_rop,synth_cells,50531
 banksia_rop,throughput_ratio,1
 banksia_rop,timed_endpoints,32563
-banksia_rop,wire_length_um,311867
+banksia_rop,wire_length_um,311802
 banksia_rop_eco,bench_cycles_per_pixel,4
 banksia_rop_eco,bench_lanes,4
 banksia_rop_eco,bench_latency_cycles,13

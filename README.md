@@ -6,9 +6,9 @@ pixels from the shader export, converts their FP16 color to RGBA8, blends it int
 and moves whole tiles to and from the L2 slice. It is implemented flat in ASAP7 at 943 ps (SS, 0.63 V, 100 C)
 with four blend lanes, and handed off after leakage recovery with hold margin for flat chip timing.
 
-![routed layout](runs/rev2_release/routed.png)
+![routed layout](runs/rev2_signoff/routed.png)
 
-The picture is the routed layout of revision 2 from run `rev2_release`, drawn from its GDS by
+The picture is the routed layout of revision 2 from run `rev2_signoff`, drawn from its GDS by
 `flow/routed_picture.py` (queue macros west, tile banks in the centre, M8 and M9 straps hatched). Revision 2 keeps
 release 1.0's outline, pins, macro placement and grid.
 
@@ -33,22 +33,31 @@ checks it.
 
 The layout run `rev2_signoff` is `make signoff` in a clean clone of `ad3b531` on an empty build folder,
 continued in place with the hold stage of `786ac17` from the first hold pass's database (run record Revision 2,
-clock twin beside its leaf). Its figures are not yet in this README. The figures below are those of the earlier
-run `rev2_release`, whose routed database gave SIGNOFF PASS with 28 checks (`signoff run
-signoff/banksia_rop.toml --record`, in its clone at `f288a0e`) and whose clock tree had one pin over 60 ps.
+clock twin beside its leaf). Its routed database, after the Vt repair, the two-pass hold stage and the
+port-clock step, gave (`signoff run signoff/banksia_rop.toml --record`, in the clone at `786ac17`):
 
-| target | limit | revision 2, `rev2_release` routed database | release 1.1 |
+    SIGNOFF PASS banksia_rop: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The project's own checks on that database pass: the floorplan check, the clock report (8,739 tree pins, worst
+55.1 ps at SS, 52.3 ps at TT and 52.4 ps at FF in both modes, none over 60 ps), the Vt report, the scan shift
+through the 17 chains and the four-state reset simulation. The leakage-recovery ECO of that database, its
+sign-off with the release bars and the views of revision 2 were not run, so `views/` holds release 1.1's views
+and revision 2 is not signed off. The figures below are those of that sign-off (`runs/signoff.csv`), of the own
+checks and of the hold stage's extraction (`hold_limits.rpt`, `port_clock.log`).
+
+| target | limit | revision 2, `rev2_signoff` routed database | release 1.1 |
 |---|---|---|---|
 | fixed latency, cycles | 14 at four lanes | 13 (bench `workload` and the directed queue bench) | 13 |
 | throughput, cycles per coarse pixel | 4 | 4 (bench `workload`) | 4 |
-| setup WNS at SS, func / shift, with the memory timing model | met | +5.4 / +5,636.8 ps | -64.7 ps under the model, the read-modify-write group (release 1.1's database) |
-| hold WNS at SS and FF, both modes | met, and 10 ps at SS and FF | +27.9 and +11.9 ps | +36.2 and +11.9 ps |
-| slew and capacitance, data pins | 95% of the limits at SS, TT, FF | worst 92.2% (slew at SS) | 301.2 ps at SS |
-| clock tree and port registers | 60 ps slew; 47.15 ps from the mean at SS | sign-off `clocks` passes (16 of 16) | 49.1 ps; 31.5 ps |
+| setup WNS at SS, func / shift, with the memory timing model | met | +7.9 / +5,636.9 ps | -64.7 ps under the model, the read-modify-write group (release 1.1's database) |
+| hold WNS at SS and FF, both modes | met, and 10 ps at SS and FF | +21.1 and +11.9 ps | +36.2 and +11.9 ps |
+| slew and capacitance, data pins | 95% of the limits at SS, TT, FF | worst 92.2% (slew at SS, hold stage's report) | 301.2 ps at SS |
+| clock-tree slew at every pin, SS, TT, FF, both modes | 60 ps (`set_max_transition 60 -clock_path`) | 55.1, 52.3, 52.4 ps (own clock report, 0 pins over) | 49.1, 37.9, 33.8 ps |
+| clocks and port registers | 47.15 ps from the mean at SS | sign-off `clocks` passes (16 of 16) | 31.5 ps |
 | cells, synthesized | about 50,000 | 50,531 | 48,944 at first synthesis |
-| cell area, power | | 8,213.7 um2; 77.0 mW (estimate) | 7,753.0 um2; 75.4 mW (estimate) |
-| sign-off of the routed database | SIGNOFF PASS and the own checks | SIGNOFF PASS, 28 checks (DRC, LVS, IR drop among them); own clock report fails on one tree pin (77.3 ps at SS) | SIGNOFF PASS, own checks pass |
-| leakage recovery, views, release | SIGNOFF PASS with the release bars | not finished | SIGNOFF PASS |
+| cell area, power | | 8,213.2 um2; 77.0 mW (estimate) | 7,753.0 um2; 75.4 mW (estimate) |
+| sign-off of the routed database | SIGNOFF PASS and the own checks | SIGNOFF PASS, 28 checks (DRC, LVS, IR drop among them); own checks pass | SIGNOFF PASS, own checks pass |
+| leakage recovery, views, release | SIGNOFF PASS with the release bars | not run | SIGNOFF PASS |
 
 ## Release 1.1
 
@@ -151,7 +160,9 @@ grid).
 
 ## What is closed and what is open
 
-Release 1.1 is the released version. Revision 2 is the main line and is not signed off: its routed database gives SIGNOFF PASS, but one of the project's own checks fails.
+Release 1.1 is the released version. Revision 2 is the main line and is not signed off: its routed database
+gives SIGNOFF PASS and passes the project's own checks, but its leakage-recovery ECO and release sign-off were
+not run.
 
 Closed for revision 2: the specification of the new stages and of the memory timing model, with its review
 (R14 to R22) and the findings on release 1.1 (B13 to B21) in the design review; the interface specification's
@@ -162,21 +173,23 @@ R15 found); the RTL with the STATUS read-path fix, on which the released testben
 13, 4 cycles a pixel), with coverage of 99.70% of lines and 99.34% of branches and every fault of the sign-off
 configuration caught, among them the read-path fix undone (run record Mutants and coverage); the directed
 queue bench (six runs, in CI); both modes' constraints with the memory timing model and `scan_en` timed against
-each domain's own clock; the placement with unit bounds and spare cells; the routed database of `rev2_release`
-SIGNOFF PASS with 28 checks on the routed database; the view check and the second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `20ad3b1` with an empty home folder.
+each domain's own clock; the placement with unit bounds and spare cells; the routed database of `rev2_signoff`
+with SIGNOFF PASS and the own checks passing, its clock tree within 60 ps at every pin; the view check and the
+second SDC reader, shown on release 1.1's views. CI (`.ci/run`) passed on a clean clone of commit `03188d2`
+with an empty home folder.
 
 Open or not done for revision 2:
 
-- Revision 2 is not signed off and not released. The routed database of `rev2_release` gives SIGNOFF PASS
-  with 28 checks, but the project's clock report reads one tree pin over 60 ps there. The hold stage now
-  places a clock twin beside the leaf it copies; in `rev2_signoff` the first hold pass's database reads at
-  most 55.1 ps at SS on every tree pin in both modes, and that run's routed database was not finished at
-  this commit. The leakage-recovery ECO, its sign-off with the release bars, the views of revision 2 in
-  `views/`, the risk-group figures and the ECO's rows of `runs/signoff.csv` are not done. `signoff/pending`
-  says so.
+- Revision 2 is not signed off and not released. The leakage-recovery ECO of `rev2_signoff`'s routed database,
+  its sign-off with the release bars, the views of revision 2 in `views/`, the risk-group figures and the
+  ECO's rows of `runs/signoff.csv` are not done. `signoff/pending` says so.
+- Known issues, by the names of the sign-off items: `banksia_rop_eco:electrical:slew/func/SS`, `/func/TT`,
+  `/func/FF`, `/shift/SS`, `/shift/TT` and `/shift/FF` (clock-path slew of the ECO's database against the SDC's
+  60 ps) were not measured on revision 2, because no ECO database of `rev2_signoff` was built. The ECO swaps
+  no cell of the clock tree. The same six items of `banksia_rop` are met on the routed database (worst
+  55.1 ps at SS, own clock report).
 - Neither `rev2_release` nor `rev2_signoff` is one uninterrupted `make signoff`: each was continued in place
   after a flow fix (run records Revision 2, release run, and Revision 2, clock twin beside its leaf).
-
 - The hold stage's clock-tree splits move clock arrivals after its delay stages are planned, which is why it
   runs in two passes and splits clock nets in the first only. A split late in the flow is a repair, not a
   tree built to its limit: the tree builder's estimate put the routed slew of these nets too low.
