@@ -360,7 +360,7 @@ is global routing's, and DRC is the detailed router's own count of violations.
      - 50,531 synthesized
    * - ``rev2_signoff``
      - ``rev2_release`` with the clock twin beside its leaf and endpoints above the hold floor kept
-     - routed, Vt repair, two-pass hold stage and port-clock step; SIGNOFF PASS with 28 checks, own checks pass; ECO not run
+     - routed, Vt repair, two-pass hold stage and port-clock step; SIGNOFF PASS with 28 checks, own checks pass; ECO started, not finished
      - +7.9 (extracted)
      - 0
      - +11.9 (extracted, both modes)
@@ -448,7 +448,7 @@ Records
   stage.
 - Revision 2, clock twin beside its leaf (``rev2_signoff``): the clock
   twin's placement, the endpoint between the hold floor and the target, and
-  the clock slew of the rebuilt database.
+  the clock slew of the rebuilt database, and its unfinished ECO.
 - Placement check cases: each check of the flow seen to fail on a bad input.
 - Mutants and coverage: survivors and what became of them.
 

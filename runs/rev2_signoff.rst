@@ -153,11 +153,47 @@ Figures by stage
      - not read
      - ``port_clock.log``
 
+Leakage-recovery ECO
+--------------------
+
+``make eco`` with 8 threads on this database, in the clone at ``1c694c4``,
+whose ECO scripts are release 1.1's, started at 04:47. Its first swap pass
+ended after 51 minutes of swaps (``vt_swap.log``):
+
+::
+
+  low-Vt cells that may change flavour: 8676; left as they are: clock_tree 161 dont_touch 0 no_twin 0
+  SL to L: 4133 cells swapped, 453 kept their flavour
+
+At 09:14 the second pass had swapped 5,190 cells from LVT to RVT in 62
+batches, and its candidates were down to 60 ps of slack. Of the 89 batch
+misses so far, 66 were endpoints of the west-to-east risk group near its
+25 ps share (for example
+``gen_lane[3].u_lane/select_source_factor[3]$_DFF_P_/D`` at 24.94 ps) with no
+swapped cell on the worst path, so each such batch was undone whole and
+halved down to single cells. Each timing check takes 80 to 300 s, against 83
+minutes for a whole ECO in ``eco_lanes4_signoff``. The ECO had not finished
+when this record was written, so its check, its GDS, its sign-off and the
+clock report on its database were not run.
+
+Clock loads under the ECO
+-------------------------
+
+The ECO changes no clock-tree cell and no wire. It swaps only from SLVT to
+LVT and from LVT to RVT, and in the kit's Liberty every clock pin of the
+design's flop, latch and clock-gate masters has less capacitance at RVT than
+at LVT, and at LVT than at SLVT, at SS, TT and FF (``SDFHx1`` at SS: 0.448,
+0.462 and 0.476 fF). Of the tree's sequential sinks in this database, 6,078
+scan flops, 37 clock gates and 4 flops are RVT and 14 scan flops are SLVT.
+The swaps therefore cannot add load to a tree net, and the routed figures
+above are expected to bound the ECO's database. This is an expectation from
+the libraries, not a measurement of the final layout.
+
 Not run
 -------
 
-The leakage-recovery ECO of this database, its sign-off with the release bars
-(``signoff/banksia_rop_eco.toml``), its own checks, among them the clock
-report on the ECO's database, and the hand-off views were not run. The
+The ECO's sign-off with the release bars (``signoff/banksia_rop_eco.toml``),
+its own checks, among them the clock report on the ECO's database, and the
+hand-off views were not run, because the ECO had not finished. The
 first pass's hold of -0.96 ps against ``rev2_release``'s +8.62 ps was not
 traced to a path; the second pass stages what the first leaves.

@@ -40,9 +40,10 @@ port-clock step, gave (`signoff run signoff/banksia_rop.toml --record`, in the c
 
 The project's own checks on that database pass: the floorplan check, the clock report (8,739 tree pins, worst
 55.1 ps at SS, 52.3 ps at TT and 52.4 ps at FF in both modes, none over 60 ps), the Vt report, the scan shift
-through the 17 chains and the four-state reset simulation. The leakage-recovery ECO of that database, its
-sign-off with the release bars and the views of revision 2 were not run, so `views/` holds release 1.1's views
-and revision 2 is not signed off. The figures below are those of that sign-off (`runs/signoff.csv`), of the own
+through the 17 chains and the four-state reset simulation. The leakage-recovery ECO of that database was
+started (`make eco`) and had not finished after four and a half hours, so its sign-off with the release bars,
+its own checks and the views of revision 2 were not run, `views/` holds release 1.1's views and revision 2 is
+not signed off. The figures below are those of that sign-off (`runs/signoff.csv`), of the own
 checks and of the hold stage's extraction (`hold_limits.rpt`, `port_clock.log`).
 
 | target | limit | revision 2, `rev2_signoff` routed database | release 1.1 |
@@ -57,7 +58,7 @@ checks and of the hold stage's extraction (`hold_limits.rpt`, `port_clock.log`).
 | cells, synthesized | about 50,000 | 50,531 | 48,944 at first synthesis |
 | cell area, power | | 8,213.2 um2; 77.0 mW (estimate) | 7,753.0 um2; 75.4 mW (estimate) |
 | sign-off of the routed database | SIGNOFF PASS and the own checks | SIGNOFF PASS, 28 checks (DRC, LVS, IR drop among them); own checks pass | SIGNOFF PASS, own checks pass |
-| leakage recovery, views, release | SIGNOFF PASS with the release bars | not run | SIGNOFF PASS |
+| leakage recovery, views, release | SIGNOFF PASS with the release bars | ECO started, not finished; not signed off | SIGNOFF PASS |
 
 ## Release 1.1
 
@@ -161,8 +162,8 @@ grid).
 ## What is closed and what is open
 
 Release 1.1 is the released version. Revision 2 is the main line and is not signed off: its routed database
-gives SIGNOFF PASS and passes the project's own checks, but its leakage-recovery ECO and release sign-off were
-not run.
+gives SIGNOFF PASS and passes the project's own checks, but its leakage-recovery ECO did not finish in the
+run, and the release sign-off was not run.
 
 Closed for revision 2: the specification of the new stages and of the memory timing model, with its review
 (R14 to R22) and the findings on release 1.1 (B13 to B21) in the design review; the interface specification's
@@ -180,14 +181,21 @@ with an empty home folder.
 
 Open or not done for revision 2:
 
-- Revision 2 is not signed off and not released. The leakage-recovery ECO of `rev2_signoff`'s routed database,
-  its sign-off with the release bars, the views of revision 2 in `views/`, the risk-group figures and the
-  ECO's rows of `runs/signoff.csv` are not done. `signoff/pending` says so.
+- Revision 2 is not signed off and not released. The leakage-recovery ECO of `rev2_signoff`'s routed database
+  had not finished after four and a half hours, so its sign-off with the release bars, the views of revision 2
+  in `views/`, the risk-group figures and the ECO's rows of `runs/signoff.csv` are not done. `signoff/pending`
+  says so.
 - Known issues, by the names of the sign-off items: `banksia_rop_eco:electrical:slew/func/SS`, `/func/TT`,
   `/func/FF`, `/shift/SS`, `/shift/TT` and `/shift/FF` (clock-path slew of the ECO's database against the SDC's
-  60 ps) were not measured on revision 2, because no ECO database of `rev2_signoff` was built. The ECO swaps
-  no cell of the clock tree. The same six items of `banksia_rop` are met on the routed database (worst
-  55.1 ps at SS, own clock report).
+  60 ps) are not measured on revision 2, because its ECO database was not finished. The ECO changes no
+  clock-tree cell or wire and swaps only towards RVT, and every sequential master's clock pin in the kit's
+  Liberty has less capacitance at RVT than at LVT and at LVT than at SLVT, so the routed database's worst
+  (55.1 ps at SS) is the expected bound. That is not a measurement. The same six items of `banksia_rop` are
+  met on the routed database (own clock report).
+- The ECO's swaps on `rev2_signoff` take hours, against 50 to 83 minutes on release 1.0's databases: most of
+  its batch misses are west-to-east endpoints near their 25 ps share with no swapped cell on the worst path, so
+  each such batch is undone whole and halved down to single cells (run record Revision 2, clock twin beside
+  its leaf).
 - Neither `rev2_release` nor `rev2_signoff` is one uninterrupted `make signoff`: each was continued in place
   after a flow fix (run records Revision 2, release run, and Revision 2, clock twin beside its leaf).
 - The hold stage's clock-tree splits move clock arrivals after its delay stages are planned, which is why it
@@ -212,7 +220,7 @@ Open or not done for revision 2:
   the verification plan.
 - Lanes 0 and 1 have no bound.
 - Carried from release 1.1: DRC reads 36 of the die's 176 windows a draw, and 30 windows were never drawn over
-  26 draws; 167 of the clock tree's dummy loads are LVT and SLVT; the leakage ECO's small batches are slow.
+  26 draws; 167 of the clock tree's dummy loads are LVT and SLVT.
 
 Hand-off views of release 1.1 from run `lanes4_integration_release` (`build/views/`, SHA-256). The netlist was
 the same in the development run `lanes4_integration` and the SPEF differed only in its date; the GDS carries dates,
